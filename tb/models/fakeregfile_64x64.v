@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeregfile_64x64.v
+// Simulation model of the 64x64 payload register file
+// ============================================================================
+// Pins as in the kit's LEF (the kit's own model has other ports). A read at
+// the edge of a write to the same word returns the old word.
+
+module fakeregfile_64x64 (
+  output reg  [63:0] rdata_out,
+  input  wire [63:0] wdata_in,
+  input  wire [5:0]  raddr_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wmask_in,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire        wclk,
+  input  wire        rclk
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
