@@ -1,0 +1,242 @@
+.. ============================================================================
+.. design_review.rst
+.. Design review findings, fixes and covering runs
+.. ============================================================================
+
+========================
+enid-ccsc Design Review
+========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before any design work, and reviewed again after the
+fixes. Each finding below has its failing case, its severity, the fix or the
+reason for none, and the bench run or flow run that covers it. Every result is
+open until the run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-01
+     - The lock was freed only after the bank's update write, so each use of
+       an engine took 18 to 20 cycles and 16 engines gave 800 to 890
+       dispatches per 1,000 cycles.
+     - high
+     - The lock is released when the return reads the engine table. The loop
+       is 13 cycles (final 14), and the in-order bank queue keeps the update
+       ahead of any re-issue.
+     - workload
+     - open until run
+   * - DR-02
+     - With a registered ``evt_ready`` falling at 2 free entries, up to 4
+       accepted events still needed entries and 2 were lost.
+     - high
+     - The ingress sends an event to the scheduler only with a pending-table
+       credit, so no allocation finds the table full.
+     - tablefull
+     - open until run
+   * - DR-03
+     - An event matched against the old locks while the release searched the
+       old table, leaving a blocked entry whose flow held no lock.
+     - high
+     - The match uses the locks after the cycle's release, and the release
+       also sees the entry allocated in that cycle.
+     - merge
+     - open until run
+   * - DR-04
+     - A victim chosen by a miss could still be hit before the fill, so its
+       newest record was later overwritten.
+     - high
+     - The miss takes its victim at once. Valid clears, the way is marked
+       filling with hits masked, and the record goes to the victim buffer in
+       the same data-macro cycle.
+     - thrash
+     - open until run
+   * - DR-05
+     - An issue and an update for one bank blocked the single return buffer,
+       capping returns at about 800 per 1,000 cycles.
+     - high
+     - Per-bank input queues in the band, filled in order and passed in one
+       cycle when empty, with issue credits.
+     - workload
+     - open until run
+   * - DR-06
+     - A fifth miss in one bank, or a set with all ways pinned, stalled the
+       bank pipeline and then every credit.
+     - high
+     - The scheduler holds 4 miss credits per bank. Fills and replays use the
+       bank's free cycles and are never blocked by issues.
+     - thrash, pinned
+     - open until run
+   * - DR-07
+     - Valid bits in the tag macros were never cleared, so a word left by
+       power-up or scan gave a false hit.
+     - high
+     - Valid bits are flops cleared by reset, flush and victim selection. The
+       tag word holds tag and state only.
+     - unknown, config, scan shift simulation
+     - open until run
+   * - DR-08
+     - After a reset in traffic, one side of a FIFO left reset before the
+       other, and a read outstanding at the reset returned into a new miss
+       with its ID.
+     - high
+     - The interconnect is reset with the block. A handshake holds each side
+       of every crossing until both domains have seen the reset, and no AR or
+       AW is issued while either is in reset.
+     - reset
+     - open until run
+   * - DR-09
+     - A return from an engine whose flow had not been dispatched was
+       accepted, and the flow was later dispatched twice.
+     - high
+     - Each engine has a dispatched bit set when ``disp_`` sends. A return
+       without it is counted and dropped, and its credit returned.
+     - reterr
+     - open until run
+   * - DR-10
+     - The band lacked about 450 tracks for full-width fill and write-back.
+     - medium
+     - Fill and write-back in 128-bit beats, and a band sized from the net
+       count at its worst cut (60 um in the plan).
+     - top global route, band congestion and overflow
+     - open until run
+   * - DR-11
+     - The 3% IR limit was given to each level, so the drops could add to 6%.
+     - medium
+     - 1% for the top and 2% for a partition, summed by the project's
+       script from each level's drop map.
+     - IR sign-off at each level and the summed drop
+     - open until run
+   * - DR-12
+     - East output registers balanced to the banks' latency missed the
+       ``disp_`` and ``rate_`` output budgets.
+     - medium
+     - The port registers share an early branch near the trunk's end. The
+       bank to ``disp_`` path takes the skew.
+     - top timing after the clock tree, slow corner
+     - open until run
+   * - DR-13
+     - An outline from the ratio alone left a 25 x 67 um pocket outside
+       every logic region and channels over 12 um.
+     - medium
+     - Outline from the stacked heights at 1.4:1. The space beside the
+       north-east bank belongs to the east region, the AXI4 manager to the
+       west region.
+     - floorplan outline report and empty-rectangle list
+     - open until run
+   * - S-1
+     - The dispatch width was given as 256 + 128 + 32 = 416 bits.
+     - low
+     - The 32-bit RTT field is part of the 128-bit merged event, so
+       ``disp_data`` is 384 bits.
+     - workload
+     - open until run
+   * - S-2
+     - The cell totals did not add up.
+     - low
+     - 112,000 own cells, about 118,000 placed with trees and repair. The
+       final adds about 8% to each bank.
+     - first synthesis of every level
+     - open until run
+   * - S-3
+     - About 1,250 bank ports on an 88 um edge could be blocked by a macro.
+     - low
+     - The data macros stand 6 um clear of the port edge. The count from the
+       fixed ports is about 1,010.
+     - bank pin placement, floorplan check
+     - open until run
+   * - S-4
+     - Merge reads and issue reads share the 1R1W read port with no stated
+       arbitration.
+     - medium
+     - Merges read first. While an issue waits, no pending-table credit is
+       returned, which bounds the wait to PEND_ENTRIES + 4 cycles.
+     - merge
+     - open until run
+   * - S-5
+     - The top's estimate of 12,000 cells may be low.
+     - medium
+     - No fix yet. The plan counts about 20,500 flops and estimates 30,000 to
+       40,000 cells, above the 24,000-cell ceiling.
+     - first synthesis of the top
+     - open until run
+   * - R2-1
+     - Two write-backs of one flow with different IDs could reach memory in
+       the wrong order.
+     - high
+     - Every write-back of a bank uses one AXI ID, and a miss is served from
+       the newest victim copy.
+     - thrash
+     - open until run
+   * - R2-2
+     - The pin started at dispatch and ended at the update, so a miss in
+       between could take the line.
+     - high
+     - The pin is set at the look-up that hits, or by the fill, and cleared
+       with the dirty bit from the update's held index.
+     - pinned, thrash
+     - open until run
+   * - R2-3
+     - After a reset, an engine's return of earlier work could be stored as
+       another flow's record.
+     - high
+     - The engines are reset with the block and never return earlier work.
+       They start with no credit and get 8 ``ret_credit`` pulses after the
+       internal reset ends.
+     - reset
+     - open until run
+   * - R2-4
+     - A context base change sent earlier flows' records to the new table.
+     - high
+     - Drain and flush before the base changes, with later events held at the
+       ingress.
+     - config
+     - open until run
+
+Bench Runs
+==========
+
+The findings above are covered by the following runs of the top-level bench,
+besides the flow runs named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Spread hits, engines returning 4 cycles after dispatch, throughput and
+       latency figures
+   * - merge
+     - Back-to-back events of one flow, events around a release and an issue
+   * - thrash
+     - Misses and write-backs with set thrashing and slow AXI responses
+   * - pinned
+     - All ways of a set pinned, further flows to that set
+   * - tablefull
+     - Pending table full with returns held, at 32 and 64 entries
+   * - config
+     - Registers, unmapped accesses, base change, flush
+   * - axierr
+     - Read and write responses other than OKAY
+   * - reterr
+     - Returns without a dispatched record, and without a credit
+   * - reset
+     - Reset in traffic with reads and writes outstanding, and an access in
+       the first cycle after reset
+   * - unknown
+     - Macros holding unknown or random words at reset
+   * - random
+     - Random mix of all traffic

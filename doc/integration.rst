@@ -1,0 +1,225 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for ccsc_top in the NIC
+.. ============================================================================
+
+=============================
+enid-ccsc Integration Notes
+=============================
+
+.. sectnum::
+
+Block
+=====
+
+The NIC carries one instance of ``ccsc_top``, a hard block of 353 x 252 um
+(planned, frozen at RTL freeze) in ASAP7, routed up to M7. It contains one
+scheduler partition and four bank partitions, 26 SRAM macros and no other
+hard block. The base and final revisions have the same outline, pins and
+views, and either can be placed without a change to the chip's floorplan.
+The ports and their protocols are specified in the interface document.
+
+Clocks
+======
+
+The block takes two clocks, given below. They are asynchronous to each other,
+and the block carries its own synchronisers for every crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Ports
+   * - ``clk``
+     - 900 MHz (1.111 ns)
+     - west edge
+     - every port except ``m_axi_*``
+   * - ``aclk``
+     - 600 MHz (1.666 ns)
+     - south edge
+     - ``m_axi_*``
+
+The block's timing assumes a setup uncertainty of 35 ps and a hold
+uncertainty of 8 ps on both clocks at the block's pins. In scan shift both
+clocks run at 10 ns with ``scan_en`` high. No port is on a divided clock.
+
+Reset
+=====
+
+``rst_n`` is active low and resets both clock domains. The chip must meet the
+following conditions.
+
+* ``rst_n`` stays low for at least 16 cycles of ``aclk`` with both clocks
+  running. The block synchronises it into each domain, and the crossing
+  handshake needs both clocks to clear its FIFOs.
+* The AXI4 interconnect between the block and context memory is reset with
+  the block, so no transfer from before the reset is in flight afterwards.
+* The microengines are reset with the block. They start with no return credit
+  and hold no record.
+
+After ``rst_n`` rises the block raises ``evt_ready`` and gives 8
+``ret_credit`` pulses from the first cycle after its ``clk`` domain leaves
+reset, three or four ``clk`` edges after the rise. The engines may return
+records only with those credits. A reset discards the dirty records held in
+the cache. To keep them in context memory, write CTRL bit 0 and wait for the
+response of a configuration read sent behind it, before the reset.
+
+AXI4 Connection
+===============
+
+The block is an AXI4 manager with 128-bit data, 40-bit addresses and 4-bit
+IDs. It uses INCR bursts of two 16-byte beats, full write strobes, up to 16
+reads and 8 writes outstanding, and one write ID per bank. The block has no
+ports for ``AxCACHE``, ``AxPROT``, ``AxLOCK``, ``AxQOS``, ``AxREGION`` or user
+signals. The interconnect ties them to the values that context memory needs
+for normal data accesses. The subordinate must keep the AXI4 ordering of
+responses with one ID, which the block relies on for its write-backs.
+
+Pins by Edge
+============
+
+The pins are placed as below (planned, frozen with the outline). The origin is
+the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 26 24
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Layers
+   * - West
+     - ``ret_*``
+     - y 66 to 120
+     - M4, M6
+   * - West
+     - ``rst_n``, ``clk``
+     - y 123, y 126
+     - M4, M6
+   * - West
+     - ``evt_*``
+     - y 130 to 160
+     - M4, M6
+   * - West
+     - ``scan_*``
+     - y 170 to 180
+     - M4, M6
+   * - East
+     - ``disp_*``
+     - y 78 to 174
+     - M4, M6
+   * - East
+     - ``rate_*``
+     - y 180 to 196
+     - M4, M6
+   * - South
+     - ``m_axi_*``, ``aclk``
+     - x 10 to 150
+     - M3, M5
+   * - North
+     - none
+     -
+     -
+
+Event sources and the engines' return path connect on the west, the engines'
+dispatch inputs and the rate consumer on the east, and the AXI4 interconnect
+on the south.
+
+Keep-out
+========
+
+The north-east corner of the block, a square of 25 x 25 um (x 328 to 353, y
+227 to 252), is kept free for the chip's process and thermal monitor. The
+block places no cells and no routing below M5 there. The chip may place the
+monitor and route to it on M1 to M4 in that square.
+
+Power
+=====
+
+The block's supply pins are its M7 straps, VDD and VSS pairs every 10.8 um
+over the whole die. The chip's grid connects to them from M8. The block's
+static drop budget is 3% per rail from its M7 straps down, shared as 1% for
+the top's grid and 2% inside each partition. The chip's drop above M7 is the
+chip's own budget.
+
+Port Timing
+===========
+
+The block's port budgets are given below. Each is the time taken outside the
+block, counted from the mean clock arrival at the block's port registers. The
+block's timing assumes a BUFx2 driver on every input and a 5 fF load on every
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``evt_*``
+     - clk
+     - 0.40
+     - 0.40
+   * - ``ret_*``
+     - clk
+     - 0.50
+     - 0.50
+   * - ``disp_*``
+     - clk
+     -
+     - 0.50
+   * - ``rate_*``
+     - clk
+     -
+     - 0.60
+   * - ``m_axi_*``
+     - aclk
+     - 0.75
+     - 0.75
+   * - every port, scan shift
+     - both at 10 ns
+     - 3.0
+     - 3.0
+
+Scan
+====
+
+The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``: two
+for the scheduler, two for each bank, one for the top's ``clk`` registers and
+one for its ``aclk`` registers. ``scan_en`` selects shift. In functional
+operation it must be held at 0.
+
+Hand-off Views
+==============
+
+The views below are delivered for each revision. The final revision reuses
+the base's outline and pin files unchanged, so its LEF has the same pins. At
+this version no view has been produced yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of ``ccsc_top`` with the partitions and macros merged
+   * - LEF
+     - Abstract of ``ccsc_top``: outline, pins, keep-out and routing
+       obstructions up to M7
+   * - Liberty
+     - Timing model at the slow and fast corners, one written per corner
+   * - Netlist
+     - Verilog netlist of ``ccsc_top`` and the partitions, with scan
+   * - SPEF
+     - Parasitics at the slow and fast corners
+   * - SDC
+     - Constraints of the functional and shift modes
+   * - Outline and pins
+     - The outline and the pin placement files that both revisions share

@@ -1,0 +1,950 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and ordering rules of ccsc_top
+.. ============================================================================
+
+==========================
+enid-ccsc Interface
+==========================
+
+.. sectnum::
+
+Overview
+========
+
+The block takes per-flow congestion events and configuration accesses on one
+128-bit stream, merges the events of each flow into a pending entry, looks up
+the flow's 256-bit record in a four-bank cache and dispatches record and merged
+event to one of 16 microengines. Updated records come back on a credit link and
+the rate field of each goes out on the rate output. Records that are not cached
+are read from context memory, and dirty records are written back, over an AXI4
+manager port.
+
+All ports except ``m_axi_*`` belong to ``clk`` (900 MHz). The ``m_axi_*`` ports
+belong to ``aclk`` (600 MHz, asynchronous to ``clk``). Every input is sampled
+and every output changes at the rising edge of its clock. In this document an
+edge named E\ *n* is the *n*\ -th rising edge of ``clk`` after the edge E0 at
+which an event is accepted.
+
+Ports
+=====
+
+The ports of ``ccsc_top`` are listed below. Every output is driven by a
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 8 57
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - Fabric clock of the AXI4 port, 600 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Reset of the whole block, active low (section 10)
+   * - ``evt_valid``
+     - in
+     - 1
+     - clk
+     - Event stream, valid
+   * - ``evt_ready``
+     - out
+     - 1
+     - clk
+     - Event stream, ready
+   * - ``evt_data``
+     - in
+     - 128
+     - clk
+     - Event or configuration access (section 3)
+   * - ``ret_valid``
+     - in
+     - 1
+     - clk
+     - Record return, valid
+   * - ``ret_engine``
+     - in
+     - 4
+     - clk
+     - Engine that returns the record
+   * - ``ret_data``
+     - in
+     - 256
+     - clk
+     - Updated record (section 5)
+   * - ``ret_credit``
+     - out
+     - 1
+     - clk
+     - One return-buffer credit for each cycle in which it is high
+   * - ``disp_valid``
+     - out
+     - 1
+     - clk
+     - Dispatch, valid for one cycle
+   * - ``disp_engine``
+     - out
+     - 4
+     - clk
+     - Engine that receives the dispatch
+   * - ``disp_data``
+     - out
+     - 384
+     - clk
+     - {record[255:0], merged event[127:0]} (section 4)
+   * - ``rate_valid``
+     - out
+     - 1
+     - clk
+     - Rate output, valid for one cycle
+   * - ``rate_data``
+     - out
+     - 64
+     - clk
+     - Rate update or configuration read response (section 6)
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``, ``m_axi_ar*``, ``m_axi_r*``
+     - both
+     -
+     - aclk
+     - AXI4 manager, 128-bit data, 40-bit address, 4-bit ID (section 7)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 12
+     - both
+     - Scan chain inputs (section 9)
+   * - ``scan_out``
+     - out
+     - 12
+     - both
+     - Scan chain outputs (section 9)
+
+Event Stream
+============
+
+Handshake
+---------
+
+An event is transferred at every rising edge of ``clk`` at which ``evt_valid``
+and ``evt_ready`` are both high. That edge is E0 of the event. ``evt_ready`` is
+a register output and never depends on ``evt_valid`` in the same cycle. The
+block places no rule on ``evt_valid`` or ``evt_data`` between transfers, so a
+source may withdraw or change an event that has not been transferred.
+
+``evt_ready`` is low in the following cases, and is otherwise high:
+
+* during reset, and until the first cycle after the ``clk`` domain leaves
+  reset (section 10.2),
+* from the cycle after a configuration write that starts a drain and flush
+  until the flush has ended (section 8.2),
+* while the ingress holds four events that cannot proceed. An event waits
+  there for a pending-table credit (congestion events), for room in the
+  configuration response queue (configuration reads), or behind a drain.
+
+Events are processed in the order in which they were transferred. An event
+that has been transferred is never dropped, except for the reserved types
+below.
+
+Event Encoding
+--------------
+
+The fields of ``evt_data`` are given below. Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 127:124
+     - Type. 0 ACK, 1 NACK, 2 CNP, 3 ECN mark, 4 RTT sample, 5 timer,
+       8 configuration write, 9 configuration read. Every other value is
+       reserved.
+   * - 123:100
+     - Flow ID, 24 bits, for types 0 to 5. Every value is valid.
+   * - 99:76
+     - PSN, 24 bits, for ACK and NACK
+   * - 15:0
+     - RTT sample, 16 bits unsigned, for type 4
+   * - 123:116
+     - Configuration tag, echoed in the read response (types 8 and 9)
+   * - 115:108
+     - Configuration register word address (types 8 and 9)
+   * - 31:0
+     - Configuration write data (type 8)
+
+An event of a reserved type is dropped at the ingress and counted in
+``CNT_BAD_EVENT``. It takes no pending-table credit and has no other effect.
+
+Merged Event
+------------
+
+The events of one flow that wait for the same dispatch are merged into one
+128-bit payload. The first event sets the payload as in the column
+*allocate*, and each later event *e* changes it as in the column *merge*. The
+counts saturate at 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Bits
+     - Field
+     - Merge
+     - Allocate
+   * - 127:124
+     - Type of the newest event
+     - type of *e*
+     - type of *e*
+   * - 123:100
+     - Flow ID
+     - unchanged
+     - flow of *e*
+   * - 99
+     - Timer seen
+     - OR (type 5)
+     - type is 5
+   * - 98
+     - ECN seen
+     - OR (type 3)
+     - type is 3
+   * - 97
+     - CNP seen
+     - OR (type 2)
+     - type is 2
+   * - 96
+     - NACK seen
+     - OR (type 1)
+     - type is 1
+   * - 95:88
+     - Event count
+     - +1
+     - 1
+   * - 87:80
+     - ACK count
+     - +1 for an ACK
+     - 1 for an ACK, else 0
+   * - 79:72
+     - ECN count
+     - +1 for an ECN mark
+     - 1 for an ECN mark, else 0
+   * - 71:64
+     - CNP count
+     - +1 for a CNP
+     - 1 for a CNP, else 0
+   * - 63:40
+     - Newest PSN
+     - PSN of *e* for ACK or NACK, else unchanged
+     - PSN of *e* for ACK or NACK, else 0
+   * - 39:32
+     - RTT sample count
+     - +1 for an RTT sample
+     - 1 for an RTT sample, else 0
+   * - 31:0
+     - RTT field
+     - {16'h0, sample} for an RTT sample, else unchanged
+     - {16'h0, sample} for an RTT sample, else 0
+
+The bank replaces bits 31:0 at dispatch (section 4.2).
+
+Dispatch
+========
+
+Timing
+------
+
+A dispatch is one cycle with ``disp_valid`` high. ``disp_engine`` names the
+engine and ``disp_data`` carries {record[255:0], merged event[127:0]}. There is
+no ready signal. The block dispatches only to an engine that holds no
+dispatched record, so the engine is idle. At most one dispatch is sent per
+cycle. The engine is chosen round robin among the free engines, and the order
+of dispatches of different flows is free.
+
+The hit latency is the number of ``clk`` cycles from the edge E0 at which an
+event is accepted to the edge at which its dispatch is loaded into the
+``disp_`` register. ``disp_valid`` is therefore first seen high at the edge
+after that. For an event that allocates a new entry and hits in the cache, with
+no other traffic, the latency is 9 cycles for the base revision and 10 cycles
+for the final revision. The requirement is at most 11.
+
+Dispatch Content
+----------------
+
+``disp_data[383:128]`` is the flow's record as the cache holds it at the
+look-up, which includes every accepted return of the flow (section 11.2).
+``disp_data[127:0]`` is the merged event, with bits 31:0 replaced as follows.
+
+* Base revision. If the RTT sample count (bits 39:32) is not zero, bits 31:0
+  keep the newest raw sample, {16'h0, sample}. Otherwise they are
+  {16'h0, record[79:64]}, the record's newest RTT sample.
+* Final revision. Bits 31:16 are the unsigned minimum of the record's eight
+  RTT samples *s0* to *s7*. Bits 15:0 are the signed gradient
+  ((*s0* + *s1* + *s2* + *s3*) - (*s4* + *s5* + *s6* + *s7*)) shifted right
+  arithmetically by 4 bits and saturated to 16 bits. The result always lies in
+  -16384 to 16383, so the saturation never acts.
+
+A record whose fill had a read error carries type 4'hF ("record invalid") in
+bits 127:124 of every dispatch until an engine has returned the record once
+(section 7.4).
+
+The record is laid out as follows. Context memory holds the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 255:224
+     - Rate, 32 bits
+   * - 223:192
+     - Window, 32 bits
+   * - 191:64
+     - RTT history, sample *k* (16 bits unsigned) at [64+16\ *k*\ +15 :
+       64+16\ *k*], *k* = 0 newest to 7 oldest
+   * - 63:32
+     - ECN history, defined by the engines
+   * - 31:0
+     - Defined by the engines
+
+Flow Rules
+----------
+
+The dispatches seen at the port follow these rules.
+
+* Each accepted congestion event is carried by exactly one dispatch of its
+  flow. The event count of a dispatch gives the number of events it carries,
+  up to the saturation at 255.
+* A flow has at most one dispatch outstanding. A dispatch of flow F is sent
+  only after the return of F's previous dispatch has been accepted.
+* Every event carried by a dispatch of F was accepted after every event
+  carried by F's previous dispatch.
+
+Which of two successive dispatches carries an event that arrives while its
+flow is being issued depends on the cycle (section 11.1). The testbench checks
+the counts and the order for every flow, and the exact split for uncontended
+hits.
+
+Record Return
+=============
+
+Credits
+-------
+
+An engine may start a return only with a credit. The engines share one return
+buffer of 8 slots and hold one credit count between them. After reset the
+engines hold no credit, and the block raises ``ret_credit`` in each of the
+first 8 cycles after the ``clk`` domain leaves reset, which gives 8 credits.
+After that, ``ret_credit`` is high for one cycle each time a slot is freed. A
+return is one cycle with ``ret_valid`` high, and uses one credit.
+
+Acceptance
+----------
+
+The return buffer processes its returns in arrival order, one per cycle. A
+return whose engine holds a dispatched record is accepted, which has the
+following effects.
+
+* The record is written to the flow's cache line and the line becomes dirty.
+* The engine's lock is released, and the engine may get a new dispatch.
+* A rate update {flow, ret_data[255:224]} is queued for the rate output.
+* ``CNT_RETURNS`` counts the return, and the slot is freed with one
+  ``ret_credit`` pulse.
+
+A return whose engine holds no dispatched record is dropped. The same applies
+to a second return from one engine with no dispatch between the two. The
+return is counted in ``CNT_RET_DROPS``, its slot is freed with one
+``ret_credit`` pulse, and no cache line, lock or rate output changes.
+
+A return sent without a credit while the input register and all 8 slots are
+full is dropped and counted in ``CNT_RET_DROPS``. It gives no ``ret_credit``
+pulse.
+
+The head of the buffer waits while the update queue of its bank is full or the
+rate output queue is full, and later returns wait behind it.
+
+Timing
+------
+
+With an engine that returns 4 cycles after it sees ``disp_valid``, the return
+loop is as follows for the base revision. The dispatch is loaded at E9 and
+seen by the engine at E10. The return is sampled at E14, accepted in the cycle
+that ends at E15, and the engine can take a new flow at E16. An engine is thus
+held for 13 cycles a dispatch (14 for the final revision), and 16 engines
+sustain one dispatch per cycle.
+
+Rate Output
+===========
+
+``rate_valid`` is high for one cycle per word. The two kinds of word are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Bits
+     - Rate update
+     - Configuration read response
+   * - 63:62
+     - 2'b01
+     - 2'b10 data, 2'b11 error (unmapped address)
+   * - 61:56
+     - 0
+     - 0
+   * - 55:32
+     - Flow ID
+     - 55:48 tag, 47:40 register word address, 39:32 zero
+   * - 31:0
+     - Rate, record[255:224] of the accepted return
+     - Read data, 0 on error
+
+Rate updates leave in the order in which their returns were accepted, and
+responses in the order of their reads. When both kinds wait, the output
+alternates between them, so a response at the head of its queue waits behind
+at most one rate update. A configuration read accepted at E0, with no rate
+update waiting, is loaded into the ``rate_`` register at E3.
+
+AXI4 Manager Port
+=================
+
+Signals
+-------
+
+The AXI4 port carries the following signals. Signals of AXI4 not listed here
+are not ports of the block (section 4 of the integration notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Signals
+     - Values
+   * - ``m_axi_arvalid``, ``arready``, ``arid[3:0]``, ``araddr[39:0]``,
+       ``arlen[7:0]``, ``arsize[2:0]``, ``arburst[1:0]``
+     - ``arid`` = {bank, miss slot}, ``arlen`` = 1, ``arsize`` = 4,
+       ``arburst`` = INCR
+   * - ``m_axi_rvalid``, ``rready``, ``rid[3:0]``, ``rdata[127:0]``,
+       ``rresp[1:0]``, ``rlast``
+     - Two beats a burst
+   * - ``m_axi_awvalid``, ``awready``, ``awid[3:0]``, ``awaddr[39:0]``,
+       ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``
+     - ``awid`` = {bank, 2'b00}, ``awlen`` = 1, ``awsize`` = 4,
+       ``awburst`` = INCR
+   * - ``m_axi_wvalid``, ``wready``, ``wdata[127:0]``, ``wstrb[15:0]``,
+       ``wlast``
+     - ``wstrb`` all ones, ``wlast`` on the second beat
+   * - ``m_axi_bvalid``, ``bready``, ``bid[3:0]``, ``bresp[1:0]``
+     -
+
+Every burst moves one record of 32 bytes. The record of flow F lies at byte
+address CTX_BASE + F x 32, modulo 2\ :sup:`40`. Beat 0 carries record[127:0]
+and beat 1 carries record[255:128]. The block keeps the AXI4 rules on the
+manager side. VALID never waits for READY, and a VALID signal stays high with
+its payload unchanged until the transfer.
+
+Reads
+-----
+
+A miss that is not served from the victim buffer issues one read burst. Each
+bank has at most 4 reads outstanding, one per miss slot, so the port has at
+most 16, each with its own ID. Read data of different IDs may interleave, and
+the block accepts it. The block relies on the subordinate to give exactly two
+beats per burst with ``rlast`` on the second. ``rready`` is high while the read
+data queue has room.
+
+Writes
+------
+
+A dirty record that leaves the cache is written back in one write burst. All
+write-backs of a bank use one AWID, so AXI4 completes them in issue order,
+and two write-backs of one flow reach memory in the order in which they were
+made. Each bank has at most 2 writes outstanding (its victim buffer), so the
+port has at most 8. The write data follow the order of the addresses. ``AW``
+and ``W`` are driven from separate queues, and neither waits for the other's
+handshake. ``bready`` is high while the response queue has room.
+
+Errors
+------
+
+A read burst with a response other than OKAY on either beat is counted once in
+``CNT_AXI_RD_ERR``. The record is written to the cache as received and marked
+with a read error (tag state bit 11). Every dispatch from that line carries
+type 4'hF while the line is clean. A return from the engine makes the line
+dirty and ends the marking.
+
+A write burst with a response other than OKAY is counted in
+``CNT_AXI_WR_ERR``. It is not repeated, and its victim buffer entry is freed.
+Context memory then keeps the older copy of that record.
+
+The block does not check the subordinate for protocol faults. A response with
+an ID that has no outstanding transfer has no defined outcome.
+
+Reset
+-----
+
+``rst_n`` is also the reset of the AXI4 interface, and the interconnect must be
+reset with the block. While either clock domain is in reset the block drives
+``arvalid``, ``awvalid`` and ``wvalid`` low and holds ``rready`` and
+``bready`` low. No request is issued until both domains have left reset
+(section 10).
+
+Configuration Registers
+=======================
+
+Access
+------
+
+A configuration access is an event of type 8 (write) or 9 (read) on the event
+stream, and takes effect in stream order. A write produces no response. A read
+produces one response on the rate output, with the tag and address of the
+read. Every register is 32 bits wide and addressed by word. Reserved bits read
+0 and ignore writes.
+
+The registers are listed below. Every register resets to the value shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 52
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ID
+     - RO
+     - 0xCC5C0100
+     - Block identification
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - Bit 0 FLUSH. Writing 1 starts a drain and flush. Reads 1 while one is
+       in progress. Other bits reserved.
+   * - 0x02
+     - CTX_BASE_LO
+     - RW
+     - 0
+     - Bits 31:5 are context base address bits 31:5. Bits 4:0 read 0.
+   * - 0x03
+     - CTX_BASE_HI
+     - RW
+     - 0
+     - Bits 7:0 are context base address bits 39:32. Other bits reserved.
+   * - 0x04
+     - STATUS
+     - RO
+     - 0
+     - Bit 0 drain and flush in progress. Bits 31:16 engines that hold a
+       dispatched record, one bit per engine.
+   * - 0x08
+     - CNT_EVENTS
+     - RO
+     - 0
+     - Congestion events accepted (types 0 to 5)
+   * - 0x09
+     - CNT_MERGES
+     - RO
+     - 0
+     - Events merged into a pending entry
+   * - 0x0A
+     - CNT_DISPATCHES
+     - RO
+     - 0
+     - Dispatches sent
+   * - 0x0B
+     - CNT_RETURNS
+     - RO
+     - 0
+     - Returns accepted
+   * - 0x0C
+     - CNT_RET_DROPS
+     - RO
+     - 0
+     - Returns dropped (section 5.2)
+   * - 0x0D
+     - CNT_MISSES
+     - RO
+     - 0
+     - AXI read bursts issued
+   * - 0x0E
+     - CNT_WRITEBACKS
+     - RO
+     - 0
+     - AXI write bursts issued
+   * - 0x0F
+     - CNT_AXI_RD_ERR
+     - RO
+     - 0
+     - Read bursts with a response other than OKAY
+   * - 0x10
+     - CNT_AXI_WR_ERR
+     - RO
+     - 0
+     - Write bursts with a response other than OKAY
+   * - 0x11
+     - CNT_CFG_ERR
+     - RO
+     - 0
+     - Accesses to unmapped addresses, and writes to RO registers
+   * - 0x12
+     - CNT_BAD_EVENT
+     - RO
+     - 0
+     - Events of a reserved type
+
+Every counter is 32 bits and wraps. A read returns the value at the cycle in
+which the read is decoded, one cycle after its E0. Events, returns and AXI
+transfers that complete in the few cycles before that may or may not be
+included, so the order between a counter read and the traffic just ahead of
+it is free. A read after the block has been idle for 16 cycles returns exact
+counts.
+
+A read of an unmapped address returns an error response (kind 2'b11, data 0)
+and counts in ``CNT_CFG_ERR``. A write to an unmapped address or to an RO
+register counts in ``CNT_CFG_ERR`` and changes nothing. A write of CTRL with
+bit 0 clear changes nothing.
+
+Drain and Flush
+---------------
+
+A write of CTX_BASE_LO or CTX_BASE_HI, whatever its value, or of CTRL with bit
+0 set starts a drain and flush. The ingress holds every later event,
+configuration accesses included, and the block proceeds as follows.
+
+#. Drain. The block waits until the pending table is empty and every engine
+   has returned its record, then until every bank queue, dispatch queue and
+   bank pipeline is empty.
+#. Flush. Each bank writes back every dirty line and invalidates every line,
+   then waits until every write is acknowledged. No line is pinned during the
+   flush, because the drain has taken every return.
+#. Apply. A written base takes effect, and the ingress resumes.
+
+Events accepted before the write are processed with the old base, and their
+write-backs go to the old table. Events accepted after the write are
+processed with the new base. The drain waits for every engine without a time
+limit, so an engine that never returns its record stops the block.
+
+A read behind the write is held until the flush has ended, so CTRL bit 0 and
+STATUS bit 0 read 0 from the event stream. The response to the first read
+after the write marks the end of the flush. A read of CTX_BASE_LO or
+CTX_BASE_HI behind the write returns the new value.
+
+Scan
+====
+
+The scan ports serve the scan shift mode only, with ``scan_en`` high and both
+clocks at 10 ns. In functional operation ``scan_en`` must be 0. The 12 chains
+are assigned as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Chain
+     - Registers
+   * - 1:0
+     - Scheduler
+   * - 3:2
+     - Bank 0
+   * - 5:4
+     - Bank 1
+   * - 7:6
+     - Bank 2
+   * - 9:8
+     - Bank 3
+   * - 10
+     - Top, ``clk`` domain
+   * - 11
+     - Top, ``aclk`` domain
+
+The contents of a shift are not defined. A reset after a shift leaves the
+block in the same state as any other reset (section 10.1).
+
+Reset
+=====
+
+What a Reset Does
+-----------------
+
+``rst_n`` resets both clock domains. A reset has the following outcome.
+
+* Every cache line is invalid, whatever the tag and data macros hold,
+  including after a scan shift. The first look-up of every flow misses.
+* The pending table, the locks, the engine table, every queue, the miss and
+  victim buffers and the return buffer are empty. Events, returns and
+  dispatches in flight are discarded.
+* Records that were dirty in the cache are lost. Context memory keeps the last
+  copy written back. To keep every record, write CTRL bit 0 before the reset
+  and wait for the response of a read behind it.
+* The configuration registers and counters take their reset values.
+* The engines must be reset with the block. They start with no credit and
+  hold no dispatched record, so no return from before the reset reaches the
+  cache.
+
+Timing
+------
+
+``rst_n`` is synchronised into each clock domain. It must stay low for at
+least 16 cycles of ``aclk`` with both clocks running. While the ``clk`` domain
+is in reset no port of it accepts a transfer. ``evt_ready`` is low and
+``ret_credit`` gives no credit. ``evt_ready`` rises, and the 8 ``ret_credit``
+pulses start, in the first cycle after the ``clk`` domain leaves reset, which
+is after the third or fourth rising edge of ``clk`` that follows the rise of
+``rst_n``. An event or a return may be sent in that first cycle. The AXI4 port
+issues no request until both domains have left reset. Events accepted before
+that are processed, and their misses wait.
+
+A Reset of One Clock Domain
+---------------------------
+
+The block has one reset input for both clock domains. Both synchronisers take
+``rst_n``, so a reset of one domain alone cannot happen from the pins while
+both clocks run. For completeness, its outcome would be the following.
+
+* ``clk`` domain alone. The cache and the tables would restart empty while the
+  ``aclk`` side of the crossing kept its queues, its outstanding transfers and
+  their beats. Those beats could then be taken as fills of new misses with the
+  same IDs, and a stale record would reach the cache.
+* ``aclk`` domain alone. The AXI4 side would lose its outstanding transfers
+  while the banks still waited for their fills and acknowledgements. Those miss
+  slots and victim entries would never free, and every flow that needs them
+  would stop.
+
+To exclude both, each side of every clock-domain crossing is held in reset
+until the other domain has also been seen in reset, and only then cleared.
+
+Ordering and Collision Rules
+============================
+
+Scheduler
+---------
+
+The cases in which requests meet on one flow, entry or engine have the
+following outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two events of one flow in consecutive cycles, or any later event of a
+       flow whose entry has not been issued
+     - The later event merges into the entry. One dispatch carries both.
+   * - Event of flow F while F holds an engine and has no pending entry
+     - A new entry waits until F's return is accepted, and is then dispatched
+       with the record that the return wrote.
+   * - Event of F matched in the cycle in which F's lock is released (the
+       cycle after the return is accepted)
+     - The event sees the lock as released. It merges into F's waiting entry,
+       which becomes ready, or allocates a ready entry. A flow is never left
+       with a waiting entry and no lock.
+   * - Event of F matched in the cycle in which F's entry is issued, or one
+       cycle before
+     - The issue carries the event. Its count is in that dispatch.
+   * - Event of F matched after F's entry was issued
+     - A new entry waits for F's next dispatch.
+   * - A merge and an issue need the payload read port in one cycle
+     - The merge reads first and the issue waits. A merge into the entry
+       merged in the cycle before needs no read. While an issue waits, the
+       scheduler returns no pending-table credits, so the stream stops within
+       the credits that the ingress holds. An issue waits at most
+       PEND_ENTRIES + 4 cycles.
+   * - Pending table full
+     - Congestion events wait in the ingress and ``evt_ready`` falls. No event
+       is lost.
+   * - Several ready entries, or several free engines
+     - Round robin over each. The order is free.
+
+Banks
+-----
+
+The cases in which operations meet on one bank, line or buffer have the
+following outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An issue and an update reach one bank's input queue in one cycle
+     - The update goes first.
+   * - An update of F and a later issue of F
+     - The update enters the bank's in-order queue before F's lock is
+       released, so the issue's look-up follows it and the dispatch carries
+       the returned record.
+   * - A look-up for a line that a miss has chosen as its victim
+     - Cannot hit. From the miss's look-up on, the way is marked filling and
+       its hits are masked.
+   * - A miss to a set whose four ways are pinned or filling, or whose dirty
+       victim finds the victim buffer full
+     - The miss waits in its miss buffer entry and retries when a way or a
+       buffer entry frees. It is dispatched after its fill.
+   * - A miss to a flow whose record is in the victim buffer (write-back not
+       yet acknowledged)
+     - Filled from the newest copy in the buffer, with no AXI read.
+   * - The acknowledge of a write-back and a miss of that flow in one cycle
+     - Filled from the buffer or read from memory. Both give the same record,
+       and the order is free.
+   * - Two write-backs of one flow outstanding
+     - Same AWID, completed in order. Memory ends with the newer record.
+   * - A fill and new operations for the bank
+     - The fill takes the pipeline slot (``in_ready`` low). The filled line is
+       pinned from the fill on, so no other miss can take it before its
+       replay, which hits and dispatches.
+   * - A fifth miss in one bank
+     - Cannot occur. The scheduler holds 4 miss credits per bank, and a fifth
+       issue to the bank waits in the pending table.
+   * - Two operations on one line in consecutive pipeline slots
+     - The second sees the first's changes of valid, dirty, pin, filling and
+       replacement state.
+
+Return Path and Outputs
+-----------------------
+
+The cases in which returns, dispatches and outputs meet have the following
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Return from an engine that holds no dispatched record
+     - Dropped and counted, one ``ret_credit`` pulse (section 5.2).
+   * - Return without a credit while the buffer is full
+     - Dropped and counted, no ``ret_credit`` pulse.
+   * - Return processed in the cycle in which its engine is dispatched to
+     - The dispatch sets the engine's entry and the return is judged on the
+       entry before it, so the return is dropped. An engine cannot return
+       before it has seen its dispatch.
+   * - Return at the head while its bank's update queue or the rate queue is
+       full
+     - The head waits, and later returns wait behind it in order.
+   * - A rate update and a configuration response in one cycle
+     - They alternate (section 6).
+
+Configuration
+-------------
+
+The cases in which configuration accesses meet traffic have the following
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Configuration write and events
+     - Stream order. A write that starts a drain holds every later event.
+   * - Counter read and traffic in flight
+     - The order is free (section 8.1).
+   * - Configuration read while the response queue is full
+     - The read, and every event behind it, waits in the ingress.
+   * - Two drain-starting writes in a row
+     - Two drains and flushes, one after the other. The second finds the cache
+       empty.
+   * - Events during a drain and flush
+     - Wait in the ingress and are processed with the new base.
+
+Ordering and Error Rules
+------------------------
+
+The six ordering and error rules of the block are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 48 20
+
+   * - No.
+     - Rule
+     - Outcome
+     - Bench run
+   * - 1
+     - A re-issue reads the record of the flow's last return.
+     - The update is in the bank's in-order queue before the lock is
+       released, so every later look-up of the flow follows it.
+     - workload, random
+   * - 2
+     - A miss to a flow in the victim buffer or in an unacknowledged write.
+     - Served from the newest buffer copy. No read of an address is
+       outstanding while a write to it is.
+     - thrash
+   * - 3
+     - Consecutive events, an event with a release, an issue with a merge.
+     - Merge, ready entry, issue carries the merge (section 11.1).
+     - merge
+   * - 4
+     - Return without dispatch, unmapped access, AXI error.
+     - Sections 5.2, 8.1 and 7.4, each with its counter. A dropped return
+       frees its credit.
+     - reterr, config, axierr
+   * - 5
+     - Configuration order, base change, flush.
+     - Stream order. The base changes after the drain and flush, with later
+       events held (section 8.2).
+     - config
+   * - 6
+     - After reset, and after scan shift and reset, every line invalid.
+     - Valid bits are flops cleared by reset. The macros' contents are never
+       read as a hit.
+     - unknown, reset
+
+Cases Settled in the Second Review
+----------------------------------
+
+Four cases were settled after the first design review. Each has the outcome
+given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Two write-backs of one flow could reach memory in the wrong order when
+       they carried different IDs.
+     - Every write-back of a bank uses one AWID, so they complete in order. A
+       miss is filled from the newest victim copy, never an older one.
+     - thrash
+   * - The pin started at dispatch and ended at the update write, so a miss in
+       between could take the line as its victim.
+     - The pin is set by the look-up that hits (or by the fill that serves a
+       miss), and cleared with the dirty bit from the held index of the
+       update.
+     - pinned, thrash
+   * - After a reset, an engine's return from before the reset could be
+       stored as another flow's record.
+     - The engines are reset with the block and never return earlier work.
+       They start with no credit and get 8 ``ret_credit`` pulses after the
+       ``clk`` domain leaves reset.
+     - reset
+   * - A base change could send earlier flows' records to the new table.
+     - The block drains and flushes before the base changes, and holds later
+       events at the ingress.
+     - config
