@@ -1,0 +1,1270 @@
+// ============================================================================
+// ccsc_tb.sv
+// Self-checking top-level testbench of ccsc_top
+// ============================================================================
+// One run a +test= name. Stimulus is generated here; the reference model,
+// the engine model and the AXI memory model check every transfer. A run ends
+// with BENCH PASS or BENCH FAIL.
+
+`timescale 1ns/1ps
+
+module ccsc_tb;
+
+  import ccsc_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and reset
+  // --------------------------------------------------------------------------
+
+  real    period_ns = 1.111;
+  real    aperiod_ns = 1.666;
+  logic   clk = 0;
+  logic   aclk = 0;
+  logic   rst_n = 0;
+  longint cyc = 0;
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high) clk = 1'b1;
+      #(period_ns - high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(0.317);
+    forever begin
+      #(aperiod_ns / 2.0) aclk = ~aclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design and models
+  // --------------------------------------------------------------------------
+
+  logic          evt_valid = 0;
+  wire           evt_ready;
+  logic [127:0]  evt_data = 0;
+  wire           ret_valid;
+  wire  [3:0]    ret_engine;
+  wire  [255:0]  ret_data;
+  wire           ret_credit;
+  wire           disp_valid;
+  wire  [3:0]    disp_engine;
+  wire  [383:0]  disp_data;
+  wire           rate_valid;
+  wire  [63:0]   rate_data;
+
+  wire           m_axi_awvalid;
+  wire           m_axi_awready;
+  wire  [3:0]    m_axi_awid;
+  wire  [39:0]   m_axi_awaddr;
+  wire  [7:0]    m_axi_awlen;
+  wire  [2:0]    m_axi_awsize;
+  wire  [1:0]    m_axi_awburst;
+  wire           m_axi_wvalid;
+  wire           m_axi_wready;
+  wire  [127:0]  m_axi_wdata;
+  wire  [15:0]   m_axi_wstrb;
+  wire           m_axi_wlast;
+  wire           m_axi_bvalid;
+  wire           m_axi_bready;
+  wire  [3:0]    m_axi_bid;
+  wire  [1:0]    m_axi_bresp;
+  wire           m_axi_arvalid;
+  wire           m_axi_arready;
+  wire  [3:0]    m_axi_arid;
+  wire  [39:0]   m_axi_araddr;
+  wire  [7:0]    m_axi_arlen;
+  wire  [2:0]    m_axi_arsize;
+  wire  [1:0]    m_axi_arburst;
+  wire           m_axi_rvalid;
+  wire           m_axi_rready;
+  wire  [3:0]    m_axi_rid;
+  wire  [127:0]  m_axi_rdata;
+  wire  [1:0]    m_axi_rresp;
+  wire           m_axi_rlast;
+  wire  [11:0]   scan_out;
+
+  wire           ar_note;
+  wire  [39:0]   ar_note_addr;
+  wire           rd_note;
+  wire  [39:0]   rd_note_addr;
+  wire  [255:0]  rd_note_data;
+  wire           rd_note_err;
+  wire           aw_note;
+  wire  [39:0]   aw_note_addr;
+  wire           wr_note;
+  wire  [39:0]   wr_note_addr;
+  wire  [255:0]  wr_note_data;
+  wire           wr_note_err;
+
+  ccsc_top dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .evt_valid     (evt_valid),
+    .evt_ready     (evt_ready),
+    .evt_data      (evt_data),
+    .ret_valid     (ret_valid),
+    .ret_engine    (ret_engine),
+    .ret_data      (ret_data),
+    .ret_credit    (ret_credit),
+    .disp_valid    (disp_valid),
+    .disp_engine   (disp_engine),
+    .disp_data     (disp_data),
+    .rate_valid    (rate_valid),
+    .rate_data     (rate_data),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .scan_en       (1'b0),
+    .scan_in       (12'h000),
+    .scan_out      (scan_out)
+  );
+
+  ccsc_engine_model u_eng (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cyc         (cyc),
+    .disp_valid  (disp_valid),
+    .disp_engine (disp_engine),
+    .disp_data   (disp_data),
+    .ret_credit  (ret_credit),
+    .ret_valid   (ret_valid),
+    .ret_engine  (ret_engine),
+    .ret_data    (ret_data)
+  );
+
+  ccsc_axi_mem u_mem (
+    .aclk         (aclk),
+    .rst_n        (rst_n),
+    .awvalid      (m_axi_awvalid),
+    .awready      (m_axi_awready),
+    .awid         (m_axi_awid),
+    .awaddr       (m_axi_awaddr),
+    .awlen        (m_axi_awlen),
+    .awsize       (m_axi_awsize),
+    .awburst      (m_axi_awburst),
+    .wvalid       (m_axi_wvalid),
+    .wready       (m_axi_wready),
+    .wdata        (m_axi_wdata),
+    .wstrb        (m_axi_wstrb),
+    .wlast        (m_axi_wlast),
+    .bvalid       (m_axi_bvalid),
+    .bready       (m_axi_bready),
+    .bid          (m_axi_bid),
+    .bresp        (m_axi_bresp),
+    .arvalid      (m_axi_arvalid),
+    .arready      (m_axi_arready),
+    .arid         (m_axi_arid),
+    .araddr       (m_axi_araddr),
+    .arlen        (m_axi_arlen),
+    .arsize       (m_axi_arsize),
+    .arburst      (m_axi_arburst),
+    .rvalid       (m_axi_rvalid),
+    .rready       (m_axi_rready),
+    .rid          (m_axi_rid),
+    .rdata        (m_axi_rdata),
+    .rresp        (m_axi_rresp),
+    .rlast        (m_axi_rlast),
+    .ar_note      (ar_note),
+    .ar_note_addr (ar_note_addr),
+    .rd_note      (rd_note),
+    .rd_note_addr (rd_note_addr),
+    .rd_note_data (rd_note_data),
+    .rd_note_err  (rd_note_err),
+    .aw_note      (aw_note),
+    .aw_note_addr (aw_note_addr),
+    .wr_note      (wr_note),
+    .wr_note_addr (wr_note_addr),
+    .wr_note_data (wr_note_data),
+    .wr_note_err  (wr_note_err)
+  );
+
+  ccsc_ref_model u_ref (
+    .clk          (clk),
+    .aclk         (aclk),
+    .rst_n        (rst_n),
+    .cyc          (cyc),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .evt_data     (evt_data),
+    .ret_valid    (ret_valid),
+    .ret_engine   (ret_engine),
+    .ret_data     (ret_data),
+    .ret_credit   (ret_credit),
+    .disp_valid   (disp_valid),
+    .disp_engine  (disp_engine),
+    .disp_data    (disp_data),
+    .rate_valid   (rate_valid),
+    .rate_data    (rate_data),
+    .ar_note      (ar_note),
+    .ar_note_addr (ar_note_addr),
+    .rd_note      (rd_note),
+    .rd_note_addr (rd_note_addr),
+    .rd_note_data (rd_note_data),
+    .rd_note_err  (rd_note_err),
+    .aw_note      (aw_note),
+    .aw_note_addr (aw_note_addr),
+    .wr_note      (wr_note),
+    .wr_note_addr (wr_note_addr),
+    .wr_note_data (wr_note_data),
+    .wr_note_err  (wr_note_err)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  string  test = "workload";
+  int     seed = 1;
+  int     bench_errors = 0;
+  longint watchdog_cycles = 400000;
+  bit     abort_send = 0;
+  logic [7:0]  tag_next = 0;
+  logic [23:0] psn_next = 24'h000100;
+
+  function automatic int total_errors();
+    return bench_errors + u_ref.errors + u_eng.errors + u_mem.errors;
+  endfunction
+
+  task automatic fail(input string text);
+    bench_errors++;
+    $display("ERROR %0.3f ns cycle %0d [bench] %s", $realtime, cyc, text);
+  endtask
+
+  task automatic finish_run();
+    u_ref.summary();
+    $display("engines: %0d dispatches seen, at most %0d engines busy at once; %0d returns sent", u_eng.dispatches,
+             u_eng.most_busy, u_eng.sent);
+    $display("axi: %0d reads, %0d writes, at most %0d reads and %0d writes outstanding; %0d responses reordered across IDs, %0d read bursts overtaken; %0d records written back again, %0d of them while the earlier write was outstanding",
+             u_mem.ar_count, u_mem.aw_count, u_mem.max_rd_outstanding, u_mem.max_wr_outstanding, u_mem.reordered_b,
+             u_mem.interleaved_r, u_mem.rewrites, u_mem.same_addr_writes);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", total_errors(), test);
+    end
+    $finish;
+  endtask
+
+  // stop early once the run is clearly broken
+  always @(posedge clk) begin
+    if (total_errors() >= 25) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+    if (cyc > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      u_ref.show_waiting();
+      finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus tasks
+  // --------------------------------------------------------------------------
+
+  // Called between clock edges. Verilator resumes a waiting task after the
+  // edge's nonblocking updates, so all stimulus moves on the falling edge,
+  // where evt_ready shows what the next rising edge samples.
+  task automatic send(input logic [127:0] data);
+    evt_valid = 1'b1;
+    evt_data = data;
+    while (evt_ready !== 1'b1 && !abort_send) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    evt_valid = 1'b0;
+    evt_data = {4{scramble(cyc[31:0])}};
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic logic [127:0] ev(input logic [3:0] kind, input logic [23:0] flow);
+    logic [31:0] noise;
+    psn_next = psn_next + 24'd1;
+    noise = scramble({psn_next, kind, 4'h0});
+    return make_event(kind, flow, psn_next, noise[15:0]);
+  endfunction
+
+  function automatic logic [3:0] random_kind();
+    int draw;
+    draw = int'($urandom % 100);
+    if (draw < 45) return T_ACK;
+    if (draw < 55) return T_NACK;
+    if (draw < 65) return T_CNP;
+    if (draw < 77) return T_ECN;
+    if (draw < 92) return T_RTT;
+    return T_TIMER;
+  endfunction
+
+  task automatic cfg_write(input logic [7:0] addr, input logic [31:0] value);
+    send(make_cfg(1'b1, tag_next, addr, value));
+    tag_next = tag_next + 8'd1;
+  endtask
+
+  task automatic cfg_read(input logic [7:0] addr, input int mode, input logic [31:0] value);
+    u_ref.expect_cfg(tag_next, mode, value);
+    send(make_cfg(1'b0, tag_next, addr, 32'h0));
+    tag_next = tag_next + 8'd1;
+  endtask
+
+  task automatic set_base(input logic [39:0] base);
+    cfg_write(R_BASE_HI, {24'h0, base[39:32]});
+    cfg_write(R_BASE_LO, base[31:0]);
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    abort_send = 1;
+    evt_valid = 1'b0;
+    #(0.291);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    #(0.437);
+    rst_n = 1'b1;
+    abort_send = 0;
+  endtask
+
+  task automatic start_run(input logic [39:0] base);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    @(negedge clk);
+    set_base(base);
+  endtask
+
+  // everything accepted is dispatched, returned and reported, and AXI is idle
+  task automatic wait_quiet(input int timeout, input string what);
+    longint start;
+    int stable;
+    start = cyc;
+    stable = 0;
+    while (stable < 150) begin
+      @(negedge clk);
+      if (u_ref.quiet() && u_mem.rd_outstanding == 0 && u_mem.wr_outstanding == 0) begin
+        stable++;
+      end else begin
+        stable = 0;
+      end
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: work still open after %0d cycles (%0d AXI reads and %0d writes outstanding)", what, timeout,
+                       u_mem.rd_outstanding, u_mem.wr_outstanding));
+        u_ref.show_waiting();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dispatch(input logic [23:0] flow, input int previous, input int timeout, input string what);
+    longint start;
+    start = cyc;
+    while (u_ref.dispatches_of(flow) <= previous) begin
+      @(negedge clk);
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: flow %h not dispatched within %0d cycles", what, flow, timeout));
+        u_ref.show_waiting();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_running(input logic [23:0] flow, input int timeout, input string what);
+    longint start;
+    start = cyc;
+    while (u_ref.engine_of(flow) < 0) begin
+      @(negedge clk);
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: flow %h not running after %0d cycles", what, flow, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // every counter against the model, in quiet
+  task automatic check_counters(input string what);
+    logic [7:0] counters [11];
+    counters = '{R_EVENTS, R_MERGES, R_DISPATCHES, R_RETURNS, R_RET_DROPS, R_MISSES, R_WRITEBACKS,
+                 R_AXI_RD_ERR, R_AXI_WR_ERR, R_CFG_ERR, R_BAD_EVENT};
+    wait_quiet(20000, what);
+    cfg_read(R_STATUS, CHECK_EXACT, 32'h0);
+    cfg_read(R_ID, CHECK_EXACT, ID_VALUE);
+    for (int i = 0; i < 11; i++) begin
+      cfg_read(counters[i], CHECK_MODEL, 32'h0);
+    end
+    wait_quiet(5000, what);
+    if (u_eng.credits != RET_DEPTH || u_eng.pulses != RET_DEPTH + u_eng.sent) begin
+      fail($sformatf("%s: the engines hold %0d return credits (%0d pulses for %0d returns), not %0d",
+                     what, u_eng.credits, u_eng.pulses, u_eng.sent, RET_DEPTH));
+    end
+    $display("%s: counters, STATUS and return credits checked against the model", what);
+  endtask
+
+  // write back and invalidate everything, then compare memory with the model
+  task automatic flush_and_check(input string what);
+    cfg_write(R_CTRL, 32'h1);
+    cfg_read(R_CTRL, CHECK_EXACT, 32'h0);
+    wait_quiet(30000, what);
+    check_counters(what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: spread hits, throughput and hit latency
+  // --------------------------------------------------------------------------
+
+  logic [23:0] work [256];
+
+  function automatic logic [3:0] workload_kind(input int i);
+    if (i % 16 == 5) return T_RTT;
+    if (i % 16 == 9) return T_ECN;
+    if (i % 32 == 13) return T_CNP;
+    if (i % 64 == 17) return T_NACK;
+    if (i % 128 == 33) return T_TIMER;
+    return T_ACK;
+  endfunction
+
+  task automatic measure_rate(input int events, input int skip, input int window,
+                              output real events_rate, output real dispatch_rate);
+    longint c0;
+    longint c1;
+    longint e0;
+    longint e1;
+    longint d0;
+    longint d1;
+    fork
+      begin
+        for (int i = 0; i < events; i++) begin
+          send(ev(workload_kind(i), work[i % 256]));
+        end
+      end
+      begin
+        while (u_ref.cnt_events < skip) begin
+          @(negedge clk);
+        end
+        c0 = cyc;
+        e0 = u_ref.cnt_events;
+        d0 = u_ref.cnt_dispatches;
+        repeat (window) @(negedge clk);
+        c1 = cyc;
+        e1 = u_ref.cnt_events;
+        d1 = u_ref.cnt_dispatches;
+      end
+    join
+    events_rate = real'(e1 - e0) * 1000.0 / real'(c1 - c0);
+    dispatch_rate = real'(d1 - d0) * 1000.0 / real'(c1 - c0);
+  endtask
+
+  task automatic test_workload();
+    real events_rate;
+    real dispatch_rate;
+    real fast_events;
+    real fast_dispatch;
+    int reads_before;
+    for (int i = 0; i < 256; i++) begin
+      work[i] = make_flow(i % 4, i / 4, 16'h0100 + i);
+    end
+    u_mem.configure(8, 16, 8, 16, 100, 0, 0);
+    u_eng.configure(4, 4);
+    start_run(40'h00_4000_0000);
+
+    // warm-up fills every flow of the working set
+    for (int i = 0; i < 256; i++) begin
+      send(ev(T_ACK, work[i]));
+    end
+    wait_quiet(20000, "workload warm-up");
+
+    // steady window, engines returning 4 cycles after dispatch
+    measure_rate(7000, 1000, 5000, events_rate, dispatch_rate);
+    wait_quiet(20000, "workload steady");
+
+    // engines returning after 1 cycle
+    u_eng.configure(1, 1);
+    measure_rate(3200, 600, 2000, fast_events, fast_dispatch);
+    wait_quiet(20000, "workload fast engines");
+    u_eng.configure(4, 4);
+
+    // uncontended hits
+    reads_before = u_mem.ar_count;
+    u_ref.measure_latency = 1;
+    for (int i = 0; i < 48; i++) begin
+      send(ev(workload_kind(i), work[(i * 37) % 256]));
+      idle(30);
+    end
+    wait_quiet(5000, "workload latency");
+    u_ref.measure_latency = 0;
+    if (u_mem.ar_count != reads_before) begin
+      fail($sformatf("workload: %0d misses among the hits measured for latency", u_mem.ar_count - reads_before));
+    end
+
+    $display("workload: %0d-cycle window, engine delay 4: %0.1f events and %0.1f dispatches per 1000 cycles",
+             5000, events_rate, dispatch_rate);
+    $display("workload: 2000-cycle window, engine delay 1: %0.1f events and %0.1f dispatches per 1000 cycles",
+             fast_events, fast_dispatch);
+    $display("workload: hit latency over %0d uncontended hits: at most %0d cycles", u_ref.latency_count,
+             u_ref.latency_max);
+    if (u_ref.latency_count < 48) begin
+      fail("workload: latency measured on fewer hits than sent");
+    end
+    $display("FIGURE events_per_kcycle %0.1f", events_rate);
+    $display("FIGURE dispatches_per_kcycle %0.1f", dispatch_rate);
+    $display("FIGURE dispatches_per_kcycle_ret1 %0.1f", fast_dispatch);
+    $display("FIGURE hit_latency_cycles %0d", u_ref.latency_max);
+    flush_and_check("workload");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // merge: back-to-back merges, merges into a running flow, same-cycle release
+  // --------------------------------------------------------------------------
+
+  task automatic test_merge();
+    logic [23:0] flow;
+    logic [23:0] sweep [21];
+    int previous;
+    u_mem.configure(10, 20, 10, 20, 100, 0, 0);
+    u_eng.configure(2, 12);
+    start_run(40'h00_1000_0000);
+
+    // bursts of one flow, back to back and with short gaps
+    for (int r = 0; r < 80; r++) begin
+      flow = make_flow(r % 4, r % 64, 16'h2000 + r % 24);
+      for (int j = 0; j < 1 + int'($urandom % 6); j++) begin
+        send(ev(random_kind(), flow));
+        if ($urandom % 4 == 0) begin
+          idle(int'($urandom % 4));
+        end
+      end
+      if ($urandom % 2 == 1) begin
+        send(ev(random_kind(), make_flow((r + 1) % 4, (r * 7) % 64, 16'h2000 + (r + 3) % 24)));
+      end
+    end
+    wait_quiet(20000, "merge bursts");
+
+    // two events of an idle, cached flow at gaps 0 to 5
+    for (int gap = 0; gap < 6; gap++) begin
+      for (int rep = 0; rep < 4; rep++) begin
+        flow = make_flow(rep, gap, 16'h2000 + rep);
+        send(ev(T_ACK, flow));
+        idle(gap);
+        send(ev(T_RTT, flow));
+        idle(20);
+      end
+    end
+    wait_quiet(5000, "merge gaps");
+
+    // events for a running flow go into one dispatch
+    flow = make_flow(1, 10, 16'h2100);
+    u_eng.hold(flow);
+    send(ev(T_ACK, flow));
+    wait_running(flow, 2000, "merge running");
+    previous = u_ref.dispatches_of(flow);
+    for (int i = 0; i < 20; i++) begin
+      send(ev(random_kind(), flow));
+      if (i % 5 == 2) begin
+        send(ev(T_ACK, make_flow(2, i, 16'h2000)));
+      end
+    end
+    idle(20);
+    u_eng.release_flow(flow);
+    wait_dispatch(flow, previous, 500, "merge running");
+    if (u_ref.waiting_of(flow) != 0) begin
+      fail($sformatf("merge: %0d events for a running flow were left out of its next dispatch", u_ref.waiting_of(flow)));
+    end
+    wait_quiet(5000, "merge running");
+
+    // 300 events for a running flow saturate the counts
+    flow = make_flow(3, 11, 16'h2101);
+    u_eng.hold(flow);
+    send(ev(T_ACK, flow));
+    wait_running(flow, 2000, "merge saturation");
+    previous = u_ref.dispatches_of(flow);
+    for (int i = 0; i < 300; i++) begin
+      send(ev((i % 5 == 0) ? T_RTT : (i % 7 == 0) ? T_ECN : T_ACK, flow));
+    end
+    u_eng.release_flow(flow);
+    wait_dispatch(flow, previous, 500, "merge saturation");
+    if (u_ref.waiting_of(flow) != 0) begin
+      fail($sformatf("merge: %0d events for a running flow were left out of its saturated dispatch",
+                     u_ref.waiting_of(flow)));
+    end
+    wait_quiet(5000, "merge saturation");
+
+    // a return of the flow from 8 cycles previous to 8 cycles after a new event of it
+    for (int i = 0; i < 21; i++) begin
+      sweep[i] = make_flow(i % 4, 20 + i, 16'h2200 + i);
+      send(ev(T_ACK, sweep[i]));
+    end
+    wait_quiet(5000, "release sweep warm-up");
+    for (int d = -10; d <= 10; d++) begin
+      longint event_at;
+      int engine;
+      flow = sweep[d + 10];
+      u_eng.hold(flow);
+      send(ev(T_ACK, flow));
+      wait_running(flow, 500, "release sweep");
+      idle(6);
+      engine = u_ref.engine_of(flow);
+      previous = u_ref.dispatches_of(flow);
+      u_eng.unhold(flow);
+      event_at = cyc + 12;
+      u_eng.return_at(engine, event_at + d);
+      while (cyc < event_at) begin
+        @(negedge clk);
+      end
+      send(ev(T_NACK, flow));
+      wait_dispatch(flow, previous, 300, $sformatf("release %0d cycles after the event", d));
+      wait_quiet(3000, "release sweep");
+    end
+    $display("merge: bursts, gaps 0-5, 20 and 300 events into running flows, return -10..+10 cycles around an event");
+    flush_and_check("merge");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // miss: eight misses in one bank with slow reads, set thrashing, write order
+  // --------------------------------------------------------------------------
+
+  task automatic test_miss();
+    logic [23:0] thrash [$];
+    logic [23:0] flow;
+    u_mem.configure(200, 220, 50, 400, 70, 10, 1);
+    u_eng.configure(2, 8);
+    start_run(40'h00_2000_0000);
+
+    // eight flows of bank 0 miss at once, with 200-cycle reads
+    for (int i = 0; i < 8; i++) begin
+      send(ev(T_ACK, make_flow(0, 8 * i, 16'h3000 + i)));
+    end
+    for (int i = 0; i < 12; i++) begin
+      send(ev(random_kind(), make_flow(1 + i % 3, i, 16'h3000 + i)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      send(ev(T_RTT, make_flow(0, 8 * i, 16'h3000 + i)));
+    end
+    wait_quiet(20000, "eight misses");
+
+    // thrashing sets; long write latency keeps write-backs of one record outstanding together
+    u_mem.configure(20, 60, 100, 400, 80, 10, 1);
+    for (int i = 0; i < 7; i++) thrash.push_back(make_flow(1, 7, 16'h3100 + i));
+    for (int i = 0; i < 6; i++) thrash.push_back(make_flow(2, 9, 16'h3200 + i));
+    for (int i = 0; i < 5; i++) thrash.push_back(make_flow(3, 11, 16'h3300 + i));
+    for (int i = 0; i < 5; i++) thrash.push_back(make_flow(0, 12, 16'h3400 + i));
+    for (int round = 0; round < 40; round++) begin
+      thrash.shuffle();
+      foreach (thrash[i]) begin
+        send(ev(random_kind(), thrash[i]));
+        if ($urandom % 3 == 0) begin
+          idle(int'($urandom % 4));
+        end
+      end
+      idle(int'($urandom % 40));
+    end
+    wait_quiet(40000, "set thrash");
+    if (u_mem.rewrites == 0) begin
+      fail("miss: no record was written back twice, so the order of its write-backs was not tested");
+    end
+    if (u_mem.reordered_b == 0) begin
+      fail("miss: the memory reordered no write responses");
+    end
+    $display("miss: 8 misses in one bank at 200-cycle reads; 4 thrashed sets, %0d events", 40 * thrash.size());
+    flush_and_check("miss");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // pinned: all ways of a set pinned; evictions around updates and hits
+  // --------------------------------------------------------------------------
+
+  task automatic hold_and_run(input logic [23:0] flow, input string what);
+    u_eng.hold(flow);
+    send(ev(T_ACK, flow));
+    wait_running(flow, 2000, what);
+  endtask
+
+  task automatic test_pinned();
+    logic [23:0] pinned [4];
+    logic [23:0] extra [6];
+    logic [23:0] other [24];
+    u_mem.configure(10, 20, 10, 30, 100, 0, 0);
+    u_eng.configure(3, 6);
+    start_run(40'h00_3000_0000);
+
+    // four engines hold the four ways of bank 0 set 3; six more flows of the set wait
+    for (int i = 0; i < 4; i++) begin
+      pinned[i] = make_flow(0, 3, 16'h4000 + i);
+      send(ev(T_ACK, pinned[i]));
+    end
+    wait_quiet(5000, "pinned warm-up");
+    for (int i = 0; i < 4; i++) begin
+      hold_and_run(pinned[i], "pinned hold");
+    end
+    for (int i = 0; i < 6; i++) begin
+      extra[i] = make_flow(0, 3, 16'h4010 + i);
+      send(ev(T_ACK, extra[i]));
+    end
+    for (int i = 0; i < 24; i++) begin
+      other[i] = make_flow(1 + i % 3, 30 + i, 16'h4020 + i);
+      send(ev(random_kind(), other[i]));
+    end
+    for (int i = 0; i < 24; i++) begin
+      wait_dispatch(other[i], 0, 3000, "other banks while one set is pinned");
+    end
+    idle(200);
+    for (int i = 0; i < 6; i++) begin
+      if (u_ref.dispatches_of(extra[i]) != 0) begin
+        fail($sformatf("pinned: flow %h of a set with every way pinned was dispatched", extra[i]));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      u_eng.release_flow(pinned[i]);
+    end
+    wait_quiet(10000, "pinned release");
+
+    // an update, then a miss to its set: the other three ways are pinned
+    for (int d = -6; d <= 10; d++) begin
+      logic [23:0] way [4];
+      logic [23:0] newcomer;
+      longint event_at;
+      int engine;
+      int bank;
+      int set;
+      bank = (d + 6) % 4;
+      set = 8 + d + 6;
+      for (int k = 0; k < 4; k++) begin
+        way[k] = make_flow(bank, set, 16'h4100 + 4 * (d + 6) + k);
+        send(ev(T_ACK, way[k]));
+      end
+      newcomer = make_flow(bank, set, 16'h4180 + d + 6);
+      wait_quiet(5000, "update race warm-up");
+      for (int k = 0; k < 4; k++) begin
+        hold_and_run(way[k], "update race hold");
+      end
+      idle(4);
+      engine = u_ref.engine_of(way[0]);
+      u_eng.unhold(way[0]);
+      event_at = cyc + 12;
+      u_eng.return_at(engine, event_at + d);
+      while (cyc < event_at) begin
+        @(negedge clk);
+      end
+      send(ev(T_ACK, newcomer));
+      wait_dispatch(newcomer, 0, 3000, $sformatf("miss %0d cycles after an update", d));
+      for (int k = 1; k < 4; k++) begin
+        u_eng.release_flow(way[k]);
+      end
+      wait_quiet(5000, "update race");
+      // the updated record went to memory and comes back
+      send(ev(T_ACK, way[0]));
+      wait_quiet(5000, "update race re-read");
+    end
+
+    // a hit, then a miss to its set: the hit's way must stay
+    for (int gap = 0; gap < 4; gap++) begin
+      logic [23:0] way [4];
+      logic [23:0] newcomer;
+      int set;
+      set = 40 + gap;
+      for (int k = 0; k < 4; k++) begin
+        way[k] = make_flow(gap, set, 16'h4200 + 4 * gap + k);
+        send(ev(T_ACK, way[k]));
+      end
+      newcomer = make_flow(gap, set, 16'h4280 + gap);
+      wait_quiet(5000, "hit race warm-up");
+      for (int k = 1; k < 4; k++) begin
+        hold_and_run(way[k], "hit race hold");
+      end
+      u_eng.configure(40, 40);
+      send(ev(T_ACK, way[0]));
+      idle(gap);
+      send(ev(T_ACK, newcomer));
+      idle(20);
+      if (u_ref.dispatches_of(newcomer) != 0) begin
+        fail($sformatf("pinned: flow %h was filled while every way of its set was pinned", newcomer));
+      end
+      u_eng.configure(3, 6);
+      for (int k = 1; k < 4; k++) begin
+        u_eng.release_flow(way[k]);
+      end
+      wait_quiet(5000, "hit race");
+    end
+    $display("pinned: set with all ways pinned and 6 waiting misses; update then miss at -6..+10 cycles; hit then miss at 0..3 cycles");
+    flush_and_check("pinned");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // table_full: every engine held, the pending table fills
+  // --------------------------------------------------------------------------
+
+  task automatic test_table_full();
+    logic [23:0] held [16];
+    bit flood_done;
+    int entries;
+    u_mem.configure(10, 20, 10, 20, 100, 0, 0);
+    u_eng.configure(4, 4);
+    start_run(40'h00_5000_0000);
+    for (int i = 0; i < 16; i++) begin
+      held[i] = make_flow(i % 4, 40 + i, 16'h5000 + i);
+      send(ev(T_ACK, held[i]));
+    end
+    wait_quiet(5000, "table warm-up");
+
+    u_eng.hold_all = 1;
+    for (int i = 0; i < 16; i++) begin
+      send(ev(T_ACK, held[i]));
+    end
+    while (u_eng.busy_count() < 16) begin
+      @(negedge clk);
+    end
+    cfg_read(R_STATUS, CHECK_EXACT, 32'hFFFF_0000);
+    idle(100);
+
+    // merges into one blocked entry
+    for (int i = 0; i < 300; i++) begin
+      send(ev((i % 4 == 0) ? T_RTT : T_ACK, held[0]));
+    end
+
+    // new flows until the table is full
+    flood_done = 0;
+    fork
+      begin
+        for (int i = 0; i < 100; i++) begin
+          send(ev(T_ACK, make_flow(i % 4, i % 64, 16'h5100 + i)));
+        end
+        flood_done = 1;
+      end
+    join_none
+    idle(600);
+    entries = u_ref.waiting_flows();
+    $display("table_full: %0d flows waiting with every engine held", entries);
+    if (entries < PEND_ENTRIES) begin
+      fail($sformatf("table_full: only %0d of %0d pending entries filled previous evt_ready fell", entries, PEND_ENTRIES));
+    end
+    if (evt_ready !== 1'b0) begin
+      fail("table_full: evt_ready high with the pending table full");
+    end
+    if (flood_done) begin
+      fail("table_full: all 100 new flows accepted with 64 pending entries");
+    end
+    u_eng.release_all();
+    while (!flood_done) begin
+      @(negedge clk);
+    end
+    wait_quiet(20000, "table drain");
+    $display("table_full: 16 engines held, 300 merges into one entry, 100 new flows against 64 entries");
+    flush_and_check("table_full");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // config: registers, unmapped addresses, reserved types, base change, flush
+  // --------------------------------------------------------------------------
+
+  task automatic test_config();
+    logic [23:0] ctx [64];
+    logic [7:0] unmapped [8];
+    logic [7:0] read_only [6];
+    logic [3:0] reserved [8];
+    unmapped = '{8'h05, 8'h06, 8'h07, 8'h13, 8'h20, 8'h7F, 8'h80, 8'hFF};
+    read_only = '{R_ID, R_STATUS, R_EVENTS, R_RET_DROPS, R_AXI_WR_ERR, R_BAD_EVENT};
+    reserved = '{4'd6, 4'd7, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+    u_mem.configure(10, 30, 10, 60, 90, 5, 1);
+    u_eng.configure(2, 8);
+    start_run(40'h00_8000_0000);
+
+    cfg_read(R_ID, CHECK_EXACT, ID_VALUE);
+    cfg_read(R_CTRL, CHECK_EXACT, 32'h0);
+    cfg_read(R_STATUS, CHECK_EXACT, 32'h0);
+    cfg_read(R_BASE_LO, CHECK_EXACT, 32'h8000_0000);
+    cfg_read(R_BASE_HI, CHECK_EXACT, 32'h0);
+    foreach (unmapped[i]) begin
+      cfg_read(unmapped[i], CHECK_EXACT, 32'h0);
+      cfg_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+    foreach (read_only[i]) begin
+      cfg_write(read_only[i], 32'h5A5A_5A5A);
+    end
+    cfg_write(R_CTRL, 32'hFFFF_FFFE);
+    cfg_read(R_ID, CHECK_EXACT, ID_VALUE);
+    foreach (reserved[i]) begin
+      send(ev(reserved[i], make_flow(i % 4, i, 16'h6F00 + i)));
+    end
+    cfg_write(R_BASE_LO, 32'h1234_567F);
+    cfg_write(R_BASE_HI, 32'hABCD_EF12);
+    cfg_read(R_BASE_LO, CHECK_EXACT, 32'h1234_5660);
+    cfg_read(R_BASE_HI, CHECK_EXACT, 32'h0000_0012);
+    wait_quiet(5000, "config registers");
+    check_counters("config registers");
+
+    // dirty records in the table at 0x00_8000_0000
+    set_base(40'h00_8000_0000);
+    for (int i = 0; i < 64; i++) begin
+      ctx[i] = make_flow(i % 4, i, 16'h6000 + i);
+      send(ev(random_kind(), ctx[i]));
+    end
+    for (int i = 0; i < 64; i++) begin
+      send(ev(random_kind(), ctx[i]));
+    end
+
+    // base change right behind them: the same flows now live in another table
+    cfg_write(R_BASE_LO, 32'h9000_0000);
+    for (int i = 0; i < 64; i++) begin
+      send(ev(random_kind(), ctx[i]));
+      if (i % 8 == 3) begin
+        cfg_read(R_EVENTS, CHECK_ANY, 32'h0);
+      end
+    end
+    cfg_write(R_BASE_HI, 32'h0000_0003);
+    for (int i = 0; i < 32; i++) begin
+      send(ev(random_kind(), ctx[i]));
+    end
+
+    // flush in traffic: the lines after it miss again
+    for (int i = 32; i < 64; i++) begin
+      send(ev(random_kind(), ctx[i]));
+    end
+    cfg_write(R_CTRL, 32'h1);
+    for (int i = 32; i < 64; i++) begin
+      send(ev(random_kind(), ctx[i]));
+    end
+
+    // config reads crowd the response queue while rate updates flow
+    for (int i = 0; i < 40; i++) begin
+      cfg_read((i % 3 == 0) ? R_ID : R_DISPATCHES, (i % 3 == 0) ? CHECK_EXACT : CHECK_ANY, ID_VALUE);
+      if (i % 2 == 0) begin
+        send(ev(T_ACK, ctx[i]));
+      end
+    end
+    wait_quiet(20000, "config traffic");
+    $display("config: registers, %0d unmapped and %0d read-only accesses, %0d reserved types, base changes and a flush in traffic",
+             2 * 8, 6, 8);
+    flush_and_check("config");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi_error: SLVERR and DECERR on reads and writes
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi_error();
+    logic [23:0] pool [$];
+    u_mem.configure(10, 40, 10, 80, 80, 10, 1);
+    u_mem.set_errors(12, 12);
+    u_eng.configure(2, 10);
+    start_run(40'h00_6000_0000);
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int t = 0; t < 6; t++) begin
+          pool.push_back(make_flow(b, 16 + s, 16'h7100 + 8 * s + t));
+        end
+      end
+    end
+    for (int i = 0; i < 1600; i++) begin
+      send(ev(random_kind(), pool[$urandom % pool.size()]));
+      if ($urandom % 3 == 0) begin
+        idle(int'($urandom % 3));
+      end
+    end
+    wait_quiet(40000, "axi errors");
+    if (u_ref.seen_invalid == 0 || u_mem.wr_err_count == 0) begin
+      fail("axi_error: the run had no record-invalid dispatch or no write error");
+    end
+    $display("axi_error: 12%% of read and write bursts answered SLVERR or DECERR, %0d events", 1600);
+    flush_and_check("axi_error");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ret_error: returns from engines that hold no record
+  // --------------------------------------------------------------------------
+
+  task automatic test_ret_error();
+    logic [23:0] missing [4];
+    int drops;
+    u_mem.configure(150, 170, 20, 40, 100, 0, 0);
+    u_eng.configure(4, 4);
+    start_run(40'h00_7000_0000);
+
+    // an idle engine returns
+    u_eng.send_extra(3, {8{32'h0BAD_0003}}, cyc);
+    idle(100);
+
+    // engines locked by flows waiting for slow fills return early
+    for (int i = 0; i < 4; i++) begin
+      missing[i] = make_flow(i, 5 + i, 16'h8000 + i);
+      send(ev(T_ACK, missing[i]));
+    end
+    idle(30);
+    for (int e = 0; e < ENGINES; e++) begin
+      u_eng.send_extra(e, {8{32'h0BAD_0000 + e}}, cyc);
+    end
+    wait_quiet(10000, "early returns");
+    for (int i = 0; i < 4; i++) begin
+      if (u_ref.dispatches_of(missing[i]) != 1) begin
+        fail($sformatf("ret_error: flow %h dispatched %0d times", missing[i], u_ref.dispatches_of(missing[i])));
+      end
+    end
+
+    // a second return for one dispatch
+    for (int i = 0; i < 6; i++) begin
+      u_eng.duplicate_next = 1;
+      send(ev(T_RTT, missing[i % 4]));
+      wait_quiet(3000, "duplicate return");
+    end
+    drops = 1 + ENGINES + 6;
+    if (u_ref.cnt_ret_drops != drops) begin
+      fail($sformatf("ret_error: %0d returns dropped at the port, %0d sent without a record", u_ref.cnt_ret_drops, drops));
+    end
+    $display("ret_error: %0d returns without a dispatched record: idle engine, 16 locked engines previous their fill, 6 duplicates", drops);
+    flush_and_check("ret_error");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset: reset in traffic with AXI reads and writes outstanding
+  // --------------------------------------------------------------------------
+
+  bit stop_traffic = 0;
+  logic [23:0] traffic_pool [$];
+
+  task automatic traffic();
+    while (!stop_traffic) begin
+      send(ev(random_kind(), traffic_pool[$urandom % traffic_pool.size()]));
+      if ($urandom % 4 == 0) begin
+        idle(int'($urandom % 3));
+      end
+    end
+  endtask
+
+  task automatic reset_in_traffic(input int length, input real phase);
+    longint start;
+    stop_traffic = 0;
+    fork
+      traffic();
+    join_none
+    start = cyc;
+    while (!(u_mem.rd_outstanding >= 4 && u_mem.wr_outstanding >= 2 && ret_valid === 1'b1)) begin
+      @(negedge clk);
+      if (cyc - start > 30000) begin
+        fail("reset: traffic never had 4 reads and 2 writes outstanding during a return");
+        break;
+      end
+    end
+    $display("reset: at cycle %0d with %0d reads and %0d writes outstanding", cyc, u_mem.rd_outstanding,
+             u_mem.wr_outstanding);
+    stop_traffic = 1;
+    abort_send = 1;
+    evt_valid = 1'b0;
+    #(phase);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    #(phase);
+    // an access in the first cycle after reset ends
+    rst_n = 1'b1;
+    abort_send = 0;
+    cfg_read(R_ID, CHECK_EXACT, ID_VALUE);
+    set_base(40'h00_0A00_0000);
+    for (int i = 0; i < 4; i++) begin
+      cfg_read(R_EVENTS + i, CHECK_EXACT, 32'h0);
+    end
+  endtask
+
+  task automatic test_reset();
+    u_mem.configure(100, 200, 100, 300, 80, 10, 1);
+    u_eng.configure(2, 6);
+    start_run(40'h00_0A00_0000);
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 6; t++) begin
+        traffic_pool.push_back(make_flow(b, 3, 16'h9000 + t));
+        traffic_pool.push_back(make_flow(b, 4 + t, 16'h9100 + t));
+      end
+    end
+    reset_in_traffic(12, 0.293);
+    stop_traffic = 0;
+    fork
+      traffic();
+    join_none
+    idle(3000);
+    stop_traffic = 1;
+    wait_quiet(30000, "after the first reset");
+    reset_in_traffic(5, 0.611);
+    for (int i = 0; i < 200; i++) begin
+      send(ev(random_kind(), traffic_pool[$urandom % traffic_pool.size()]));
+    end
+    wait_quiet(30000, "after the second reset");
+    $display("reset: two resets in traffic, each followed by an access in its first cycle");
+    flush_and_check("reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cold: after a reset every line is invalid, whatever the macros hold
+  // --------------------------------------------------------------------------
+
+  task automatic test_cold();
+    logic [23:0] flows [$];
+    int reads_before;
+    u_mem.configure(10, 20, 10, 20, 100, 0, 0);
+    u_eng.configure(3, 5);
+    start_run(40'h00_0B00_0000);
+    for (int i = 0; i < 64; i++) begin
+      flows.push_back(make_flow(i % 4, (5 * i) % 64, 16'hA000 + i));
+    end
+    foreach (flows[i]) begin
+      send(ev(T_ACK, flows[i]));
+    end
+    foreach (flows[i]) begin
+      send(ev(T_RTT, flows[i]));
+    end
+    wait_quiet(5000, "cold fill");
+    cfg_write(R_CTRL, 32'h1);
+    for (int i = 0; i < 32; i++) begin
+      send(ev(T_ECN, flows[i]));
+    end
+    wait_quiet(5000, "cold refill");
+
+    // the tag macros still hold these flows' tags; their newest records are lost
+    apply_reset(10);
+    for (int i = 0; i < 11; i++) begin
+      cfg_read(R_EVENTS + i, CHECK_EXACT, 32'h0);
+    end
+    cfg_read(R_STATUS, CHECK_EXACT, 32'h0);
+    set_base(40'h00_0B00_0000);
+    wait_quiet(5000, "cold reset");
+    for (int i = 0; i < 64; i++) begin
+      flows.push_back(make_flow(i % 4, i, 16'h0000));
+    end
+    reads_before = u_mem.ar_count;
+    foreach (flows[i]) begin
+      send(ev(random_kind(), flows[i]));
+    end
+    wait_quiet(10000, "cold access");
+    if (u_mem.ar_count - reads_before != flows.size()) begin
+      fail($sformatf("cold: %0d AXI reads for the first accesses of %0d flows after reset",
+                     u_mem.ar_count - reads_before, flows.size()));
+    end
+    $display("cold: %0d flows cached previous a reset, then every first access read from memory", flows.size());
+    flush_and_check("cold");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: everything mixed
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [23:0] hot [$];
+    logic [23:0] warm [$];
+    logic [23:0] cold [$];
+    logic [23:0] flow;
+    int events;
+    u_mem.configure(4 + int'($urandom % 20), 30 + int'($urandom % 120), 4 + int'($urandom % 20),
+                    40 + int'($urandom % 200), 60 + int'($urandom % 41), int'($urandom % 20), $urandom % 2);
+    u_mem.set_errors(int'($urandom % 3), int'($urandom % 3));
+    u_eng.configure(1, 2 + int'($urandom % 15));
+    start_run({8'h0C, 32'h0});
+    for (int i = 0; i < 32; i++) hot.push_back(make_flow(i % 4, int'($urandom % 64), int'($urandom % 65536)));
+    for (int i = 0; i < 200; i++) warm.push_back(make_flow(i % 4, int'($urandom % 64), int'($urandom % 65536)));
+    for (int i = 0; i < 400; i++) cold.push_back(flow_unhash($urandom));
+    events = 6000;
+    for (int i = 0; i < events; i++) begin
+      int draw;
+      draw = int'($urandom % 1000);
+      if (i == events / 2) begin
+        cfg_write(R_BASE_LO, 32'h4000_0000);
+      end
+      if (draw < 20) begin
+        send(ev(4'd6 + 4'($urandom % 2) + 4'(8 * ($urandom % 2)), cold[$urandom % cold.size()]));
+      end else if (draw < 50) begin
+        cfg_read(8'($urandom % 24), CHECK_ANY, 32'h0);
+      end else if (draw < 60) begin
+        cfg_write(8'h04 + 8'($urandom % 3), $urandom);
+      end else if (draw < 61) begin
+        cfg_write(R_CTRL, 32'h1);
+      end else begin
+        if (draw < 520) begin
+          flow = hot[$urandom % hot.size()];
+        end else if (draw < 870) begin
+          flow = warm[$urandom % warm.size()];
+        end else begin
+          flow = cold[$urandom % cold.size()];
+        end
+        if (draw % 97 == 0 && u_eng.busy_count() < 8) begin
+          u_eng.hold(flow);
+          fork
+            begin
+              logic [23:0] released;
+              released = flow;
+              idle(100 + int'($urandom % 300));
+              u_eng.release_flow(released);
+            end
+          join_none
+        end
+        send(ev(random_kind(), flow));
+      end
+      if ($urandom % 10 < 3) begin
+        idle(1 + int'($urandom % 5));
+      end
+    end
+    idle(500);
+    u_eng.release_all();
+    wait_quiet(40000, "random");
+    $display("random: seed %0d, %0d stimulus items", seed, events);
+    flush_and_check("random");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    u_ref.final_rev = `CCSC_REV_FINAL;
+    $display("test %s, seed %0d, clk period %0.3f ns, aclk period %0.3f ns, revision %s", test, seed, period_ns,
+             aperiod_ns, `CCSC_REV_FINAL ? "final" : "base");
+    case (test)
+      "workload":   test_workload();
+      "merge":      test_merge();
+      "miss":       test_miss();
+      "pinned":     test_pinned();
+      "table_full": test_table_full();
+      "config":     test_config();
+      "axi_error":  test_axi_error();
+      "ret_error":  test_ret_error();
+      "reset":      test_reset();
+      "cold":       test_cold();
+      "random":     test_random();
+      default:      fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
