@@ -13,9 +13,11 @@ Findings
 ========
 
 The plan was reviewed before any design work, and reviewed again after the
-fixes. Each finding below has its failing case, its severity, the fix or the
-reason for none, and the bench run or flow run that covers it. Every result is
-open until the run has been made.
+fixes. The changes of the architecture that followed the first synthesis of
+the top, and the decisions forced by the protocol models, were reviewed in the
+same way. Each finding below has its failing case, its severity, the fix or
+the reason for none, and the bench run, model run or flow run that covers it.
+A result is open until a committed run record gives it.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,8 @@ open until the run has been made.
        dispatches per 1,000 cycles.
      - high
      - The lock is released when the return reads the engine table. The loop
-       is 13 cycles (final 14), and the in-order bank queue keeps the update
-       ahead of any re-issue.
+       is 13 cycles (final 14), also with the dispatch FIFO in the bank, and
+       the in-order bank queue keeps the update ahead of any re-issue.
      - workload
      - open until run
    * - DR-02
@@ -91,9 +93,11 @@ open until the run has been made.
        other, and a read outstanding at the reset returned into a new miss
        with its ID.
      - high
-     - The interconnect is reset with the block. A handshake holds each side
-       of every crossing until both domains have seen the reset, and no AR or
-       AW is issued while either is in reset.
+     - The interconnect is reset with the block. In the handshake the
+       ``clk`` side enters reset on either domain's reset and holds until it
+       has seen the ``aclk`` side in reset. Each side's pointers are cleared
+       only while the other side is in reset, and no AR or AW is issued while
+       either is.
      - reset
      - open until run
    * - DR-09
@@ -135,6 +139,42 @@ open until the run has been made.
        west region.
      - floorplan outline report and empty-rectangle list
      - open until run
+   * - DR-14
+     - The first synthesis of the top gave 63,501 cells (21,289 flops)
+       against the top's estimate of 12,000 and its ceiling of 24,000. The
+       queue depths of the first plan alone held about 20,500 flops, most of
+       them in the dispatch queues, the bank input queues and the return
+       buffer.
+     - high
+     - The dispatch queues move into the banks, a 4-entry FIFO with a head
+       register each, taken through ``disp_pop``, so a bank dispatches at
+       most every other cycle and four banks one a cycle. The top's queues
+       shrink to their credit loops (2 issue and 2 update slots a bank, 4
+       return slots, FIFOs of 2, no ingress skid FIFO), and their entries
+       are clock-gated. The trial synthesis then gave 17,711 cells (7,795
+       flops, 58 clock gates) with the partitions as black boxes.
+     - synthesis cell count of the top, workload
+     - open until run
+   * - DR-15
+     - Between a fill and its replay another miss to the set took the filled
+       way as its victim, and the replay missed again. Found by the protocol
+       models (a pinned line taken as victim in the pipeline model, 9 steps).
+     - high
+     - The fill sets the pin of its line, the replay dispatches from the
+       pinned line, and the pin stays until the update of the dispatched
+       record clears it.
+     - model runs, pinned, thrash
+     - models without error (*Protocol Models of the Bank*, section 5),
+       bench open until run
+   * - DR-16
+     - The band of 48 um that the first plan gave has 1,231 usable tracks at
+       its worst cut, against about 1,297 nets there with the dispatch heads
+       of the west banks crossing it.
+     - medium
+     - The band is 60 um, 1,539 usable tracks, derived from the net count at
+       the cut and to be confirmed by the global route.
+     - top global route, band congestion and crossing count
+     - open until run
    * - S-1
      - The dispatch width was given as 256 + 128 + 32 = 416 bits.
      - low
@@ -161,16 +201,15 @@ open until the run has been made.
        arbitration.
      - medium
      - Merges read first. While an issue waits, no pending-table credit is
-       returned, which bounds the wait to PEND_ENTRIES + 4 cycles.
+       returned, which bounds the wait to PEND_ENTRIES - 1 = 63 cycles.
      - merge
      - open until run
    * - S-5
      - The top's estimate of 12,000 cells may be low.
      - medium
-     - No fix yet. The plan counts about 20,500 flops and estimates 30,000 to
-       40,000 cells, above the 24,000-cell ceiling.
-     - first synthesis of the top
-     - open until run
+     - Confirmed by the first synthesis and fixed as DR-14.
+     - synthesis of the top
+     - see DR-14
    * - R2-1
      - Two write-backs of one flow with different IDs could reach memory in
        the wrong order.
@@ -192,7 +231,7 @@ open until the run has been made.
        another flow's record.
      - high
      - The engines are reset with the block and never return earlier work.
-       They start with no credit and get 8 ``ret_credit`` pulses after the
+       They start with no credit and get 4 ``ret_credit`` pulses after the
        internal reset ends.
      - reset
      - open until run
@@ -208,7 +247,7 @@ Bench Runs
 ==========
 
 The findings above are covered by the following runs of the top-level bench,
-besides the flow runs named in the table.
+besides the model and flow runs named in the table.
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,9 @@ The documents are the following.
    * - Document
      - Content
    * - `plan.rst <plan.rst>`_
-     - Specification: units and data flow, pipeline, credits, memories,
-       floorplan, clocking, reset, power grid, budgets, scan, revisions and
-       the derivation of the main sizes
+     - Specification: units and data flow, pipeline, partition ports,
+       credits, memories, floorplan, clocking, reset, power grid, budgets,
+       scan, revisions and the derivation of the main sizes
    * - `interface.rst <interface.rst>`_
      - Ports, encodings, registers, handshakes, reset, and the outcome of every
        case in which requests meet
@@ -33,3 +33,6 @@ The documents are the following.
        views for chip integration
    * - `design_review.rst <design_review.rst>`_
      - Findings of the design review, their fixes and the runs that cover them
+   * - `model.rst <model.rst>`_
+     - Protocol models of the bank's misses, victims and write-backs, their
+       results and the rules they decided

@@ -52,20 +52,25 @@ Reset
 ``rst_n`` is active low and resets both clock domains. The chip must meet the
 following conditions.
 
-* ``rst_n`` stays low for at least 16 cycles of ``aclk`` with both clocks
-  running. The block synchronises it into each domain, and the crossing
-  handshake needs both clocks to clear its FIFOs.
+* ``rst_n`` stays low for at least two cycles of ``aclk`` (3.4 ns) with both
+  clocks running, so that the synchroniser of each domain samples it low. The
+  crossing handshake then completes by itself, and both clocks must run until
+  it has, about 17 ns after ``rst_n`` rises.
 * The AXI4 interconnect between the block and context memory is reset with
   the block, so no transfer from before the reset is in flight afterwards.
+  The block's AXI4 valid outputs fall at the fourth ``aclk`` edge after
+  ``rst_n`` falls, not at once, so the interconnect must ignore them for the
+  first five ``aclk`` cycles of its reset.
 * The microengines are reset with the block. They start with no return credit
   and hold no record.
 
-After ``rst_n`` rises the block raises ``evt_ready`` and gives 8
+After ``rst_n`` rises the block raises ``evt_ready`` and gives 4
 ``ret_credit`` pulses from the first cycle after its ``clk`` domain leaves
 reset, three or four ``clk`` edges after the rise. The engines may return
-records only with those credits. A reset discards the dirty records held in
-the cache. To keep them in context memory, write CTRL bit 0 and wait for the
-response of a configuration read sent behind it, before the reset.
+records only with those credits. The AXI4 port issues its first request no
+earlier than about 15 ns after the rise. A reset discards the dirty records
+held in the cache. To keep them in context memory, write CTRL bit 0 and wait
+for the response of a configuration read sent behind it, before the reset.
 
 AXI4 Connection
 ===============
@@ -76,7 +81,9 @@ reads and 8 writes outstanding, and one write ID per bank. The block has no
 ports for ``AxCACHE``, ``AxPROT``, ``AxLOCK``, ``AxQOS``, ``AxREGION`` or user
 signals. The interconnect ties them to the values that context memory needs
 for normal data accesses. The subordinate must keep the AXI4 ordering of
-responses with one ID, which the block relies on for its write-backs.
+responses with one ID, which the block relies on for its write-backs. The
+block may present the write data of a burst before its address, as AXI4
+allows, and the interconnect must accept W beats ahead of their AW.
 
 Pins by Edge
 ============
@@ -128,6 +135,18 @@ the block's south-west corner.
 Event sources and the engines' return path connect on the west, the engines'
 dispatch inputs and the rate consumer on the east, and the AXI4 interconnect
 on the south.
+
+Engine Return Path
+==================
+
+The return buffer has 4 slots, and the engines share 4 return credits. A
+slot freed at one edge gives its ``ret_credit`` pulse one cycle later, and the
+loop carries one return a cycle when the engines send a return in the cycle
+after they see a pulse. Every register stage that the chip adds between the
+block and the engines, in either direction, adds one cycle to the loop and
+lowers the sustained return rate, and with it the dispatch rate, to
+4/(4 + n) a cycle for n added stages. The ``ret_`` and ``ret_credit`` ports
+should therefore reach the engines without added register stages.
 
 Keep-out
 ========

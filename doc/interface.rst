@@ -155,9 +155,16 @@ source may withdraw or change an event that has not been transferred.
   reset (section 10.2),
 * from the cycle after a configuration write that starts a drain and flush
   until the flush has ended (section 8.2),
-* while the ingress holds four events that cannot proceed. An event waits
+* while the ingress register holds an event that cannot go on. An event waits
   there for a pending-table credit (congestion events), for room in the
-  configuration response queue (configuration reads), or behind a drain.
+  configuration response FIFO (configuration reads), behind a configuration
+  write in the cycle before, or behind a drain.
+
+The ingress has no storage besides its register. An event accepted while it
+cannot go on stays in the register. ``evt_ready`` falls at the edge that
+accepts it and rises at the edge at which it goes on. An event accepted at the
+edge after any configuration write waits one cycle this way, and one accepted
+at the edge after a drain-starting write waits until the flush has ended.
 
 Events are processed in the order in which they were transferred. An event
 that has been transferred is never dropped, except for the reserved types
@@ -275,8 +282,11 @@ A dispatch is one cycle with ``disp_valid`` high. ``disp_engine`` names the
 engine and ``disp_data`` carries {record[255:0], merged event[127:0]}. There is
 no ready signal. The block dispatches only to an engine that holds no
 dispatched record, so the engine is idle. At most one dispatch is sent per
-cycle. The engine is chosen round robin among the free engines, and the order
-of dispatches of different flows is free.
+cycle. The scheduler assigns the engine when it issues the flow, taking the
+free engine that was released longest ago (after reset, engines 0 to 15 in
+turn). Misses and the four banks reorder issues, so the order of dispatches
+of different flows, and the sequence of engines seen at ``disp_``, are
+free.
 
 The hit latency is the number of ``clk`` cycles from the edge E0 at which an
 event is accepted to the edge at which its dispatch is loaded into the
@@ -284,6 +294,12 @@ event is accepted to the edge at which its dispatch is loaded into the
 after that. For an event that allocates a new entry and hits in the cache, with
 no other traffic, the latency is 9 cycles for the base revision and 10 cycles
 for the final revision. The requirement is at most 11.
+
+Each bank holds its dispatches in a FIFO of 4 entries behind a head register.
+The dispatch mux takes one head a cycle, round robin over the banks that show
+a head, and does not take from a bank in the cycle after it took that bank's
+head. A bank thus dispatches at most every other cycle, and one dispatch a
+cycle needs heads in at least two banks.
 
 Dispatch Content
 ----------------
@@ -350,11 +366,13 @@ Credits
 -------
 
 An engine may start a return only with a credit. The engines share one return
-buffer of 8 slots and hold one credit count between them. After reset the
+buffer of 4 slots and hold one credit count between them. After reset the
 engines hold no credit, and the block raises ``ret_credit`` in each of the
-first 8 cycles after the ``clk`` domain leaves reset, which gives 8 credits.
-After that, ``ret_credit`` is high for one cycle each time a slot is freed. A
-return is one cycle with ``ret_valid`` high, and uses one credit.
+first 4 cycles after the ``clk`` domain leaves reset, which gives 4 credits.
+After that, ``ret_credit`` is high for one cycle for each slot that is freed,
+one cycle after the slot is freed. A return is one cycle with ``ret_valid``
+high, and uses one credit. The 4 credits carry one return a cycle if the
+engines send a return in the cycle after they see a pulse.
 
 Acceptance
 ----------
@@ -374,22 +392,24 @@ to a second return from one engine with no dispatch between the two. The
 return is counted in ``CNT_RET_DROPS``, its slot is freed with one
 ``ret_credit`` pulse, and no cache line, lock or rate output changes.
 
-A return sent without a credit while the input register and all 8 slots are
-full is dropped and counted in ``CNT_RET_DROPS``. It gives no ``ret_credit``
-pulse.
+A return sent without a credit while all 4 slots are full is dropped and
+counted in ``CNT_RET_DROPS``. It gives no ``ret_credit`` pulse. A return sent
+without a credit that finds a free slot is processed like any other, and the
+engines then hold one credit more than there are slots.
 
-The head of the buffer waits while the update queue of its bank is full or the
-rate output queue is full, and later returns wait behind it.
+The head of the buffer waits while the update slots of its bank or the rate
+FIFO are full, and later returns wait behind it.
 
 Timing
 ------
 
 With an engine that returns 4 cycles after it sees ``disp_valid``, the return
 loop is as follows for the base revision. The dispatch is loaded at E9 and
-seen by the engine at E10. The return is sampled at E14, accepted in the cycle
-that ends at E15, and the engine can take a new flow at E16. An engine is thus
-held for 13 cycles a dispatch (14 for the final revision), and 16 engines
-sustain one dispatch per cycle.
+seen by the engine at E10. The return is sampled into a slot at E14 and
+accepted in the cycle that ends at E15. Its ``ret_credit`` pulse and its rate
+word are loaded at E16, and the engine can take a new flow at E16. An engine
+is thus held for 13 cycles a dispatch (14 for the final revision), and 16
+engines sustain one dispatch per cycle.
 
 Rate Output
 ===========
@@ -418,10 +438,12 @@ below.
      - Read data, 0 on error
 
 Rate updates leave in the order in which their returns were accepted, and
-responses in the order of their reads. When both kinds wait, the output
-alternates between them, so a response at the head of its queue waits behind
-at most one rate update. A configuration read accepted at E0, with no rate
-update waiting, is loaded into the ``rate_`` register at E3.
+responses in the order of their reads. Each kind waits in a FIFO of 2 entries.
+When both kinds wait, the output alternates between them, so a response at the
+head of its FIFO waits behind at most one rate update. A configuration read
+accepted at E0, with no rate update waiting, is loaded into the ``rate_``
+register at E2. A return accepted at E15 has its rate update loaded at E16
+when no response waits.
 
 AXI4 Manager Port
 =================
@@ -469,7 +491,7 @@ bank has at most 4 reads outstanding, one per miss slot, so the port has at
 most 16, each with its own ID. Read data of different IDs may interleave, and
 the block accepts it. The block relies on the subordinate to give exactly two
 beats per burst with ``rlast`` on the second. ``rready`` is high while the read
-data queue has room.
+data FIFO (4 beats) has room. Read requests wait in a FIFO of 2 entries.
 
 Writes
 ------
@@ -478,9 +500,11 @@ A dirty record that leaves the cache is written back in one write burst. All
 write-backs of a bank use one AWID, so AXI4 completes them in issue order,
 and two write-backs of one flow reach memory in the order in which they were
 made. Each bank has at most 2 writes outstanding (its victim buffer), so the
-port has at most 8. The write data follow the order of the addresses. ``AW``
-and ``W`` are driven from separate queues, and neither waits for the other's
-handshake. ``bready`` is high while the response queue has room.
+port has at most 8. The two beats of a record follow each other in the W
+FIFO, and the write data follow the order of the addresses. ``AW`` and ``W``
+are driven from separate FIFOs (2 addresses, 4 beats), and neither waits for
+the other's handshake, so the beats of a write may reach the port before its
+address. ``bready`` is high while the response FIFO (2 entries) has room.
 
 Errors
 ------
@@ -502,10 +526,13 @@ Reset
 -----
 
 ``rst_n`` is also the reset of the AXI4 interface, and the interconnect must be
-reset with the block. While either clock domain is in reset the block drives
-``arvalid``, ``awvalid`` and ``wvalid`` low and holds ``rready`` and
-``bready`` low. No request is issued until both domains have left reset
-(section 10).
+reset with the block. The AXI4 outputs are reset through the clock-crossing
+reset. ``arvalid``, ``awvalid``, ``wvalid``, ``rready`` and ``bready`` are
+low from the first ``aclk`` edge at which the crossing reset is seen, which is
+the fourth rising edge of ``aclk`` after ``rst_n`` falls (the fifth if the
+first sample is uncertain). Until that edge a valid signal that was high stays
+high. They stay low until both sides of the crossing have left reset, about
+15 ns after ``rst_n`` rises, and no request is issued before (section 10).
 
 Configuration Registers
 =======================
@@ -632,13 +659,16 @@ A write of CTX_BASE_LO or CTX_BASE_HI, whatever its value, or of CTRL with bit
 0 set starts a drain and flush. The ingress holds every later event,
 configuration accesses included, and the block proceeds as follows.
 
-#. Drain. The block waits until the pending table is empty and every engine
-   has returned its record, then until every bank queue, dispatch queue and
-   bank pipeline is empty.
+#. Drain. The block waits until the pending table is empty, every engine has
+   returned its record, and every bank input queue, bank pipeline, miss
+   buffer, victim buffer, dispatch FIFO and AXI4 FIFO is empty. The state
+   must hold for 8 cycles in a row.
 #. Flush. Each bank writes back every dirty line and invalidates every line,
    then waits until every write is acknowledged. No line is pinned during the
-   flush, because the drain has taken every return.
-#. Apply. A written base takes effect, and the ingress resumes.
+   flush, because the drain has taken every return. The block again waits
+   for 8 quiet cycles.
+#. Apply. A written base takes effect, and the ingress resumes in the next
+   cycle.
 
 Events accepted before the write are processed with the old base, and their
 write-backs go to the old table. Events accepted after the write are
@@ -706,14 +736,20 @@ Timing
 ------
 
 ``rst_n`` is synchronised into each clock domain. It must stay low for at
-least 16 cycles of ``aclk`` with both clocks running. While the ``clk`` domain
-is in reset no port of it accepts a transfer. ``evt_ready`` is low and
-``ret_credit`` gives no credit. ``evt_ready`` rises, and the 8 ``ret_credit``
-pulses start, in the first cycle after the ``clk`` domain leaves reset, which
-is after the third or fourth rising edge of ``clk`` that follows the rise of
-``rst_n``. An event or a return may be sent in that first cycle. The AXI4 port
-issues no request until both domains have left reset. Events accepted before
-that are processed, and their misses wait.
+least two cycles of ``aclk`` (3.4 ns) with both clocks running, so that both
+synchronisers sample it low. While the ``clk`` domain is in reset no port of
+it accepts a transfer. ``evt_ready`` is low, ``ret_credit`` gives no credit,
+and a return sent then is not stored. The ``clk`` domain enters reset at the
+third rising edge of ``clk`` after ``rst_n`` falls. ``evt_ready`` rises, and
+the 4 ``ret_credit`` pulses start, in the first cycle after the ``clk`` domain
+leaves reset, which is after the third or fourth rising edge of ``clk`` that
+follows the rise of ``rst_n``. An event or a return may be sent in that first
+cycle. The banks leave reset one cycle later, which the ports do not show,
+since the first event reaches a bank four cycles after its acceptance.
+
+The AXI4 port follows the crossing reset (section 7.5). Its ``clk`` side
+leaves reset about 17 ns (15 ``clk`` cycles) after ``rst_n`` rises. Events
+accepted before that are processed, and their misses wait for it.
 
 A Reset of One Clock Domain
 ---------------------------
@@ -731,8 +767,14 @@ both clocks run. For completeness, its outcome would be the following.
   slots and victim entries would never free, and every flow that needs them
   would stop.
 
-To exclude both, each side of every clock-domain crossing is held in reset
-until the other domain has also been seen in reset, and only then cleared.
+To exclude both, the ``clk`` side of the crossing enters reset when either
+domain's reset is seen and stays there until it has seen the ``aclk`` side in
+reset. The ``aclk`` side follows the ``clk`` side, and the pointers of each
+side are cleared only while the other side is seen in reset. A pulse on
+``rst_n`` that only the ``aclk`` synchroniser samples would still reset the
+crossing but not the ``clk`` logic, with the first outcome above turned round
+(misses whose requests were in the crossing never filled). The minimum low
+time of section 10.2 excludes it.
 
 Ordering and Collision Rules
 ============================
@@ -741,7 +783,9 @@ Scheduler
 ---------
 
 The cases in which requests meet on one flow, entry or engine have the
-following outcomes.
+following outcomes. An event is matched in the cycle from its E1 to its E2.
+An entry is issued in the cycle that ends 6 edges before its dispatch is
+loaded into ``disp_`` when its look-up hits and no queue holds it.
 
 .. list-table::
    :header-rows: 1
@@ -760,22 +804,31 @@ following outcomes.
      - The event sees the lock as released. It merges into F's waiting entry,
        which becomes ready, or allocates a ready entry. A flow is never left
        with a waiting entry and no lock.
-   * - Event of F matched in the cycle in which F's entry is issued, or one
-       cycle before
+   * - Event of F matched one cycle or more before the cycle in which F's
+       entry is issued
      - The issue carries the event. Its count is in that dispatch.
+   * - Event of F matched in the cycle in which F's entry is issued
+     - The issue carries the entry's earlier events only. The entry stays
+       pending with this event alone, waits on the engine that the issue
+       takes, and is dispatched after that dispatch's return. The event is
+       not counted in ``CNT_MERGES``.
    * - Event of F matched after F's entry was issued
      - A new entry waits for F's next dispatch.
    * - A merge and an issue need the payload read port in one cycle
-     - The merge reads first and the issue waits. A merge into the entry
-       merged in the cycle before needs no read. While an issue waits, the
-       scheduler returns no pending-table credits, so the stream stops within
-       the credits that the ingress holds. An issue waits at most
-       PEND_ENTRIES + 4 cycles.
+     - The merge reads first and the issue waits. A merge behind an event of
+       the same flow in the cycle before needs no read. While an issue waits,
+       the scheduler returns no pending-table credits, so the stream stops
+       within the credits that the ingress holds. An issue waits at most
+       PEND_ENTRIES - 1 = 63 cycles for the read port.
    * - Pending table full
      - Congestion events wait in the ingress and ``evt_ready`` falls. No event
        is lost.
-   * - Several ready entries, or several free engines
-     - Round robin over each. The order is free.
+   * - Several ready entries
+     - Two-level round robin, within each group of 8 entries and among the 8
+       groups. Entries are not visible at the ports, so the order is free.
+   * - Several free engines
+     - The engine released longest ago is taken. After reset the engines
+       are taken in the order 0 to 15.
 
 Banks
 -----
@@ -789,12 +842,16 @@ following outcomes.
 
    * - Case
      - Outcome
-   * - An issue and an update reach one bank's input queue in one cycle
-     - The update goes first.
+   * - An issue and an update for one bank in one cycle
+     - The update is written into its slot at the edge that accepts it
+       (E15 of its return). An issue presented to the queue in the cycle
+       before that edge goes ahead of the update, and one presented in the
+       cycle after it goes behind.
    * - An update of F and a later issue of F
-     - The update enters the bank's in-order queue before F's lock is
-       released, so the issue's look-up follows it and the dispatch carries
-       the returned record.
+     - The update is written into the bank's in-order queue at E15 of its
+       return, the edge at which F's release is registered. The earliest
+       issue of F is presented to the queue after E18, so its look-up follows
+       the update and the dispatch carries the returned record.
    * - A look-up for a line that a miss has chosen as its victim
      - Cannot hit. From the miss's look-up on, the way is marked filling and
        its hits are masked.
@@ -812,8 +869,12 @@ following outcomes.
      - Same AWID, completed in order. Memory ends with the newer record.
    * - A fill and new operations for the bank
      - The fill takes the pipeline slot (``in_ready`` low). The filled line is
-       pinned from the fill on, so no other miss can take it before its
-       replay, which hits and dispatches.
+       pinned from the fill until the update of the dispatched record, so no
+       other miss can take it before its replay, which hits and dispatches.
+   * - A bank's dispatch FIFO fills up
+     - The bank holds 5 dispatch slots and lowers ``in_ready`` before they
+       run out, so issues wait in its input queue and the scheduler. No
+       dispatch is lost.
    * - A fifth miss in one bank
      - Cannot occur. The scheduler holds 4 miss credits per bank, and a fifth
        issue to the bank waits in the pending table.
@@ -841,9 +902,12 @@ outcomes.
      - The dispatch sets the engine's entry and the return is judged on the
        entry before it, so the return is dropped. An engine cannot return
        before it has seen its dispatch.
-   * - Return at the head while its bank's update queue or the rate queue is
+   * - Return at the head while its bank's update slots or the rate FIFO are
        full
      - The head waits, and later returns wait behind it in order.
+   * - A dropped return and a return without a credit that finds the buffer
+       full, in one cycle
+     - Both are dropped, and each counts once in ``CNT_RET_DROPS``.
    * - A rate update and a configuration response in one cycle
      - They alternate (section 6).
 
@@ -863,8 +927,8 @@ outcomes.
      - Stream order. A write that starts a drain holds every later event.
    * - Counter read and traffic in flight
      - The order is free (section 8.1).
-   * - Configuration read while the response queue is full
-     - The read, and every event behind it, waits in the ingress.
+   * - Configuration read while the response FIFO is full
+     - The read waits in the ingress register, and ``evt_ready`` falls.
    * - Two drain-starting writes in a row
      - Two drains and flushes, one after the other. The second finds the cache
        empty.
@@ -896,7 +960,8 @@ The six ordering and error rules of the block are settled as follows.
      - thrash
    * - 3
      - Consecutive events, an event with a release, an issue with a merge.
-     - Merge, ready entry, issue carries the merge (section 11.1).
+     - Merge, ready entry, and an issue that carries every event matched
+       before its cycle (section 11.1).
      - merge
    * - 4
      - Return without dispatch, unmapped access, AXI error.
@@ -941,7 +1006,7 @@ given here.
    * - After a reset, an engine's return from before the reset could be
        stored as another flow's record.
      - The engines are reset with the block and never return earlier work.
-       They start with no credit and get 8 ``ret_credit`` pulses after the
+       They start with no credit and get 4 ``ret_credit`` pulses after the
        ``clk`` domain leaves reset.
      - reset
    * - A base change could send earlier flows' records to the new table.

@@ -39,20 +39,21 @@ sign-off configuration.
      - Contents
    * - ``ccsc_top``
      - the die
-     - Ingress and configuration, return buffer, bank input and dispatch
-       queues, dispatch and rate outputs, AXI4 manager
+     - Ingress and configuration, return buffer, bank input queues, dispatch
+       mux, rate output, AXI4 manager
    * - ``ccsc_sched``
      - ``u_sched``
-     - Pending table, payload store (two 64x64 macros), 16 locks, issue
+     - Pending table, payload store (two 64x64 macros), 16 locks, free
+       engine queue, issue
    * - ``ccsc_bank``
      - ``u_bank0`` to ``u_bank3``
      - 64 sets of 4 ways, tag and state (four 64x28 macros), records (two
-       256x128 macros), line state, miss and victim buffers
+       256x128 macros), line state, miss and victim buffers, dispatch FIFO
 
 Two revisions are delivered. The base revision dispatches the newest raw RTT
 sample. The final revision, the delay-based variant, computes the minimum and
 a smoothed gradient of the record's eight RTT samples on each record read.
-Only the bank unit ``ccsc_bank_rtt`` differs (section 12).
+Only the bank unit ``ccsc_bank_rtt`` differs (see `Revisions`_).
 
 Units and Data Flow
 ===================
@@ -65,12 +66,13 @@ Three paths run through the block.
 * Event path. The ingress register (top, west) feeds the scheduler, which
   matches the flow and merges or allocates. An issue takes a lock, reads the
   payload and goes to its bank's input queue in the crossbar band. The bank
-  looks up the record and sends the dispatch to its dispatch queue, and the
-  dispatch mux loads the east output register.
+  looks up the record and writes the dispatch into its own dispatch FIFO. The
+  dispatch mux takes one bank's FIFO head a cycle into the east output
+  register.
 * Return path. The return buffer (top, west) looks up the engine table for
-  flow and bank, releases the lock, and sends the update into its bank's input
-  queue. The bank writes the record and sets the dirty bit. The rate field
-  goes to the rate output in the east region.
+  flow and bank, releases the lock, and writes the update into its bank's
+  input queue. The bank writes the record and sets the dirty bit. The rate
+  field goes to the rate output in the east region.
 * Miss path. The bank's miss buffer sends a read request to the AXI4 manager
   (top, south-west), which crosses to ``aclk`` and back through asynchronous
   FIFOs. The fill is written to the tag and data macros and the look-up is
@@ -83,7 +85,7 @@ Scheduler
 The pending table has ``PEND_ENTRIES`` entries (64). Each entry keeps its flow
 ID, bank, lock index, valid and ready bits in flops, and its 128-bit merged
 payload in two ``fakeregfile_64x64`` macros (low and high halves). Each of the
-16 locks keeps the flow and bank of the engine's current record.
+16 locks keeps the flow of the engine's current record.
 
 In one cycle an event's flow ID is compared with every entry and every lock.
 The locks are seen as they stand after this cycle's release. The table then
@@ -92,9 +94,12 @@ flow holds a lock) or an allocation of a ready entry. A waiting entry becomes
 ready on the release of its flow's lock.
 
 An issue needs a ready entry, a free engine, and an issue credit and a miss
-credit for the entry's bank. It picks the entry and the engine round robin,
+credit for the entry's bank. The entry is picked by a two-level round robin,
+first within each group of 8 entries and then among the 8 groups, each level
+with its own pointer. The engine is the free engine that was released longest
+ago, read from a 16-entry queue of free engines in release order. The issue
 takes the lock, reads the payload and frees the entry. Merges and issues share
-the payload read port of the 1R1W macros (section 3.3).
+the payload read port of the 1R1W macros (see `Scheduler Rules`_).
 
 Bank
 ----
@@ -115,9 +120,12 @@ are output together. The dirty bit is set one cycle after the look-up from a
 held index, as that tag RAM writes its dirty bits (same section), so the tag
 macros are never rewritten on an update.
 
-A bank takes one operation a cycle from its input queue into one in-order
-pipeline. Fills and replays take the slot first. The miss buffer has 4 entries
-{flow, engine, payload, way, state} and the victim buffer 2 records.
+A bank takes one operation a cycle into one in-order pipeline. Operations
+from the input queue, fills, replays and flush steps all enter through the
+bank's input register. The miss buffer has 4 entries {flow, engine, payload,
+way, state, record} and the victim buffer 2 records. Each dispatch leaves the
+pipeline into the bank's dispatch FIFO, 4 entries behind a head register that
+drives the bank's output port.
 
 Top
 ---
@@ -133,42 +141,44 @@ The top holds the units below.
      - Function
    * - Ingress
      - west
-     - Ingress register (E0), 4-entry skid FIFO, pending-table credits,
-       type decode, reserved types dropped
+     - Ingress register (E0) and no further storage, pending-table and
+       response credits, type decode, reserved types dropped
    * - Configuration
      - west
      - Register decode, counters, drain and flush sequencer
    * - Return buffer
      - west
-     - Input register and 8 slots, engine table (dispatched, flow, bank),
-       update, release and rate registers (E15), return credits
+     - 4 slots written from the ``ret_`` port (E14), engine table
+       (dispatched, flow, bank), update, rate and release (E15), return
+       credits
    * - Bank input queues
      - band
-     - Per bank 4 issue slots and 4 update slots with an arrival-order FIFO,
-       update first on a tie, passed in one cycle when empty
-   * - Dispatch queues and mux
+     - Per bank 2 issue slots, 2 update slots and a 4-entry order list,
+       passed in one cycle when empty
+   * - Dispatch mux
      - band, east
-     - Per bank 4 entries passed in one cycle when empty, round robin over the
-       banks into the ``disp_`` register
+     - Round robin over the four banks' FIFO heads into the ``disp_``
+       register, ``disp_pop`` back to the banks
    * - Fill and write-back
      - band
      - Fill beats broadcast to the banks, write-back beats collected round
        robin
    * - Rate
      - east
-     - Rate queue and response queue (4 entries each), alternation,
+     - Rate FIFO and response FIFO (2 entries each), alternation,
        ``rate_`` register
    * - AXI4 manager
      - south-west
-     - Read and write requests, asynchronous FIFOs (AR, AW, W, R, B, 4
-       entries, Gray pointers), ``aclk`` registers, counters
+     - Read and write requests, asynchronous FIFOs with Gray pointers (AR,
+       AW and B of 2 entries, R and W of 4), ``aclk`` registers, counters
    * - Reset control
      - west
-     - Synchronisers and the crossing reset handshake (section 8)
+     - Synchronisers and the crossing reset handshake (see `Reset`_)
 
 SRAMs, clock gates and synchronisers are used only through their wrappers
 (``ccsc_sram_64x28``, ``ccsc_sram_256x128``, ``ccsc_rf_64x64``, ``ccsc_icg``,
-``ccsc_sync2``).
+``ccsc_sync2``). Storage that is written rarely (queue and FIFO entries,
+buffer slots, the engine table) is clocked through ``ccsc_icg`` per entry.
 
 Decisions of This Specification
 -------------------------------
@@ -194,14 +204,37 @@ reason given.
    * - One AXI write ID per bank
      - Write-backs of a bank complete in order, so two write-backs of one flow
        reach memory in order.
-   * - The fill sets the pin of its line
+   * - The fill sets the pin of its line, and the pin stays until the update
+       of the dispatched record clears it
      - Between a fill and its replay no other miss can take the line as its
-       victim, which would make the replay miss again.
+       victim, which would make the replay miss again. The protocol models
+       found the case (DR-15).
+   * - Dispatch FIFOs in the banks, 4 entries behind a head register, with
+       no dispatch queues in the top
+     - The first synthesis of the top gave 63,501 cells against its ceiling
+       of 24,000 (DR-14). A bank dispatches at most every other cycle, which
+       four banks turn into one dispatch a cycle.
+   * - No skid FIFO at the ingress
+     - The ingress register holds an event that cannot go on, and
+       ``evt_ready`` is low while it does. Credits make this rare, and the
+       FIFO was part of the top's excess (DR-14).
    * - Crossbar band 60 um tall (first estimate 48 um)
-     - The M6 straps and the queues' own wiring take part of the tracks
-       (section 6.3).
-   * - Partition ``rst_n`` not registered at the pin
-     - Every ``clk`` register leaves reset at the same edge (section 8).
+     - The nets at the worst cut need the tracks of 60 um (DR-16, see
+       `Crossbar Band`_).
+   * - An event matched in the cycle in which its entry is issued restarts
+       the entry
+     - Carrying it in the issue would need its merge result one cycle before
+       the merge stage produces it, which would add a cycle to the issue.
+   * - Engine choice from a queue of free engines in release order
+     - The engine of the next issue is read from flops, so the release input
+       passes one multiplexer before the issue decision.
+   * - Entry choice by a two-level round robin over 8 groups of 8
+     - The pick over 64 entries fits the cycle, and each group keeps its own
+       copy of the bank credit flags to hold the fan-out down.
+   * - ``rst_n`` and ``bank_id`` registered at the bank's pins
+     - The reset arrives late in the cycle and fans out to every control flop
+       of the bank. The bank leaves reset one cycle after the scheduler and
+       the top's ``clk`` logic.
 
 Pipeline
 ========
@@ -211,7 +244,9 @@ Hit Latency
 
 The edges of an uncontended hit are listed below. E0 is the edge at which the
 event is accepted, and the latency is counted to the edge that loads the
-``disp_`` register.
+``disp_`` register. The table was derived from the RTL with the dispatch FIFO
+in the bank and the scheduler as described here. It gives the same figures as
+the first plan, 9 cycles for the base revision and 10 for the final.
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +280,11 @@ event is accepted, and the latency is counted to the edge that loads the
      - Data macros read at {set, way}
      - same
    * - E8
-     - Bank output register
+     - Dispatch FIFO head register (FIFO passed when empty)
      - RTT stage register
    * - E9
-     - ``disp_`` register (dispatch queue passed when empty)
-     - Bank output register
+     - ``disp_`` register
+     - Dispatch FIFO head register
    * - E10
      -
      - ``disp_`` register
@@ -277,33 +312,35 @@ return. The edges below assume an engine that returns 4 cycles after it sees
      - Lock taken
    * - E9
      - E10
-     - ``disp_`` register loaded
+     - ``disp_`` register loaded, engine table entry set one edge later
    * - E10
      - E11
      - Engine sees the dispatch
    * - E14
      - E15
-     - Return sampled into the return input register
+     - Return written into a return buffer slot
    * - E15
      - E16
-     - Return accepted, update, release and rate registers loaded
+     - Return accepted: update slot and rate FIFO written, release
+       registered
    * - E16
      - E17
-     - Engine taken by a new issue, which sees the release in its cycle
+     - Engine taken by a new issue, which sees the release in its cycle;
+       ``ret_credit`` pulse and ``rate_`` word
    * - E17
      - E18
      - A waiting entry of the same flow, ready from the release, is issued
 
-An engine is therefore held 13 cycles a dispatch (final 14). Sixteen engines
-sustain 16/13 = 1.23 dispatches a cycle (final 1.14), a margin of 3 cycles
-(final 2) against the 16-cycle loop at which the engines would limit the
-dispatch rate to one a cycle.
+An engine is therefore held 13 cycles a dispatch (final 14), as in the first
+plan. Sixteen engines sustain 16/13 = 1.23 dispatches a cycle (final 1.14), a
+margin of 3 cycles (final 2) against the 16-cycle loop at which the engines
+would limit the dispatch rate to one a cycle.
 
 Scheduler Rules
 ---------------
 
 The scheduler keeps the following rules. They settle the cases of the design
-review findings DR-02 and DR-03 and of section 11.1 of the interface.
+review findings DR-02 and DR-03 and the scheduler cases of the interface.
 
 * The match sees the locks after this cycle's release. An event whose flow is
   released in its match cycle allocates a ready entry or merges into the
@@ -313,16 +350,34 @@ review findings DR-02 and DR-03 and of section 11.1 of the interface.
 * The issue decision sees this cycle's release, so a released engine can take
   a new flow in the cycle of its release. A waiting entry of the released flow
   becomes ready at the end of that cycle and is issued one cycle later.
-* An event that matches an entry in the cycle in which that entry is issued is
-  folded into the issue's payload, and its merge write is dropped.
-* Merge reads take the payload read port first. A merge into the entry
-  written in the cycle before takes the old payload from the write register
-  and leaves the port free. An issue that meets a merge read waits a cycle.
-* While an issue waits on the read port, the scheduler returns no
-  pending-table credits. The ingress then stops once its credits are spent, so
-  an issue waits at most PEND_ENTRIES + 4 cycles.
-* Every read of the payload store returns the newest payload. A read at the
-  edge of a write to the same entry takes the write data.
+* An event matched in the cycle in which its entry is issued restarts the
+  entry. The issue carries the stored payload. The entry stays valid with a
+  new payload made from the event alone, as an allocation would make it, and
+  waits on the lock that the issue takes. Such an event is not counted as a
+  merge and returns no pending-table credit, because the entry keeps it.
+* An event matched one cycle or more before the issue decision of its entry is
+  carried by that issue.
+* A merge reads the stored payload in its commit cycle (E2 to E3) and writes
+  the result at E4. A merge behind a commit of the same flow in the cycle
+  before takes that commit's result from the write register and leaves the
+  read port free. Merge reads take the read port first, and an issue that
+  meets one waits a cycle.
+* While a merge read holds back a wanted issue, the scheduler returns no
+  pending-table credits, from the cycle after the first such cycle. Every
+  merge read needs its own event, and every event a credit. The waiting
+  entry holds one of the ``PEND_ENTRIES`` credits and no credit comes back
+  during the wait, so at most ``PEND_ENTRIES`` - 1 = 63 events can follow,
+  and an issue waits at most 63 cycles for the read port.
+* Every read of the payload store returns the newest payload. An issue read
+  at the edge of a write takes the write register, and one during the write
+  in flight takes the merge result.
+* A merge gives ``stat_merge`` at E3 of its event and its credit in
+  ``ev_credit`` at E4. An issue gives its credit at E4 of the issue. At most
+  2 credits are returned a cycle, and the rest wait in a count.
+* The issue and miss credits of each bank are counted in the scheduler and
+  turned into a flag per bank one cycle ahead of the pick. The pulses on
+  ``iss_credit`` and ``miss_credit`` are registered at the pins, so a pulse
+  in one cycle can be spent by the pick two cycles later.
 
 Bank Rules
 ----------
@@ -337,32 +392,201 @@ The bank keeps the following rules.
 
 * Hit means valid, not filling and tag equal.
 * An issue or replay look-up that hits sets the pin of its line. An update
-  look-up always hits (its line is pinned), writes the data macros in its
-  stage 2 cycle, and sets dirty and clears the pin in its line-state change.
+  look-up always hits (its line is pinned), writes the data macros at the
+  edge that starts its stage 2, and sets dirty and clears the pin in its
+  line-state change.
 * A miss takes its victim in its own look-up. The victim is chosen among the
   ways that are neither pinned nor filling, invalid ways first, then by
   pseudo-LRU. Its valid bit clears and its way is marked filling. A dirty
-  victim's record is read into the victim buffer in the same stage 2 cycle.
+  victim's record is read into the victim buffer in the same data-macro
+  cycle.
 * A miss with no victim, or with a dirty victim and the victim buffer full,
-  waits in its miss buffer entry and retries when a way or a buffer entry
-  frees.
-* A miss to a flow held in the victim buffer is filled from the newest copy,
-  and older copies of that flow are marked stale. Victim entries free in order
+  waits in its miss buffer entry. It is retried only after an event that can
+  free a victim: a pin cleared, a fill written, or a victim entry freed.
+* A miss to a flow held in the victim buffer copies the newest copy into its
+  miss buffer entry at its look-up and needs no AXI read. Older copies of that
+  flow are marked stale when a newer one enters. Victim entries free in order
   on ``wb_done``.
 * When both beats of a read have arrived, a fill operation writes the tag word
-  and both data halves, sets valid and pin, and clears filling. The replay
-  then hits, dispatches and returns the miss credit.
-* A look-up that may dispatch holds a dispatch credit. A miss returns it.
+  and both data halves, sets valid and pin, and clears filling and dirty. The
+  replay then hits and dispatches. The pin stays set until the update of the
+  dispatched record clears it.
+* The input register takes an operation from the input queue in a cycle with
+  ``in_ready`` high, and an internal operation (fill, replay or retry, flush
+  step) in a cycle with ``in_ready`` low. A fill goes ahead of a replay.
+  ``in_ready`` falls while the miss buffer has a fill or replay to launch,
+  while a flush is requested or running, and when dispatch slots run short.
+* A bank has 5 dispatch slots, one for each FIFO entry and one for the head.
+  An issue takes a slot one cycle after it enters the input register, and a
+  replay at its launch. A miss gives its slot back at its look-up, and a
+  dispatch one cycle after the top has removed it. While ``in_ready`` is high
+  one slot is kept spare for the operation that may enter in that cycle.
+* The stage 2 result of a hit (base, E8) or the RTT stage (final, E9) enters
+  the dispatch FIFO. With the FIFO empty it goes straight into the head
+  register. The head is removed at the end of each cycle with ``disp_pop``
+  high, and the next entry moves into it at that edge.
 * A flush, sent only while no line is pinned and the bank is idle, writes back
   every dirty line through the victim buffer and invalidates every line.
+
+Bank Reset and Flush Timing
+---------------------------
+
+The bank registers its ``rst_n`` and ``bank_id`` pins. Its control flops take
+their reset values one edge after ``rst_n`` is sampled low, and leave reset one
+cycle after ``rst_n`` rises. ``in_ready`` and ``fill_ready`` are low in reset
+and rise at the second edge at which ``rst_n`` is sampled high.
+
+``flush_req`` is a one-cycle pulse. ``flush_busy`` rises at the edge that ends
+that cycle and falls at the edge at which the flush walk has ended and the
+victim buffer is empty. The walk visits the 64 sets in order. A set with no
+dirty line has valid and dirty cleared in one cycle. Each dirty line is taken
+through the pipeline as a flush step of four cycles, which reads its record
+into the victim buffer and clears its valid and dirty bits, and the set is
+looked at again. A step waits while the victim buffer is full. With no dirty
+line ``flush_busy`` is high for 66 cycles, and each dirty line adds 4 cycles
+plus any wait for a victim entry and for the write responses.
+
+Partition Interfaces
+====================
+
+Scheduler
+---------
+
+The scheduler's ports are listed below. Every output is registered. The edges
+are those of the pipeline above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 67
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock and reset, ``rst_n`` used without a register
+   * - ``ev_valid``, ``ev_data``
+     - in
+     - 1, 128
+     - Congestion event of type 0 to 5 from the ingress register, sent only
+       with a pending-table credit
+   * - ``ev_credit``
+     - out
+     - 2
+     - Pending-table credits returned in this cycle, 0 to 2
+   * - ``iss_valid``, ``iss_bank``, ``iss_engine``, ``iss_flow``,
+       ``iss_payload``
+     - out
+     - 1, 2, 4, 24, 128
+     - Issue at E4, payload with the pending RTT field
+   * - ``iss_credit``
+     - in
+     - 4
+     - One pulse per bank when an issue leaves that bank's input queue
+   * - ``miss_credit``
+     - in
+     - 4
+     - One pulse per bank when a look-up of an issue or replay hits
+   * - ``rel_valid``, ``rel_engine``
+     - in
+     - 1, 4
+     - Release of the lock of one engine, acted on in its own cycle
+   * - ``stat_merge``
+     - out
+     - 1
+     - Pulse at E3 of each merged event
+   * - ``idle``
+     - out
+     - 1
+     - No event in flight, no valid entry, no lock held, no credit owed
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - 1, 2, 2
+     - Scan, ``scan_out`` tied low in the RTL
+
+The counts are ISS_CREDITS = 2 and MISS_CREDITS = 4 per bank, and the ingress
+starts with ``PEND_ENTRIES`` pending-table credits.
+
+Bank
+----
+
+The bank's ports are listed below. Every output is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 67
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``, ``bank_id``
+     - in
+     - 1, 1, 2
+     - Clock, reset and bank number, the last two registered at the pins
+   * - ``in_valid``, ``in_update``, ``in_engine``, ``in_flow``, ``in_data``
+     - in
+     - 1, 1, 4, 24, 256
+     - Operation from the input queue, sent only in a cycle with
+       ``in_ready`` high. An issue carries {128'h0, payload}, an update the
+       record.
+   * - ``in_ready``
+     - out
+     - 1
+     - The input register can take an operation in this cycle
+   * - ``out_valid``, ``out_engine``, ``out_data``
+     - out
+     - 1, 4, 384
+     - Dispatch FIFO head
+   * - ``disp_pop``
+     - in
+     - 1
+     - High for the one cycle after the top took the head. The head is
+       removed at the end of that cycle.
+   * - ``miss_credit``
+     - out
+     - 1
+     - Pulse at E8 for each look-up of an issue or replay that hits
+   * - ``mr_valid``, ``mr_slot``, ``mr_flow``, ``mr_ready``
+     - both
+     - 1, 2, 24, 1
+     - Read request of one record, held until ``mr_ready``
+   * - ``fill_valid``, ``fill_slot``, ``fill_last``, ``fill_err``,
+       ``fill_data``, ``fill_ready``
+     - both
+     - 1, 2, 1, 1, 128, 1
+     - Read beat for a miss slot, beat 0 then beat 1 (``fill_last``).
+       ``fill_ready`` is high from the end of reset on.
+   * - ``wb_valid``, ``wb_last``, ``wb_flow``, ``wb_data``, ``wb_ready``
+     - both
+     - 1, 1, 24, 128, 1
+     - Write-back beat, record[127:0] first, held until ``wb_ready``
+   * - ``wb_done``
+     - in
+     - 1
+     - One pulse per write response of this bank, in issue order
+   * - ``flush_req``, ``flush_busy``
+     - both
+     - 1, 1
+     - Flush pulse and its busy flag (see `Bank Reset and Flush Timing`_)
+   * - ``idle``
+     - out
+     - 1
+     - No operation in the pipeline, no miss, victim buffer and dispatch
+       FIFO empty, no flush
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - 1, 2, 2
+     - Scan, ``scan_out`` tied low in the RTL
 
 Credit Loops
 ============
 
 Every queue that cannot stall its writer is covered by credits. The loops, the
 cycles from taking a credit to its next use, and the rates they sustain are
-given below. The loop lengths are by the pipeline above and are confirmed by
-the ``workload`` run.
+given below. The loop lengths are counted from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -376,59 +600,55 @@ the ``workload`` run.
      - Needed
    * - Pending table
      - 64
-     - Ingress commit (E0), merge (E2) or issue (E3)
+     - Ingress commit (E0), ``ev_credit`` at E4 of a merge or an issue
      - about 6
      - 1 a cycle
      - 1 a cycle
    * - Issue, per bank
-     - 4
-     - Issue (E3), issue leaves the input queue (E5)
-     - about 5
-     - 0.8 a cycle
+     - 2
+     - Issue decision (E2 to E3), pulse when the issue leaves the input
+       queue (E5 when passed)
+     - 5
+     - 0.4 a cycle
      - 0.25 a cycle
    * - Miss, per bank
      - 4
-     - Issue (E3), hit registered in the bank (E8)
-     - about 8
+     - Issue decision, pulse at E8 of the hit
+     - 8
      - 0.5 a cycle
      - 0.25 a cycle
-   * - Dispatch, per bank
-     - 4
-     - Look-up (E5), entry leaves the dispatch queue (E9)
-     - about 6
-     - 0.67 a cycle
-     - 0.25 a cycle
+   * - Dispatch slot, per bank
+     - 5
+     - Stage 0 of the issue (E5 to E6), one cycle after ``disp_pop``
+     - 7
+     - 0.7 a cycle
+     - 0.25 a cycle, 0.5 at most
    * - Return buffer
-     - 8
-     - Engine sends, ``ret_credit`` (E16 for E14)
-     - 2 in the block, the rest at the engines
-     - 1 a cycle up to 6 cycles at the engines
+     - 4
+     - Return written (E14), ``ret_credit`` at E16
+     - 4 with engines that send in the cycle after a pulse
+     - 1 a cycle
      - 1 a cycle
    * - Update slots, per bank
-     - 4
+     - 2
      - Return accepted (E15), update leaves the queue (E16)
-     - about 3
-     - more than 1
+     - 2
+     - 1 a cycle
      - 0.25 a cycle
-   * - Rate queue
+   * - Rate FIFO
+     - 2
+     - Return accepted (E15), word leaves (E16)
+     - 2
+     - 1 a cycle
+     - 1 a cycle
+   * - Response FIFO
+     - 2
+     - Read committed (E0), ``resp_free`` at E2, counted at E3
      - 4
-     - Return accepted, word leaves
-     - about 3
-     - 1 a cycle
-     - 1 a cycle
-   * - Response queue
-     - 4
-     - Read committed, response leaves
-     - about 4
-     - 1 a cycle
+     - 0.5 a cycle
      - not specified
 
-The return buffer depth follows from its loop. A return sampled at E14 is
-accepted at E15 and its credit is in the ``ret_credit`` register at E16. With
-engines that send in the cycle after they see a credit, 3 credits would keep
-one return a cycle. The other 5 cover the engines' credit counter and up to
-two register stages each way in the NIC, and absorb the cycles in which the
-head waits for an update slot or the rate queue.
+The derivation of each size is given in `Queue Sizes`_.
 
 Memories
 ========
@@ -483,7 +703,8 @@ The tightest bank path runs from the tag macros through the compare to the
 data macro address. It has 1.111 - 0.24 (tag access with derate) - 0.055
 (data setup with derate) - 0.035 (uncertainty) = 0.78 ns for the compare, the
 way encode, the address mux and about 20 um of wire. The tag macros therefore
-sit next to the data macros' address pins (section 6.4).
+sit next to the data macros' address pins (see
+`Macro Placement and Orientation`_).
 
 Floorplan
 =========
@@ -504,10 +725,10 @@ aspect ratio of about 1.4:1 that the requirements set.
      - Derivation
    * - Bank outline
      - 88 x 92 um
-     - Section 13.2
+     - `Cell Estimates and Outlines`_
    * - Crossbar band
      - 60 um
-     - Section 6.3
+     - `Crossbar Band`_, to be confirmed by the global route
    * - Edge spacing, north and south
      - 4 um
      - Channel for the bank rows' edges
@@ -522,8 +743,8 @@ aspect ratio of about 1.4:1 that the requirements set.
      -
 
 The width left over by the ratio goes to the west region, which keeps its
-cells at low density. The outline is a planned estimate, re-derived from the
-first synthesis and frozen at RTL freeze.
+cells at low density. The outline is a planned estimate. It is re-derived from
+the partitions' first synthesis (to be measured) and frozen at RTL freeze.
 
 Regions and Partition Outlines
 ------------------------------
@@ -539,7 +760,7 @@ partitions are placed as follows.
      - Position
      - x (um)
      - y (um)
-     - Orientation, port edge
+     - Orientation, port edges
    * - ``u_bank0``
      - north-west
      - 146 to 234
@@ -563,19 +784,22 @@ partitions are placed as follows.
    * - ``u_sched``
      - west
      - 65 to 142
-     - 164 to 241
-     - R0, south
+     - 88 to 165
+     - R0, west and east
+
+The scheduler is centred on the band. Its east edge faces the band's west
+end, and its west edge faces the ingress and the return buffer.
 
 The top's own logic is placed in three regions, which together with the
 partitions and the keep-out cover the die.
 
 * West region. Everything west of the banks (x below 146 north of y = 96, x
   below 161 south of it), less the scheduler. The ingress, configuration and
-  return buffer sit at the west edge level with the band, the scheduler north
-  of them, and the AXI4 manager in the south part above its pins.
+  return buffer sit at the west edge west of the scheduler, level with the
+  band, and the AXI4 manager in the south part above its pins.
 * Crossbar band. x from 146 to 341, y from 96 to 156. It holds the bank input
-  queues, the dispatch queues and the first stage of the dispatch mux, the
-  fill broadcast and the write-back collection, and the repeaters of every
+  queues next to their banks, the first stage of the dispatch mux, the fill
+  broadcast and the write-back collection, and the repeaters of every
   east-west bus.
 * East region. x from 341 to 353 below the keep-out, and x from 326 to 353
   between y = 156 and the keep-out. It holds the last stage of the dispatch
@@ -591,7 +815,7 @@ Crossbar Band
 The top routes M7 only, which is vertical, so no east-west top wire can cross
 a partition. Every east-west bus runs in the band, and every bank has its
 whole port edge on it. The worst cut lies between the west and east banks. The
-nets that cross it are counted below.
+nets that cross it, counted from the RTL ports, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -601,14 +825,15 @@ nets that cross it are counted below.
      - Nets
      - Notes
    * - Issue to the east banks' input queues
-     - 159
-     - valid, bank, engine, flow, payload
+     - 135
+     - valid, bank, engine, payload (the flow is taken from the payload)
    * - Update to the east banks' input queues
-     - 287
-     - valid, bank, engine, flow, record
-   * - Dispatch of the west banks to the east region
-     - 389
-     - after a 2:1 stage west of the cut
+     - 286
+     - two pushes, engine, flow, record
+   * - Dispatch heads of the west banks to the east region
+     - 394
+     - after an AND-OR stage west of the cut, with the two valids, grants
+       and pops
    * - Fill beats to the east banks
      - 134
      - two valids, slot, last, error, data
@@ -619,8 +844,8 @@ nets that cross it are counted below.
      - 54
      - two banks of 27
    * - Rate updates and configuration responses to the east region
-     - 108
-     -
+     - 109
+     - with the two FIFO credits
    * - Credits, handshakes, flush and status
      - 20
      -
@@ -628,18 +853,18 @@ nets that cross it are counted below.
      - 10
      -
    * - Total
-     - 1,316
+     - 1,297
      -
 
 The horizontal layers give the following tracks per um of band height. M4 has
 a 0.048 um pitch (20.8 tracks). M6 has a 0.064 um pitch (15.6 tracks), of
 which the M6 straps (a VDD and VSS pair of 0.288 um every 5.4 um) take about
 14%, leaving 13.4. M2 is left to the cells. At 75% usable, 60 um gives
-60 x 34.2 x 0.75 = 1,539 tracks, so the through nets take 86% and leave about
-220 tracks with M2 for the queues' own wiring. The first estimate of 48 um
-would leave the through nets at 107% of the usable tracks. The band is
-confirmed, and resized if needed, from the congestion map of the first top
-global route with the partition abstracts (DR-10).
+60 x 34.2 x 0.75 = 1,539 tracks, so the through nets take 84% and leave about
+240 tracks with M2 for the queues' own wiring. The first estimate of 48 um
+gives 1,231 tracks, on which the through nets would need 105%. The band height
+is to be confirmed by the global route, from the congestion map of the first
+top global route with the partition abstracts (DR-10, DR-16).
 
 Macro Placement and Orientation
 -------------------------------
@@ -682,36 +907,17 @@ facing inward, 6 um clear of the port edge so that no macro blocks it. Their
 address and control pins are at the north end and their read data pins at the
 south end, next to the port edge. The tag macros and the compare column
 between them (x from 36.63 to 51.37) sit next to the data macros' address
-pins. The record path runs from the read data pins south to the output
-register at the port edge. The input register is at the port edge and drives
-the tag macro address about 75 um north, which has a whole cycle.
+pins. The record path runs from the read data pins south to the dispatch FIFO
+and its head register at the port edge. The input register is at the port
+edge and drives the tag macro address about 75 um north, which has a whole
+cycle.
 
-Within the scheduler (R0, port edge at y = 0) the payload macros are placed as
-follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 22 18 18
-
-   * - Macro
-     - Orient.
-     - x (um)
-     - y (um)
-     - Pins face
-   * - Payload bits 63:0
-     - MY
-     - 42.0 to 50.36
-     - 8.0 to 36.0
-     - east
-   * - Payload bits 127:64
-     - R0
-     - 62.0 to 70.36
-     - 8.0 to 36.0
-     - west
-
-The merge logic and the issue output register sit between the two macros and
-below them at the port edge. The flow-ID table and its comparators fill the
-middle of the scheduler, around the event input register.
+Within the scheduler the two payload macros stand one above the other at the
+middle of the east side, 6 um from the east edge, in R0 so that their pins
+face west toward the flow-ID table. The issue output register sits in the
+strip between the macros and the east edge. The flow-ID table and its
+comparators fill the middle of the scheduler, with the event input register
+at the west edge.
 
 Pins by Edge
 ------------
@@ -753,13 +959,16 @@ and M6, and pins on the south edge M3 and M5.
 
 No pin lies on the east edge at or above y = 227, which is the keep-out.
 
-Each partition has all its pins on its port edge, on M3 and M5. A bank has
-about 1,010 pins on an 88 um edge. The input, fill, write-back and miss
-request pins take the west half, the dispatch output the east half, and
-clock, reset, credits, flush and scan the middle. Half the pins on each layer
-use about one M3 track in five and one M5 track in four. The scheduler has
-about 320 pins on its 77 um edge, the event input in the west part, the issue
-output and credits in the east part, and ``clk`` in the middle.
+Each bank has all its pins on its port edge, on M3 and M5, about 1,010 on an
+88 um edge. The input, fill, write-back and miss request pins take the west
+half, the dispatch output the east half, and clock, reset, credits, flush and
+scan the middle. Half the pins on each layer use about one M3 track in five
+and one M5 track in four.
+
+The scheduler has two port edges, on M4 and M6. The west edge carries the
+event input, ``ev_credit``, the release, ``stat_merge``, ``idle``, reset and
+scan, about 150 pins. The east edge carries the issue output, ``iss_credit``
+and ``miss_credit``, about 170 pins, with ``clk`` in its middle.
 
 Keep-out
 --------
@@ -800,20 +1009,21 @@ Clocking
 
 ``clk`` enters on the west edge level with the band's centre. The top builds
 a trunk east along the band to its end at the east region. Branches from the
-trunk reach the five partition clock pins, each in the middle of its port
-edge, and the top's registers. ``aclk`` enters on the south edge and clocks
-the AXI4 manager's ``aclk`` side only.
+trunk reach the five partition clock pins (the middle of each bank's port
+edge and of the scheduler's east edge) and the top's registers. ``aclk``
+enters on the south edge and clocks the AXI4 manager's ``aclk`` side only.
 
 The top's ``clk`` registers fall into two groups.
 
-* Partition tier. Every top register that faces a partition (queues, fill and
-  write-back stages, update and release registers) is balanced to the
-  partitions' register latency, so the paths between them carry no skew.
-* Port tier. The registers at the ``clk`` ports (the ``evt_`` and ``ret_``
-  input registers, ``evt_ready`` and ``ret_credit``, and the ``disp_`` and
-  ``rate_`` output registers) share one lower latency. The east output
-  registers hang on an early branch near the end of the trunk (DR-12), and the
-  west port registers are delayed to match them.
+* Partition tier. Every top register that faces a partition (input queues,
+  ``disp_pop``, fill and write-back stages, update, release and credit
+  registers) is balanced to the partitions' register latency, so the paths
+  between them carry no skew.
+* Port tier. The registers at the ``clk`` ports (the ``evt_`` ingress
+  register, the return buffer slots, ``evt_ready`` and ``ret_credit``, and
+  the ``disp_`` and ``rate_`` output registers) share one lower latency. The
+  east output registers hang on an early branch near the end of the trunk
+  (DR-12), and the west port registers are delayed to match them.
 
 Port budgets count from the mean clock arrival at the port registers, and the
 sign-off clock check holds the port registers near that mean. The port tier
@@ -844,38 +1054,83 @@ after the clock tree.
      - trunk end plus a short branch
    * - Difference taken by the bank to ``disp_`` path
      - about 0.20
-     - section 10.3
+     - see `Wires Between Partitions`_
 
-Inside each partition the macros' clock pins hang on the register tree
-(section 5). The partitions' trees are built with the clock wire estimate of
+Inside each partition the macros' clock pins hang on the register tree (see
+`Memories`_). The partitions' trees are built with the clock wire estimate of
 M5.
 
 Reset
 =====
 
-The block has one reset input, ``rst_n``, active low. It is synchronised into
-``clk`` and into ``aclk`` by ``ccsc_sync2``. Every register uses a synchronous
-reset, because the ASAP7 scan flops have no asynchronous reset, and only
-control state is reset. The ``clk`` copy drives the ``rst_n`` pins of the
-partitions and the top's ``clk`` logic, so every ``clk`` register leaves reset
-at the same edge. The net runs from the synchroniser, placed at the west end
-of the band, to every ``clk`` register in one cycle (section 10.2).
+Synchronisers and Handshake
+---------------------------
 
-The crossings between the two domains use a reset handshake. Each domain's own
-reset is synchronised into the other domain. Each side of the crossing is held
-in reset while its own reset or the other domain's is seen, and its Gray
-pointers are cleared only once the other side is known to be in reset as well.
-A pointer thus never jumps under a running reader, and no AR or AW request is
-issued while either domain is in reset.
+The block has one reset input, ``rst_n``, active low. Every register uses a
+synchronous reset, because the ASAP7 scan flops have no asynchronous reset,
+and only control state is reset. ``rst_n`` is synchronised into ``clk`` by
+``ccsc_sync2``. That copy, ``rst_clk_n``, resets the top's ``clk`` logic and
+the scheduler, and drives the banks' ``rst_n`` pins, where it is registered
+once more. Its net runs in one cycle from the synchroniser, placed at the west
+end of the band, to the top's ``clk`` registers, the scheduler's registers and
+the banks' reset registers. ``rst_n`` is also synchronised into ``aclk``, and
+that copy starts the reset of the clock crossing.
 
-What a reset does at the ports, its timing, and what a reset of one clock
-domain alone would mean are specified in section 10 of the interface. A reset
-of one domain alone cannot happen from the pins, because both synchronisers
-take ``rst_n``, and the integration requires both clocks to run for at least
-16 ``aclk`` cycles while it is low. The AXI4 interconnect and the engines are
-reset with the block. The engines start with no return credit and get 8
-``ret_credit`` pulses in the first 8 cycles after the ``clk`` domain leaves
-reset, so no return from before the reset can be stored.
+The two sides of the clock crossing have their own resets, derived by a
+handshake in ``ccsc_reset_ctrl``.
+
+* The ``clk`` side leads. It enters reset when either synchronised reset is
+  seen in ``clk``, and stays in reset until it has seen the ``aclk`` side in
+  reset for three consecutive ``clk`` cycles after both resets have ended.
+  A reset that only one clock samples thus resets both sides.
+* The ``aclk`` side enters reset on its own synchronised reset or when it sees
+  the ``clk`` side in reset. After its own reset it waits until it has seen
+  the ``clk`` side in reset, and then leaves reset once the ``clk`` side has
+  left.
+* The FIFO pointers of each side are cleared only while the other side is
+  seen in reset, so a pointer never jumps under a running reader.
+* The AXI4 manager's ``clk`` logic (grants, fills, write responses) is held
+  in reset until both sides have left, and its ``aclk`` logic (the AXI4
+  output registers, ``rready`` and ``bready``) while either side is seen in
+  reset in ``aclk``.
+
+Timing
+------
+
+The reset timing that follows from these registers is given below. The
+figures in cycles come from a simulation of ``ccsc_reset_ctrl`` with both
+clocks at their nominal periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Time
+   * - Top ``clk`` logic and scheduler in reset
+     - From the third ``clk`` edge after ``rst_n`` falls to the third after
+       it rises
+   * - Banks in reset
+     - One ``clk`` cycle later than the above at both ends
+   * - AXI4 valid outputs low
+     - From the fourth ``aclk`` edge after ``rst_n`` falls, the first at
+       which the crossing reset is seen
+   * - ``aclk`` side leaves reset
+     - About 15 ns (9 ``aclk`` cycles) after ``rst_n`` rises
+   * - ``clk`` side of the crossing leaves reset
+     - About 17 ns (15 ``clk`` cycles) after ``rst_n`` rises
+
+``rst_n`` must stay low for at least two ``aclk`` cycles (3.4 ns) with both
+clocks running, so that each synchroniser samples it low at one clean edge.
+A shorter pulse seen by the ``aclk`` synchroniser alone resets the crossing but
+not the ``clk`` logic, and the misses whose requests were in the crossing
+would never be filled.
+
+What a reset does at the ports, and what a reset of one clock domain alone
+would mean, are specified in the interface document. The AXI4 interconnect and
+the engines are reset with the block. The engines start with no return credit
+and get 4 ``ret_credit`` pulses in the first 4 cycles after the ``clk`` domain
+leaves reset, so no return from before the reset can be stored.
 
 Power Grid
 ==========
@@ -947,6 +1202,10 @@ the budget and the setup uncertainty of 35 ps.
      - 3.0
      - 6.965
 
+``ret_valid`` drives the clock gate enables of the return buffer slots within
+its 0.576 ns, and ``evt_valid`` the ingress register's clock gate and the
+ready logic within its 0.676 ns.
+
 Partition Ports
 ---------------
 
@@ -978,13 +1237,13 @@ its wires.
      - 0.40
      -
      - 8.0
-   * - ``wb_ready``, ``mr_ready``
+   * - ``wb_ready``, ``mr_ready``, ``disp_pop``
      - bank
      - 0.55
      -
      - 8.0
    * - ``rst_n``
-     - sched, bank
+     - sched
      - 0.45
      -
      - 8.0
@@ -995,12 +1254,15 @@ its wires.
      - constant
 
 The exceptions are inputs that feed logic before their first register. The
-release drives the issue decision in its own cycle (section 3.3), so the
-scheduler keeps 0.676 ns for it. Its register in the top sits within about
-60 um of the scheduler's port edge. The bank's write-back and miss request
-handshakes advance their output registers in the cycle, and their top
-registers sit in the band next to the bank. The reset has 0.626 ns inside a
-partition for its buffer tree, since it is not registered at the pin.
+release drives the issue decision and the free engine queue in its own cycle,
+so the scheduler keeps 0.676 ns for it. Its register in the top sits within
+about 60 um of the scheduler's west edge. The bank's write-back and miss
+request handshakes advance their output registers in the cycle, and
+``disp_pop`` drives the head register's clock gate and the FIFO pointers.
+Their top registers sit in the band next to the bank. The scheduler's reset
+has 0.626 ns inside the partition for its buffer tree, since it is not
+registered at the pin. The bank registers its reset, which then has a whole
+cycle inside the bank.
 
 Wires Between Partitions
 ------------------------
@@ -1021,34 +1283,40 @@ estimate to be measured at the first global route.
      - about 260
      - 0.667
      - input queue pass-through mux
-   * - Update register to the far bank's input register (E15 to E16)
+   * - Return buffer slot to the far bank's update slot (E14 to E15)
      - about 330
-     - 0.889
-     - input queue pass-through mux
-   * - West bank output register to ``disp_`` register (E8 to E9)
+     - 1.076
+     - engine table read, credit check, slot clock gate enable
+   * - Return buffer slot to the rate FIFO in the east region (E14 to E15)
+     - about 330
+     - 1.076
+     - as above
+   * - Update slot to the bank's input register (E15 to E16)
+     - about 20
+     - 0.667
+     - input queue mux
+   * - West bank FIFO head to ``disp_`` register (E8 to E9)
      - about 190
      - 0.667 - 0.20 = 0.47
-     - queue pass-through, round robin 2:1 and 2:1
-   * - Return head to the rate queue in the east region
-     - about 330
-     - one register stage in the band
-     - outside the latency paths
+     - round robin grant, AND-OR 2:1 and 2:1
 
 Only the dispatch path crosses from the partition tier to the port tier, and
-its 0.47 ns for about 190 um and two mux levels is the tightest. A register
-added on it would cost a cycle of hit latency and lock loop.
+its 0.47 ns for about 190 um, the grant and two AND-OR levels is the
+tightest. A register added on it would cost a cycle of hit latency and lock
+loop.
 
 Scan
 ====
 
-The design has 12 scan chains, assigned as in section 9 of the interface. Two
-are for the scheduler, two for each bank, one for the top's ``clk`` registers and
-one for its ``aclk`` registers. ``scan_out`` is tied low in the RTL and the
-chains are stitched in the netlist. The flops are swapped for scan flops after
-the floorplan and stitched by location after a first global placement, in
-each partition and in the top. No chain crosses a clock domain, and no chain
-ends on the first stage of a synchroniser. ``scan_en`` gets a buffer tree, and
-each clock gate takes it as its test enable, so shift clocks every register.
+The design has 12 scan chains, assigned as in the scan section of the
+interface. Two are for the scheduler, two for each bank, one for the top's
+``clk`` registers and one for its ``aclk`` registers. ``scan_out`` is tied low
+in the RTL and the chains are stitched in the netlist. The flops are swapped
+for scan flops after the floorplan and stitched by location after a first
+global placement, in each partition and in the top. No chain crosses a clock
+domain, and no chain ends on the first stage of a synchroniser. ``scan_en``
+gets a buffer tree, and each clock gate takes it as its test enable, so shift
+clocks every register.
 
 The planned chain lengths are estimates, to be counted in the stitched
 netlists.
@@ -1064,17 +1332,18 @@ netlists.
      - about 1,600
      - 3,200 flops, table and locks most
    * - Bank, 2 each
-     - about 1,900 (final 2,100)
-     - line state, buffers, stage registers
+     - about 2,900 (final 3,100)
+     - line state, buffers, stage registers, dispatch FIFO
    * - Top ``clk``, 1
-     - about 19,600
-     - queues and return buffer (section 13.2)
+     - about 7,000
+     - input queues, return buffer and AXI4 ``clk`` side (see
+       `Cell Estimates and Outlines`_)
    * - Top ``aclk``, 1
-     - about 900
-     - AXI4 registers and FIFO storage
+     - about 800
+     - AXI4 registers and R FIFO storage
 
-The top ``clk`` chain is about ten times longer than the others and sets the
-shift time, about 196 us a load at 100 MHz (section 15).
+The top ``clk`` chain is the longest and sets the shift time, about 70 us a
+load at 100 MHz.
 
 Revisions
 =========
@@ -1085,11 +1354,11 @@ and ``rtl/final/ccsc_bank_rtt.v`` for the final, and each revision has its own
 design description, selected by the configuration variable ``rev``. No
 instance overrides a parameter.
 
-The final unit adds one pipeline stage, so the hit latency is 10 cycles and
-the lock loop 14. It adds about 8% to each bank's cells, which raises the
-bank's utilisation from 51% to about 55% in the same outline. The final's bank
-floorplan reads the base's committed outline and pin files, and the top
-floorplan is the same for both.
+The final unit adds one pipeline stage in front of the dispatch FIFO, so the
+hit latency is 10 cycles and the lock loop 14. It adds about 8% to each bank's
+cells, which raises the bank's utilisation from 51% to about 55% in the same
+outline. The final's bank floorplan reads the base's committed outline and pin
+files, and the top floorplan is the same for both.
 
 Sizes and Margins
 =================
@@ -1099,15 +1368,77 @@ Pending Table Depth
 
 The requirements accept 32 to 96 entries, and this plan allows 32 to 64 with
 64 planned. The table does not set the throughput. A credit is held about 6
-cycles for an event that allocates and issues at once (section 4), so 6
-entries sustain one event a cycle. The depth sets how many distinct flows can
-wait while the engines are busy, which is the coalescing depth. Above 64
-entries the payload needs a second pair of 64-row macros, which would make 28
-macros against the 26 of the requirements, so it is not planned. Each entry
-costs about 150 to 190 cells (32 flops, a 24-bit comparator, its share of the
-pick and encode logic and its write enables). At 32 entries the scheduler
-would shrink by about 5,500 cells. The depth stays 64 unless the first
-synthesis misses the scheduler's 46% utilisation in its outline.
+cycles for an event that allocates and issues at once (see `Credit Loops`_),
+so 6 entries sustain one event a cycle. The depth sets how many distinct
+flows can wait while the engines are busy, which is the coalescing depth.
+Above 64 entries the payload needs a second pair of 64-row macros, which would
+make 28 macros against the 26 of the requirements, so it is not planned. Each
+entry costs about 150 to 190 cells (32 flops, a 24-bit comparator, its share
+of the pick and encode logic and its write enables). At 32 entries the
+scheduler would shrink by about 5,500 cells. The depth stays 64 unless the
+first synthesis misses the scheduler's 46% utilisation in its outline.
+
+Queue Sizes
+-----------
+
+The sizes of the top's and the bank's queues follow from their credit loops
+(see `Credit Loops`_) and from the rate each must carry. They are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Queue
+     - Size
+     - Derivation
+   * - Issue slots of a bank input queue (ISS_CREDITS)
+     - 2
+     - The issue credit loop is 5 cycles, so 2 credits carry 0.4 issues a
+       cycle into one bank, above the 0.25 of spread hits.
+   * - Update slots of a bank input queue (UPD_SLOTS)
+     - 2
+     - An update is written at E15 and can leave at E16, when its credit is
+       counted back, so 2 slots carry one update a cycle into a ready bank.
+   * - Order list of a bank input queue
+     - 4
+     - One place per issue and update slot.
+   * - Dispatch FIFO of a bank
+     - 4 and the head
+     - The slot loop is 7 cycles and one bank can dispatch at most every
+       other cycle, so 0.5 x 7 = 3.5 slots keep it busy. The fifth slot
+       covers a replay launched while issues are in flight.
+   * - Return buffer (RET_DEPTH)
+     - 4
+     - A slot written at E14 is freed at E15 and gives its pulse at E16. An
+       engine that sends in the cycle after it sees the pulse has its next
+       return written at E18, so the loop is 4 cycles and 4 slots carry one
+       return a cycle. Each further cycle n that the engines or the NIC add
+       to the loop lowers the rate to 4/(4 + n).
+   * - Return credit pulses after reset
+     - 4
+     - One per slot, since the engines start with none.
+   * - Rate FIFO
+     - 2
+     - The pop is the credit, so an entry written at E15 is free for an
+       acceptance at E16, and 2 entries carry one update a cycle.
+   * - Response FIFO
+     - 2
+     - Configuration reads need no rate. Its loop of 4 cycles gives 0.5
+       reads a cycle.
+   * - Ingress storage
+     - the ingress register
+     - An event that cannot go on stays in the register and ``evt_ready``
+       falls, so no event is lost without a skid FIFO.
+   * - AXI4 FIFOs AR, AW and B
+     - 2
+     - One entry per two-beat burst. A free entry reaches the writer about
+       six ``aclk`` cycles after it was written (two synchronisers and a
+       registered ready).
+   * - AXI4 FIFOs R and W
+     - 4
+     - With the same 6-cycle loop, 4 entries carry about two thirds of a beat
+       per ``aclk`` cycle, matching one AR or AW entry per two beats.
 
 Cell Estimates and Outlines
 ---------------------------
@@ -1149,9 +1480,11 @@ The bank outline gives 8,096 - 3,160 = 4,936 um\ :sup:`2` for cells, and
 2,500 / 4,936 = 51%. With 8% more cells in the final, 2,700 / 4,936 = 55%.
 The scheduler gives 5,929 - 468 = 5,461 um\ :sup:`2`, and 2,500 / 5,461 = 46%.
 The estimates sum to 112,000 cells, about 118,000 placed with the clock trees
-and repair.
+and repair. The bank's dispatch FIFO adds about 1,940 flops to each bank
+(5 x 388), which the bank's first synthesis counts against its estimate (to be
+measured).
 
-The queue depths fixed for the top hold the following flops.
+The flops of the top, counted from the RTL, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1161,33 +1494,33 @@ The queue depths fixed for the top hold the following flops.
      - Flops
      - Count
    * - Bank input queues
-     - 7,136
-     - 4 x (4 x 156 + 4 x 284 + 24)
-   * - Dispatch queues and ``disp_`` register
-     - 6,597
-     - 4 x 4 x 388 + 389
-   * - Return input register, 8 slots, engine table, E15 registers
-     - 3,070
-     - 261 + 8 x 260 + 16 x 27 + 297
+     - about 3,400
+     - 4 x (2 x 132 + 2 x 284 + control)
+   * - Dispatch mux and ``disp_`` register
+     - about 400
+     - 389 + bank, pops and pointer
+   * - Return buffer, engine table, credits
+     - about 1,550
+     - 4 x 272 + 16 x 26 + control
    * - AXI4 manager and FIFOs
-     - about 2,000
-     - 5 FIFOs of 4, ``aclk`` registers
-   * - Ingress register and skid FIFO
-     - 660
-     - 5 x 128 and control
+     - about 1,560
+     - FIFO entries, ``aclk`` registers, pointers and synchronisers
+   * - Ingress register
+     - about 145
+     - 128 and control
    * - Rate unit, configuration and counters
-     - about 975
-     -
+     - about 760
+     - 2 FIFOs of 2, ``rate_``, 11 counters, base registers
    * - Total
-     - about 20,500
+     - about 7,800
      -
 
-With read multiplexers, control and about one repeater every 50 um on each of
-the 1,316 band nets, the top's own cell count is estimated between 30,000 and
-40,000, well above the requirements' estimate of 12,000 and above the ceiling
-of 24,000 cells in the top's limits. The first synthesis measures it (to be
-measured). The band would then also hold about 6,500 um\ :sup:`2` of cells in
-its 11,700 um\ :sup:`2`, a density of about 55% beside the through routing.
+The first synthesis of the top with the earlier queue depths, dispatch queues
+in the top and a skid FIFO at the ingress gave 63,501 cells, 21,289 of them
+flops, against the 24,000-cell ceiling of the top's limits. With the present
+RTL the trial synthesis of the top, with the partitions as black boxes, gave
+17,711 cells, 7,795 of them flops and 58 clock gates (DR-14). The top's own
+count is above the requirements' estimate of 12,000 and below its ceiling.
 
 Margins
 -------
@@ -1208,8 +1541,8 @@ The main margins of this plan are summarised below.
      - 13 (final 14) cycles
      - 3 (final 2) against 16
    * - Band tracks at the worst cut
-     - 1,316 nets on 1,539 usable
-     - 14%
+     - 1,297 nets on 1,539 usable
+     - 16%
    * - Tag to data address path
      - 0.78 ns for logic and wire
      - to be measured
@@ -1217,8 +1550,14 @@ The main margins of this plan are summarised below.
      - 0.187 ns
      - one buffer and the flop setup
    * - Dispatch path, bank to east register
-     - 0.47 ns for 190 um and two muxes
-     - about 0.13 ns by the wire estimate
+     - 0.47 ns for 190 um and the mux
+     - about 0.1 ns by the wire estimate
+   * - Top's own cells
+     - 17,711 in the trial synthesis
+     - 26% against 24,000
+   * - Return credits
+     - 4
+     - none for a cycle added outside the block
    * - Static IR drop
      - 1% top, 2% partition
      - 3% in all
@@ -1230,34 +1569,43 @@ Protocol Model
 ==============
 
 The write-back order, the victim buffer and the miss replay are the bank's
-main protocol, so they are model-checked in Murphi before the bank RTL is
-frozen. One model covers the messages between a bank, its victim buffer, the
-AXI4 read and write channels (with reordering between IDs) and memory, at the
-smallest size at which requests collide. A second model follows the bank
-pipeline cycle by cycle, with its tables and only the bypasses stated in
-section 3.4. Both check ownership, data, order and deadlock. They had not been
-run when this version was written. Their findings, what their writer had to
-decide, and what each model leaves out will be added here, and each
-counterexample becomes a bench case.
+main protocol, so they are model-checked in Murphi. A message model and a
+pipeline model of the bank, their sizes, results, decisions, counterexamples
+and what they leave out are described in the document *Protocol Models of the
+Bank* (`model.rst <model.rst>`_). Its decisions are part of this
+specification. The bank keeps them as follows.
+
+* The fill pins its line (DR-15), and the pin stays until the update of the
+  dispatched record clears it.
+* Pin clear and dirty set reach the next look-up together, from one held
+  line-state change, and a look-up that takes a victim at the edge of that
+  change sees it through the bypass.
+* A victim entry is searched from the edge after the look-up that took it.
+* The record of a victim entry that serves a miss is copied into the miss
+  buffer entry at the miss's look-up. The copy takes the place of holding the
+  victim entry until the fill, which the models describe, so a write response
+  may free the entry at any time after.
+* One AXI write ID per bank.
+* A waiting miss is retried only after a pin clear, a fill or a freed victim
+  entry.
 
 Open Risks
 ==========
 
 The following weaknesses are known from this plan and are not yet settled.
 
-* The top's own cell count is estimated at 30,000 to 40,000 against a ceiling
-  of 24,000 (section 13.2). The storage is set by the queue depths. Keeping
-  the function with fewer top cells needs a change of those depths or a move
-  of the dispatch queues into the banks, which the first synthesis will
-  decide.
-* The band carries about 1,316 nets and about 55% cell density together. Its
-  height is set from a track count, and the first top global route confirms
-  it.
-* The top ``clk`` scan chain holds about 19,600 flops against about 1,600 to
-  2,100 in the other chains, so shift time is ten times what balanced chains
-  would give. Balancing needs more top chains, which is a change of the
-  ``scan_*`` port width.
+* The return buffer has 4 slots, which carry one return a cycle only if the
+  engines and the NIC add at most one cycle to the credit loop. Each added
+  register stage lowers the return rate, and with it the dispatch rate, to
+  4/(4 + n) a cycle.
+* The band carries about 1,297 nets at its worst cut. Its height is set from a
+  track count, and the first top global route confirms it (DR-16).
+* The top ``clk`` scan chain holds about 7,000 flops against about 1,600 to
+  3,100 in the other chains, so it sets the shift time. Balancing needs more
+  top chains, which is a change of the ``scan_*`` port width.
 * The macros have a typical view only, so the bank's tag to data path and the
   hold buffers on the macro pins are estimates until sign-off at both corners.
-* A drain and flush waits for every engine without a time limit (interface,
-  section 8.2).
+* The AXI4 valid outputs fall at the fourth ``aclk`` edge after ``rst_n``
+  falls, not at once (see the interface's reset section).
+* A drain and flush waits for every engine without a time limit (see the
+  interface's drain and flush section).
