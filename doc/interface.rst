@@ -608,7 +608,7 @@ The registers are listed below. Every register resets to the value shown.
      - CNT_RET_DROPS
      - RO
      - 0
-     - Returns dropped (section 5.2)
+     - Cycles in which a return was dropped (section 5.2)
    * - 0x0D
      - CNT_MISSES
      - RO
@@ -907,7 +907,8 @@ outcomes.
      - The head waits, and later returns wait behind it in order.
    * - A dropped return and a return without a credit that finds the buffer
        full, in one cycle
-     - Both are dropped, and each counts once in ``CNT_RET_DROPS``.
+     - Both are dropped. ``CNT_RET_DROPS`` counts cycles with a drop, so
+       the two add one to it.
    * - A rate update and a configuration response in one cycle
      - They alternate (section 6).
 

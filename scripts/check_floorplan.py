@@ -37,6 +37,12 @@ TOP_PIN_SIDES = [("evt_*", "west"), ("ret_*", "west"), ("disp_*", "east"), ("rat
                  ("m_axi_*", "south"), ("clk", "west"), ("rst_n", "west"), ("scan_*", "west"),
                  ("aclk", "south")]
 PORT_EDGE = {"ccsc_bank": "south", "ccsc_sched": "east"}
+# The scheduler has two port edges: events, releases, status, reset and scan
+# from the west region on the west edge; issues, their credits and the clock
+# toward the band on the east edge.
+SCHED_PIN_SIDES = [("ev_*", "west"), ("rel_*", "west"), ("stat_merge", "west"), ("idle", "west"),
+                   ("rst_n", "west"), ("scan_*", "west"), ("iss_*", "east"), ("miss_credit*", "east"),
+                   ("clk", "east")]
 
 # Scan chains: {scan_in, scan_out} own chains per level, and the partition
 # chains that the top passes through.
@@ -247,9 +253,9 @@ def check_pins(report, design, level):
     for name, pin in sorted(signal.items()):
         side = pin_side(design, pin)
         counts[side] = counts.get(side, 0) + 1
-        if level == "ccsc_top":
+        if level in ("ccsc_top", "ccsc_sched"):
             expected = None
-            for pattern, edge in TOP_PIN_SIDES:
+            for pattern, edge in (TOP_PIN_SIDES if level == "ccsc_top" else SCHED_PIN_SIDES):
                 if fnmatch.fnmatchcase(name, pattern):
                     expected = edge
                     break
@@ -260,10 +266,10 @@ def check_pins(report, design, level):
         elif side != expected:
             wrong.setdefault("%s instead of %s" % (side, expected), []).append(name)
     report.info("pins by edge: " + ", ".join("%s %d" % (side, count) for side, count in sorted(counts.items(), key=str)))
-    if level == "ccsc_top":
-        for pattern, edge in TOP_PIN_SIDES:
+    if level in ("ccsc_top", "ccsc_sched"):
+        for pattern, edge in (TOP_PIN_SIDES if level == "ccsc_top" else SCHED_PIN_SIDES):
             number = sum(1 for name in signal if fnmatch.fnmatchcase(name, pattern))
-            report.info("%-8s %4d pins, %s edge" % (pattern, number, edge))
+            report.info("%-12s %4d pins, %s edge" % (pattern, number, edge))
     else:
         report.info("port edge: %s" % PORT_EDGE[level])
     report.item(not wrong, "%d signal pins off their edge" % sum(len(names) for names in wrong.values()))
