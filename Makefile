@@ -1,0 +1,17 @@
+# ============================================================================
+# Makefile
+# Build of every level and revision
+# ============================================================================
+
+BUILD ?= build
+REV   ?= base
+LEVEL ?= ccsc_bank
+
+.DEFAULT_GOAL := place-all
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+include tools/eqcheck.mk
+include tools/checks.mk
+include tests/ci.mk
