@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_steps.sh
+# Runs the integration steps and counts passes and failures
+# ============================================================================
+# Each step runs in order with its log in build/ci/; a step that fails does
+# not stop the later ones. The last line is the count.
+
+set -u
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# bench on the RTL, at every level and revision
+step lock-design-bench-top-base     signoff run signoff/ccsc_top.toml   --only lock,design,bench
+step lock-design-bench-top-final    signoff run signoff/ccsc_top.toml   --only lock,design,bench -D rev=final
+step lock-design-bench-sched        signoff run signoff/ccsc_sched.toml --only lock,design,bench
+step lock-design-bench-bank-base    signoff run signoff/ccsc_bank.toml  --only lock,design,bench
+step lock-design-bench-bank-final   signoff run signoff/ccsc_bank.toml  --only lock,design,bench -D rev=final
+
+# synthesis of every level, and the SLVT share
+step synth-and-vt                   make vt-all
+
+# main partition through global placement, its equivalence, its targets
+step place-bank-base                make place-base-ccsc_bank
+step eq-synth-all                   make eq-synth-all
+step eq-place-bank-base             make eq-place-base-ccsc_bank
+step eq-fault-bank-base             make eq-fault-base-ccsc_bank
+step floorplan-targets-bank-base    python3 scripts/check_floorplan.py build/base/ccsc_bank/3_place.def --rev base
+
+# constraints and taps of every level, before routing
+step early-bank-base                signoff run signoff/ccsc_bank.toml  --early build/base/ccsc_bank/3_place.def
+step early-bank-final               signoff run signoff/ccsc_bank.toml  --early build/final/ccsc_bank/1_synth.v -D rev=final
+step early-sched                    signoff run signoff/ccsc_sched.toml --early build/base/ccsc_sched/1_synth.v
+step early-top-base                 signoff run signoff/ccsc_top.toml   --early build/base/ccsc_top/1_synth.v
+step early-top-final                signoff run signoff/ccsc_top.toml   --early build/final/ccsc_top/1_synth.v -D rev=final
+
+# four-state reset check of the RTL
+step reset-xcheck                   make reset-xcheck
+
+if [ -n "$failed_steps" ]; then
+  echo "failed:$failed_steps"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
