@@ -1,0 +1,8 @@
+run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,note
+001,ccsc_top,base,trial,synthesis,-0.201,,,,,9775,first trial; synthesis estimate of the layout
+001,ccsc_top,base,76d976b,synthesis,+0.005,,,,,3053,dispatch queues in the banks; synthesis estimate
+002,ccsc_bank,base,1bd74a2,placement,+0.023,0.000,-0.008,,,3815,placement parasitics; ideal clocks
+002,ccsc_bank,final,1bd74a2,placement,+0.034,0.000,-0.007,,,4076,placement parasitics; ideal clocks
+002,ccsc_sched,both,1bd74a2,placement,+0.047,0.000,-0.008,,,2460,placement parasitics; ideal clocks
+002,ccsc_top,base,1bd74a2,placement,+0.096,0.000,-0.006,0,,5195,top's own cells; global route overflow
+002,ccsc_top,final,1bd74a2,placement,-0.012,-0.033,-0.006,0,,4915,top's own cells; global route overflow
