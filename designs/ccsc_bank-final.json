@@ -84,14 +84,19 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"
   },
-  "spec": null,
+  "spec": "doc/plan.rst",
   "model": "tb/ccsc_ref_model.sv",
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ccsc_bank.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_dispatches_per_kcycle",
     "claimed": null

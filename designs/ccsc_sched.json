@@ -85,13 +85,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_sched"
   },
-  "spec": null,
+  "spec": "doc/plan.rst",
   "model": "tb/ccsc_ref_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ccsc_sched.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_dispatches_per_kcycle",
     "claimed": null

@@ -87,15 +87,22 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": null,
+  "spec": "doc/plan.rst",
   "model": "tb/ccsc_ref_model.sv",
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ccsc_bank",
+    "ccsc_sched"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ccsc_top.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_dispatches_per_kcycle",
     "claimed": null

@@ -11,7 +11,11 @@
 // a beat per aclk cycle; AR, AW and B carry one entry per two-beat burst and
 // match that with two entries. mr_ready and wb_ready
 // are registered grants to one bank at a time, given only with room in the
-// FIFO, so a request goes from the bank's port straight into FIFO storage.
+// FIFO. A miss request goes from the bank's port straight into FIFO storage.
+// Fill and write-back beats pass a register stage in the top's crossbar band:
+// the head of the R FIFO is popped into the fill stage, and a write-back beat
+// taken from a bank enters the AW and W FIFOs from the write-back stage one
+// cycle later.
 
 module ccsc_axi_mgr (
   input  wire         clk,
@@ -30,21 +34,26 @@ module ccsc_axi_mgr (
   input  wire [7:0]   mr_slot,
   input  wire [95:0]  mr_flow,
 
-  // fill beats, broadcast
-  output wire [3:0]   fill_valid,
+  // R FIFO head, popped into the fill stage
   input  wire [3:0]   fill_ready,
-  output wire [1:0]   fill_slot,
+  output wire         fill_pop,
+  output wire [3:0]   fill_id,
   output wire         fill_last,
   output wire         fill_err,
   output wire [127:0] fill_data,
 
-  // write-back beats, per bank
+  // write-back handshake, per bank
   input  wire [3:0]   wb_valid,
   output reg  [3:0]   wb_ready,
   input  wire [3:0]   wb_last,
-  input  wire [95:0]  wb_flow,
-  input  wire [511:0] wb_data,
   output reg  [3:0]   wb_done,
+
+  // write-back stage
+  input  wire         wr_valid,
+  input  wire [1:0]   wr_bank,
+  input  wire         wr_last,
+  input  wire [23:0]  wr_flow,
+  input  wire [127:0] wr_data,
 
   output wire         axi_idle,
   output reg          stat_miss,
@@ -153,7 +162,10 @@ module ccsc_axi_mgr (
   // ==========================================================================
   // A record's two beats go into the W FIFO back to back behind its AW entry,
   // since AXI4 write data follows the order of the addresses: once the first
-  // beat is taken, wb_ready stays with that bank until its last beat.
+  // beat is taken, wb_ready stays with that bank until its last beat. A beat
+  // taken at an edge is in the write-back stage for one cycle and is written
+  // into the FIFOs at the next edge, so a grant counts the FIFO level, the
+  // stage and the beat taken in this cycle.
 
   wire [36:0]  aw_mem [0:1];
   wire [128:0] w_mem [0:3];
@@ -161,16 +173,16 @@ module ccsc_axi_mgr (
   reg  [1:0]   wr_lock_bank;
 
   wire [3:0]   wb_take;
+  wire         take_any;
+  wire         take_last;
+  wire         take_first;
   wire         w_push;
-  wire         w_last;
   wire         aw_push;
   wire         aw_wr_addr;
   wire [1:0]   aw_level;
   wire [1:0]   w_wr_addr;
   wire [2:0]   w_level;
   wire [1:0]   wb_bank;
-  wire [23:0]  aw_flow;
-  wire [127:0] w_beat;
   wire         locked_next;
   wire [1:0]   lock_bank_next;
   wire [3:0]   lock_sel;
@@ -181,13 +193,13 @@ module ccsc_axi_mgr (
   wire         wb_start;
 
   assign wb_take = wb_valid & wb_ready;
-  assign w_push = |wb_take;
-  assign w_last = |(wb_take & wb_last);
-  assign aw_push = w_push & ~w_last;
+  assign take_any = |wb_take;
+  assign take_last = |(wb_take & wb_last);
+  assign take_first = take_any & ~take_last;
+  assign w_push = wr_valid;
+  assign aw_push = wr_valid & ~wr_last;
 
   assign wb_bank = {wb_ready[3] | wb_ready[2], wb_ready[3] | wb_ready[1]};
-  assign aw_flow = ({24{wb_ready[0]}} & wb_flow[23:0]) | ({24{wb_ready[1]}} & wb_flow[47:24]) | ({24{wb_ready[2]}} & wb_flow[71:48]) | ({24{wb_ready[3]}} & wb_flow[95:72]);
-  assign w_beat = ({128{wb_ready[0]}} & wb_data[127:0]) | ({128{wb_ready[1]}} & wb_data[255:128]) | ({128{wb_ready[2]}} & wb_data[383:256]) | ({128{wb_ready[3]}} & wb_data[511:384]);
 
   generate
     for (gen_idx = 0; gen_idx < 2; gen_idx = gen_idx + 1) begin : g_aw
@@ -204,7 +216,7 @@ module ccsc_axi_mgr (
       );
 
       always @(posedge aw_gclk) begin
-        aw_entry <= {wb_bank, ctx_base + {11'd0, aw_flow}};
+        aw_entry <= {wr_bank, ctx_base + {11'd0, wr_flow}};
       end
 
       assign aw_mem[gen_idx] = aw_entry;
@@ -224,7 +236,7 @@ module ccsc_axi_mgr (
       );
 
       always @(posedge w_gclk) begin
-        w_entry <= {w_last, w_beat};
+        w_entry <= {wr_last, wr_data};
       end
 
       assign w_mem[gen_idx] = w_entry;
@@ -232,14 +244,14 @@ module ccsc_axi_mgr (
   endgenerate
 
   // next grant
-  assign locked_next = wr_locked ? ~w_last : aw_push;
-  assign lock_bank_next = aw_push ? wb_bank : wr_lock_bank;
+  assign locked_next = wr_locked ? ~take_last : take_first;
+  assign lock_bank_next = take_first ? wb_bank : wr_lock_bank;
   assign lock_sel[0] = (lock_bank_next == 2'd0);
   assign lock_sel[1] = (lock_bank_next == 2'd1);
   assign lock_sel[2] = (lock_bank_next == 2'd2);
   assign lock_sel[3] = (lock_bank_next == 2'd3);
-  assign aw_room = ({1'b0, aw_level} + {2'd0, aw_push}) <= 3'd1;
-  assign w_room = ({1'b0, w_level} + {3'd0, w_push}) <= 4'd3;
+  assign aw_room = ({1'b0, aw_level} + {2'd0, aw_push} + {2'd0, take_first}) <= 3'd1;
+  assign w_room = ({1'b0, w_level} + {3'd0, w_push} + {3'd0, take_any}) <= 4'd3;
   assign wb_req = wb_valid & ~wb_take;
   assign wb_start = ~locked_next & aw_room & w_room;
 
@@ -514,23 +526,29 @@ module ccsc_axi_mgr (
   // ==========================================================================
   // clk domain: fill beats to the banks, from the head of the R FIFO
   // ==========================================================================
+  // The pop depends on registered state only, not on the head's bank. A bank
+  // keeps fill_ready high from the end of its reset on, and its reset starts
+  // one edge before this side's, so a beat popped while every fill_ready was
+  // high a cycle earlier still meets fill_ready high when the stage sends it.
 
   reg  [15:0]  rd_err_seen;
+  reg          fill_open;
 
-  wire [3:0]   fill_id;
-  wire [3:0]   fill_bank_sel;
   wire         fill_sent;
 
-  assign fill_id = r_rdata[133:130];
-  assign fill_bank_sel[0] = (fill_id[3:2] == 2'd0);
-  assign fill_bank_sel[1] = (fill_id[3:2] == 2'd1);
-  assign fill_bank_sel[2] = (fill_id[3:2] == 2'd2);
-  assign fill_bank_sel[3] = (fill_id[3:2] == 2'd3);
-  assign fill_valid = {4{clk_rst_n & ~r_empty}} & fill_bank_sel & fill_ready;
-  assign fill_sent = |fill_valid;
-  assign r_pop = fill_sent;
+  always @(posedge clk) begin
+    if (!clk_rst_n) begin
+      fill_open <= 1'b0;
+    end else begin
+      fill_open <= &fill_ready;
+    end
+  end
 
-  assign fill_slot = fill_id[1:0];
+  assign r_pop = clk_rst_n & ~r_empty & fill_open;
+  assign fill_sent = r_pop;
+  assign fill_pop = r_pop;
+
+  assign fill_id = r_rdata[133:130];
   assign fill_err = r_rdata[129];
   assign fill_last = r_rdata[128];
   assign fill_data = r_rdata[127:0];
@@ -550,10 +568,10 @@ module ccsc_axi_mgr (
   end
 
   // ==========================================================================
-  // idle: no write-back record open and every crossing empty
+  // idle: no write-back record open or staged, and every crossing empty
   // ==========================================================================
 
-  assign axi_idle = ~wr_locked & (ar_level == 2'd0) & (aw_level == 2'd0) & (w_level == 3'd0) & r_empty & b_empty;
+  assign axi_idle = ~wr_locked & ~wr_valid & (ar_level == 2'd0) & (aw_level == 2'd0) & (w_level == 3'd0) & r_empty & b_empty;
 
   // ==========================================================================
   // checks
@@ -580,6 +598,8 @@ module ccsc_axi_mgr (
       assert (!(ar_push & (ar_level == 2'd2)));
       assert (!(aw_push & (aw_level == 2'd2)));
       assert (!(w_push & (w_level == 3'd4)));
+      assert (!(take_any & ~wr_locked & take_last));
+      assert (!(take_any & wr_locked & (wb_bank != wr_lock_bank)));
       assert ((mr_ready & (mr_ready - 4'd1)) == 4'd0);
       assert ((wb_ready & (wb_ready - 4'd1)) == 4'd0);
     end

@@ -38,7 +38,10 @@ module ccsc_top (
   output wire         m_axi_wlast,
   input  wire         m_axi_bvalid,
   output wire         m_axi_bready,
+  // BID[1:0] is always zero: one write ID per bank
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [3:0]   m_axi_bid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [1:0]   m_axi_bresp,
   output wire         m_axi_arvalid,
   input  wire         m_axi_arready,
@@ -55,7 +58,10 @@ module ccsc_top (
   input  wire         m_axi_rlast,
 
   input  wire         scan_en,
+  // scan_in[11:10] is stitched into the top's chains after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [11:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [11:0]  scan_out
 );
 
@@ -146,7 +152,29 @@ module ccsc_top (
   // dispatch
   wire [1:0]   disp_bank;
 
+  // fill and write-back stages
+  wire         fill_pop;
+  wire [3:0]   fill_id;
+  wire         fill_head_last;
+  wire         fill_head_err;
+  wire [127:0] fill_head_data;
+  wire         fill_stage_gclk;
+  reg  [3:0]   fill_stage_valid;
+  reg  [1:0]   fill_stage_slot;
+  reg          fill_stage_last;
+  reg          fill_stage_err;
+  reg  [127:0] fill_stage_data;
+  wire [3:0]   wb_take;
+  wire         wb_take_any;
+  wire         wb_stage_gclk;
+  reg          wb_stage_valid;
+  reg  [1:0]   wb_stage_bank;
+  reg          wb_stage_last;
+  reg  [23:0]  wb_stage_flow;
+  reg  [127:0] wb_stage_data;
+
   // AXI
+  wire         axi_mgr_idle;
   wire [3:2]   axi_awid;
   wire [39:5]  axi_awaddr;
   wire [39:5]  axi_araddr;
@@ -603,6 +631,83 @@ module ccsc_top (
   );
 
   // ==========================================================================
+  // fill stage
+  // ==========================================================================
+  // The R FIFO head popped at an edge is sent to its bank in the next cycle
+  // from this register, placed in the crossbar band, so the FIFO read mux in
+  // the south-west and the wire to the far bank take a cycle each. The pop
+  // never waits for the stage (see the AXI4 manager).
+
+  always @(posedge clk) begin
+    if (!clk_xing_rst_n) begin
+      fill_stage_valid <= 4'd0;
+    end else begin
+      fill_stage_valid[0] <= fill_pop & (fill_id[3:2] == 2'd0);
+      fill_stage_valid[1] <= fill_pop & (fill_id[3:2] == 2'd1);
+      fill_stage_valid[2] <= fill_pop & (fill_id[3:2] == 2'd2);
+      fill_stage_valid[3] <= fill_pop & (fill_id[3:2] == 2'd3);
+    end
+  end
+
+  ccsc_icg u_fill_stage_icg (
+    .clk     (clk),
+    .enable  (fill_pop),
+    .scan_en (scan_en),
+    .gclk    (fill_stage_gclk)
+  );
+
+  always @(posedge fill_stage_gclk) begin
+    fill_stage_slot <= fill_id[1:0];
+    fill_stage_last <= fill_head_last;
+    fill_stage_err <= fill_head_err;
+    fill_stage_data <= fill_head_data;
+  end
+
+  assign fill_valid = fill_stage_valid;
+  assign fill_slot = fill_stage_slot;
+  assign fill_last = fill_stage_last;
+  assign fill_err = fill_stage_err;
+  assign fill_data = fill_stage_data;
+
+  // ==========================================================================
+  // write-back stage
+  // ==========================================================================
+  // The four banks' beat buses meet in the crossbar band. The beat taken at an
+  // edge (wb_ready selects the bank) is registered there after the 4:1
+  // AND-OR, and the AXI4 manager writes it into its FIFOs at the next edge. A
+  // register before the mux would leave the whole wire from the east banks to
+  // the south-west after it, and would be needed four times.
+
+  assign wb_take = wb_valid & wb_ready;
+  assign wb_take_any = |wb_take;
+
+  always @(posedge clk) begin
+    if (!clk_xing_rst_n) begin
+      wb_stage_valid <= 1'b0;
+    end else begin
+      wb_stage_valid <= wb_take_any;
+    end
+  end
+
+  ccsc_icg u_wb_stage_icg (
+    .clk     (clk),
+    .enable  (wb_take_any),
+    .scan_en (scan_en),
+    .gclk    (wb_stage_gclk)
+  );
+
+  always @(posedge wb_stage_gclk) begin
+    wb_stage_bank <= {wb_ready[3] | wb_ready[2], wb_ready[3] | wb_ready[1]};
+    wb_stage_last <= |(wb_ready & wb_last);
+    wb_stage_flow <= ({24{wb_ready[0]}} & wb_flow[23:0]) | ({24{wb_ready[1]}} & wb_flow[47:24]) | ({24{wb_ready[2]}} & wb_flow[71:48]) | ({24{wb_ready[3]}} & wb_flow[95:72]);
+    wb_stage_data <= ({128{wb_ready[0]}} & wb_data[127:0]) | ({128{wb_ready[1]}} & wb_data[255:128]) | ({128{wb_ready[2]}} & wb_data[383:256]) | ({128{wb_ready[3]}} & wb_data[511:384]);
+  end
+
+  // a beat in the fill stage keeps the crossing busy; the manager counts the
+  // write-back stage
+  assign axi_idle = axi_mgr_idle & ~(|fill_stage_valid);
+
+  // ==========================================================================
   // AXI4 manager
   // ==========================================================================
 
@@ -619,19 +724,22 @@ module ccsc_top (
     .mr_ready       (mr_ready),
     .mr_slot        (mr_slot),
     .mr_flow        (mr_flow),
-    .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
-    .fill_slot      (fill_slot),
-    .fill_last      (fill_last),
-    .fill_err       (fill_err),
-    .fill_data      (fill_data),
+    .fill_pop       (fill_pop),
+    .fill_id        (fill_id),
+    .fill_last      (fill_head_last),
+    .fill_err       (fill_head_err),
+    .fill_data      (fill_head_data),
     .wb_valid       (wb_valid),
     .wb_ready       (wb_ready),
     .wb_last        (wb_last),
-    .wb_flow        (wb_flow),
-    .wb_data        (wb_data),
     .wb_done        (wb_done),
-    .axi_idle       (axi_idle),
+    .wr_valid       (wb_stage_valid),
+    .wr_bank        (wb_stage_bank),
+    .wr_last        (wb_stage_last),
+    .wr_flow        (wb_stage_flow),
+    .wr_data        (wb_stage_data),
+    .axi_idle       (axi_mgr_idle),
     .stat_miss      (stat_miss),
     .stat_writeback (stat_writeback),
     .stat_rd_err    (stat_rd_err),
@@ -676,5 +784,20 @@ module ccsc_top (
 
   // top-level chain bits are stitched after synthesis
   assign scan_out[11:10] = 2'b00;
+
+  // ==========================================================================
+  // checks
+  // ==========================================================================
+
+  // a fill beat meets fill_ready high at its bank; one grant at a time
+  always @(posedge clk) begin
+    if (rst_clk_n) begin
+      assert ((fill_stage_valid & ~fill_ready) == 4'd0);
+    end
+    if (clk_xing_rst_n) begin
+      assert ((fill_stage_valid & (fill_stage_valid - 4'd1)) == 4'd0);
+      assert ((wb_take & (wb_take - 4'd1)) == 4'd0);
+    end
+  end
 
 endmodule

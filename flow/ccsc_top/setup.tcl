@@ -25,11 +25,13 @@ set place_density 0.50
 
 # Registers of each logic region, by module: the ingress, configuration,
 # flush control, reset synchronisers, return buffer and AXI4 manager
-# west; the bank input queues in the band; the rate unit and the dispatch
-# mux, whose output register drives the east pins, east.
+# west; the bank input queues and the fill and write-back stage registers,
+# which split the wire between the AXI4 manager and the far banks, in the
+# band; the rate unit and the dispatch mux, whose output register drives
+# the east pins, east.
 set region_modules {
   west {u_ingress.* u_cfg.* u_flush.* u_reset.* u_ret.* u_axi.*}
-  band {u_inq*}
+  band {u_inq* fill_stage_* wb_stage_* u_fill_stage_icg.* u_wb_stage_icg.*}
   east {u_rate.* u_disp.*}
 }
 
