@@ -17,11 +17,13 @@ fixes. The changes of the architecture that followed the first synthesis of
 the top, and the decisions forced by the protocol models, were reviewed in the
 same way. Each finding below has its failing case, its severity, the fix or
 the reason for none, and the bench run, model run or flow run that covers it.
-A result is open until a committed run record gives it.
+A result is open until a committed run gives it. Flow results name their run
+record. A bench result names the commits at which the top-level bench passed
+all of its twelve runs, in both revisions at 9626c7e.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 27 8 28 18 12
+   :widths: 7 25 7 25 16 20
 
    * - ID
      - Failing case
@@ -38,15 +40,15 @@ A result is open until a committed run record gives it.
        is 13 cycles (final 14), also with the dispatch FIFO in the bank, and
        the in-order bank queue keeps the update ahead of any re-issue.
      - workload
-     - open until run
+     - passes (368144e, 9626c7e)
    * - DR-02
      - With a registered ``evt_ready`` falling at 2 free entries, up to 4
        accepted events still needed entries and 2 were lost.
      - high
      - The ingress sends an event to the scheduler only with a pending-table
        credit, so no allocation finds the table full.
-     - tablefull
-     - open until run
+     - table_full
+     - passes (368144e, 9626c7e)
    * - DR-03
      - An event matched against the old locks while the release searched the
        old table, leaving a blocked entry whose flow held no lock.
@@ -54,7 +56,7 @@ A result is open until a committed run record gives it.
      - The match uses the locks after the cycle's release, and the release
        also sees the entry allocated in that cycle.
      - merge
-     - open until run
+     - passes (368144e, 9626c7e)
    * - DR-04
      - A victim chosen by a miss could still be hit before the fill, so its
        newest record was later overwritten.
@@ -62,8 +64,8 @@ A result is open until a committed run record gives it.
      - The miss takes its victim at once. Valid clears, the way is marked
        filling with hits masked, and the record goes to the victim buffer in
        the same data-macro cycle.
-     - thrash
-     - open until run
+     - miss
+     - passes (368144e, 9626c7e)
    * - DR-05
      - An issue and an update for one bank blocked the single return buffer,
        capping returns at about 800 per 1,000 cycles.
@@ -71,23 +73,23 @@ A result is open until a committed run record gives it.
      - Per-bank input queues in the band, filled in order and passed in one
        cycle when empty, with issue credits.
      - workload
-     - open until run
+     - passes (368144e, 9626c7e)
    * - DR-06
      - A fifth miss in one bank, or a set with all ways pinned, stalled the
        bank pipeline and then every credit.
      - high
      - The scheduler holds 4 miss credits per bank. Fills and replays use the
        bank's free cycles and are never blocked by issues.
-     - thrash, pinned
-     - open until run
+     - miss, pinned
+     - passes (368144e, 9626c7e)
    * - DR-07
      - Valid bits in the tag macros were never cleared, so a word left by
        power-up or scan gave a false hit.
      - high
      - Valid bits are flops cleared by reset, flush and victim selection. The
        tag word holds tag and state only.
-     - unknown, config, scan shift simulation
-     - open until run
+     - cold, config, scan shift simulation, four-state reset check
+     - bench passes (368144e, 9626c7e), the two checks open until run
    * - DR-08
      - After a reset in traffic, one side of a FIFO left reset before the
        other, and a read outstanding at the reset returned into a new miss
@@ -99,22 +101,23 @@ A result is open until a committed run record gives it.
        only while the other side is in reset, and no AR or AW is issued while
        either is.
      - reset
-     - open until run
+     - passes (368144e, 9626c7e)
    * - DR-09
      - A return from an engine whose flow had not been dispatched was
        accepted, and the flow was later dispatched twice.
      - high
      - Each engine has a dispatched bit set when ``disp_`` sends. A return
        without it is counted and dropped, and its credit returned.
-     - reterr
-     - open until run
+     - ret_error
+     - passes (368144e, 9626c7e)
    * - DR-10
      - The band lacked about 450 tracks for full-width fill and write-back.
      - medium
      - Fill and write-back in 128-bit beats, and a band sized from the net
-       count at its worst cut (60 um in the plan).
-     - top global route, band congestion and overflow
-     - open until run
+       count at its worst cut (59.94 um as built).
+     - run 002, global route of the placed top
+     - No overflow, M4 58.6% and M6 43.8% used at the midline. Detailed
+       route open.
    * - DR-11
      - The 3% IR limit was given to each level, so the drops could add to 6%.
      - medium
@@ -137,8 +140,8 @@ A result is open until a committed run record gives it.
      - Outline from the stacked heights at 1.4:1. The space beside the
        north-east bank belongs to the east region, the AXI4 manager to the
        west region.
-     - floorplan outline report and empty-rectangle list
-     - open until run
+     - run 002, floorplan report and floorplan check
+     - Channels 1.08 to 8.64 um, check passes at every level
    * - DR-14
      - The first synthesis of the top gave 63,501 cells (21,289 flops)
        against the top's estimate of 12,000 and its ceiling of 24,000. The
@@ -153,8 +156,9 @@ A result is open until a committed run record gives it.
        return slots, FIFOs of 2, no ingress skid FIFO), and their entries
        are clock-gated. The trial synthesis then gave 17,711 cells (7,795
        flops, 58 clock gates) with the partitions as black boxes.
-     - synthesis cell count of the top, workload
-     - open until run
+     - run 001, synthesis of the top, workload
+     - 17,711 cells (run 001), 18,561 (9626c7e), under the 24,000 ceiling
+       and above the 12,000 estimate. Workload passes.
    * - DR-15
      - Between a fill and its replay another miss to the set took the filled
        way as its victim, and the replay missed again. Found by the protocol
@@ -163,39 +167,39 @@ A result is open until a committed run record gives it.
      - The fill sets the pin of its line, the replay dispatches from the
        pinned line, and the pin stays until the update of the dispatched
        record clears it.
-     - model runs, pinned, thrash
-     - models without error (*Protocol Models of the Bank*, section 5),
-       bench open until run
+     - model runs, pinned, miss
+     - Models without error (*Protocol Models of the Bank*, section 5).
+       Bench passes (368144e, 9626c7e).
    * - DR-16
      - The band of 48 um that the first plan gave has 1,231 usable tracks at
        its worst cut, against about 1,297 nets there with the dispatch heads
        of the west banks crossing it.
      - medium
-     - The band is 60 um, 1,539 usable tracks, derived from the net count at
-       the cut and to be confirmed by the global route.
-     - top global route, band congestion and crossing count
-     - open until run
+     - The band is 59.94 um, about 1,539 usable tracks, derived from the net
+       count at the cut and confirmed by the global route.
+     - run 002, global route of the placed top
+     - band 59.94 um, 1,771 nets at the midline, no overflow
    * - S-1
      - The dispatch width was given as 256 + 128 + 32 = 416 bits.
      - low
      - The 32-bit RTT field is part of the 128-bit merged event, so
        ``disp_data`` is 384 bits.
      - workload
-     - open until run
+     - passes (368144e, 9626c7e)
    * - S-2
      - The cell totals did not add up.
      - low
      - 112,000 own cells, about 118,000 placed with trees and repair. The
        final adds about 8% to each bank.
-     - first synthesis of every level
-     - open until run
+     - run 002, synthesis and placement of every level
+     - 109,921 cells synthesized, about 127,000 placed against about 118,000
    * - S-3
      - About 1,250 bank ports on an 88 um edge could be blocked by a macro.
      - low
-     - The data macros stand 6 um clear of the port edge. The count from the
-       fixed ports is about 1,010.
-     - bank pin placement, floorplan check
-     - open until run
+     - The data macros stand 7.8 um clear of the port edge. The count from
+       the fixed ports is about 1,010.
+     - run 002, bank pin placement and floorplan check
+     - 1,008 pins on the 116.208 um edge, no macro on it, check passes
    * - S-4
      - Merge reads and issue reads share the 1R1W read port with no stated
        arbitration.
@@ -203,7 +207,7 @@ A result is open until a committed run record gives it.
      - Merges read first. While an issue waits, no pending-table credit is
        returned, which bounds the wait to PEND_ENTRIES - 1 = 63 cycles.
      - merge
-     - open until run
+     - passes (368144e, 9626c7e)
    * - S-5
      - The top's estimate of 12,000 cells may be low.
      - medium
@@ -216,16 +220,16 @@ A result is open until a committed run record gives it.
      - high
      - Every write-back of a bank uses one AXI ID, and a miss is served from
        the newest victim copy.
-     - thrash
-     - open until run
+     - miss
+     - passes (368144e, 9626c7e)
    * - R2-2
      - The pin started at dispatch and ended at the update, so a miss in
        between could take the line.
      - high
      - The pin is set at the look-up that hits, or by the fill, and cleared
        with the dirty bit from the update's held index.
-     - pinned, thrash
-     - open until run
+     - pinned, miss
+     - passes (368144e, 9626c7e)
    * - R2-3
      - After a reset, an engine's return of earlier work could be stored as
        another flow's record.
@@ -234,20 +238,21 @@ A result is open until a committed run record gives it.
        They start with no credit and get 4 ``ret_credit`` pulses after the
        internal reset ends.
      - reset
-     - open until run
+     - passes (368144e, 9626c7e)
    * - R2-4
      - A context base change sent earlier flows' records to the new table.
      - high
      - Drain and flush before the base changes, with later events held at the
        ingress.
      - config
-     - open until run
+     - passes (368144e, 9626c7e)
 
 Bench Runs
 ==========
 
 The findings above are covered by the following runs of the top-level bench,
-besides the model and flow runs named in the table.
+besides the model and flow runs named in the table. Each run is one
+``+test=`` setting of the bench on ``ccsc_top``.
 
 .. list-table::
    :header-rows: 1
@@ -256,26 +261,30 @@ besides the model and flow runs named in the table.
    * - Run
      - Content
    * - workload
-     - Spread hits, engines returning 4 cycles after dispatch, throughput and
-       latency figures
+     - Spread hits over 256 flows, engines returning 4 cycles and 1 cycle
+       after dispatch, throughput and hit latency figures
    * - merge
-     - Back-to-back events of one flow, events around a release and an issue
-   * - thrash
-     - Misses and write-backs with set thrashing and slow AXI responses
+     - Back-to-back merges, merges into a running flow, a release in the
+       cycle of a match
+   * - miss
+     - Eight misses in one bank with slow reads, set thrashing, write-backs
+       of one record outstanding together
    * - pinned
-     - All ways of a set pinned, further flows to that set
-   * - tablefull
-     - Pending table full with returns held, at 32 and 64 entries
+     - All ways of a set pinned, evictions around updates and hits
+   * - table_full
+     - Every engine held and the pending table filled (64 entries)
    * - config
-     - Registers, unmapped accesses, base change, flush
-   * - axierr
-     - Read and write responses other than OKAY
-   * - reterr
-     - Returns without a dispatched record, and without a credit
+     - Registers, unmapped addresses, reserved types, base change, flush
+   * - axi_error
+     - SLVERR and DECERR on reads and writes
+   * - ret_error
+     - Returns from engines that hold no record, a second return for one
+       dispatch
    * - reset
-     - Reset in traffic with reads and writes outstanding, and an access in
-       the first cycle after reset
-   * - unknown
-     - Macros holding unknown or random words at reset
+     - Two resets in traffic with reads and writes outstanding, each followed
+       by an access in its first cycle
+   * - cold
+     - A reset while the tag macros hold earlier flows' tags, after which
+       every first access reads from memory
    * - random
-     - Random mix of all traffic
+     - Random mix of all traffic, seeds 1 and 2 (two runs)

@@ -12,8 +12,9 @@ enid-ccsc Integration Notes
 Block
 =====
 
-The NIC carries one instance of ``ccsc_top``, a hard block of 353 x 252 um
-(planned, frozen at RTL freeze) in ASAP7, routed up to M7. It contains one
+The NIC carries one instance of ``ccsc_top``, a hard block of 343.872 x
+245.7 um in ASAP7, routed up to M7. The outline is the one placed in run 002
+(commit 1bd74a2) and is frozen at RTL freeze. It contains one
 scheduler partition and four bank partitions, 26 SRAM macros and no other
 hard block. The base and final revisions have the same outline, pins and
 views, and either can be placed without a change to the chip's floorplan.
@@ -88,8 +89,8 @@ allows, and the interconnect must accept W beats ahead of their AW.
 Pins by Edge
 ============
 
-The pins are placed as below (planned, frozen with the outline). The origin is
-the block's south-west corner.
+The pins are placed as below (run 002, frozen with the outline). The origin
+is the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -101,31 +102,31 @@ the block's south-west corner.
      - Layers
    * - West
      - ``ret_*``
-     - y 66 to 120
+     - y 62.8 to 114.8
      - M4, M6
    * - West
-     - ``rst_n``, ``clk``
-     - y 123, y 126
+     - ``rst_n``, ``scan_en``, ``clk``
+     - y 117.5, 120.7, 122.85
+     - M4, M6
+   * - West
+     - ``scan_in``, ``scan_out``
+     - y 123.4 to 129.7
      - M4, M6
    * - West
      - ``evt_*``
-     - y 130 to 160
-     - M4, M6
-   * - West
-     - ``scan_*``
-     - y 170 to 180
+     - y 131.0 to 162.7
      - M4, M6
    * - East
      - ``disp_*``
-     - y 78 to 174
+     - y 94.0 to 200.7
      - M4, M6
    * - East
      - ``rate_*``
-     - y 180 to 196
+     - y 201.0 to 218.5
      - M4, M6
    * - South
-     - ``m_axi_*``, ``aclk``
-     - x 10 to 150
+     - ``aclk``, ``m_axi_*``
+     - x 2.1 to 93.4
      - M3, M5
    * - North
      - none
@@ -151,10 +152,10 @@ should therefore reach the engines without added register stages.
 Keep-out
 ========
 
-The north-east corner of the block, a square of 25 x 25 um (x 328 to 353, y
-227 to 252), is kept free for the chip's process and thermal monitor. The
-block places no cells and no routing below M5 there. The chip may place the
-monitor and route to it on M1 to M4 in that square.
+The north-east corner of the block, a square of 25 x 25 um (x 318.872 to
+343.872, y 220.7 to 245.7), is kept free for the chip's process and thermal
+monitor. The block places no cells and no routing below M5 there. The chip may
+place the monitor and route to it on M1 to M4 in that square.
 
 Power
 =====

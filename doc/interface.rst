@@ -661,8 +661,9 @@ configuration accesses included, and the block proceeds as follows.
 
 #. Drain. The block waits until the pending table is empty, every engine has
    returned its record, and every bank input queue, bank pipeline, miss
-   buffer, victim buffer, dispatch FIFO and AXI4 FIFO is empty. The state
-   must hold for 8 cycles in a row.
+   buffer, victim buffer, dispatch FIFO, AXI4 FIFO and the fill and
+   write-back stage registers between them are empty. The state must hold for
+   8 cycles in a row.
 #. Flush. Each bank writes back every dirty line and invalidates every line,
    then waits until every write is acknowledged. No line is pinned during the
    flush, because the drain has taken every return. The block again waits

@@ -75,9 +75,11 @@ Three paths run through the block.
   field goes to the rate output in the east region.
 * Miss path. The bank's miss buffer sends a read request to the AXI4 manager
   (top, south-west), which crosses to ``aclk`` and back through asynchronous
-  FIFOs. The fill is written to the tag and data macros and the look-up is
-  replayed. A dirty victim is read into the victim buffer in the miss
-  look-up's own data-macro cycle and written back.
+  FIFOs. The read beats pass the fill stage register in the crossbar band
+  on their way to the bank. The fill is written to the tag and data macros
+  and the look-up is replayed. A dirty victim is read into the victim buffer
+  in the miss look-up's own data-macro cycle and written back through the
+  write-back stage register in the band.
 
 Scheduler
 ---------
@@ -156,13 +158,14 @@ The top holds the units below.
      - Per bank 2 issue slots, 2 update slots and a 4-entry order list,
        passed in one cycle when empty
    * - Dispatch mux
-     - band, east
+     - east
      - Round robin over the four banks' FIFO heads into the ``disp_``
        register, ``disp_pop`` back to the banks
-   * - Fill and write-back
+   * - Fill and write-back stages
      - band
-     - Fill beats broadcast to the banks, write-back beats collected round
-       robin
+     - Fill stage register, which broadcasts each read beat to its bank one
+       cycle after the R FIFO pop, and write-back stage register after the
+       4:1 AND-OR of the banks' beats (see `Fill and Write-back Stages`_)
    * - Rate
      - east
      - Rate FIFO and response FIFO (2 entries each), alternation,
@@ -218,9 +221,23 @@ reason given.
      - The ingress register holds an event that cannot go on, and
        ``evt_ready`` is low while it does. Credits make this rare, and the
        FIFO was part of the top's excess (DR-14).
-   * - Crossbar band 60 um tall (first estimate 48 um)
-     - The nets at the worst cut need the tracks of 60 um (DR-16, see
-       `Crossbar Band`_).
+   * - Crossbar band 59.94 um tall (first estimate 48 um)
+     - The nets at the worst cut need the tracks of about 60 um (DR-16, see
+       `Crossbar Band`_). The global route of the placed top has no overflow
+       (run 002, commit 1bd74a2).
+   * - Scheduler in the north bank row, west of the north-west bank
+     - With the scheduler at the band's level, across the west region's way
+       into the band, the global route overflowed 40,885 gcell edges (run
+       002).
+   * - Register stages on the fill broadcast and the write-back path, in the
+       band
+     - The placed final top missed setup by 12 ps on the wire from the R FIFO
+       read in the south-west to the fill input of the north-east bank (run
+       002). Misses take one cycle more, and the hit path does not pass the
+       stages.
+   * - Pending table of 64 entries
+     - The largest depth that keeps two payload macros, and the depth nearest
+       the scheduler's cell estimate (see `Pending Table Depth`_).
    * - An event matched in the cycle in which its entry is issued restarts
        the entry
      - Carrying it in the issue would need its merge result one cycle before
@@ -335,6 +352,34 @@ An engine is therefore held 13 cycles a dispatch (final 14), as in the first
 plan. Sixteen engines sustain 16/13 = 1.23 dispatches a cycle (final 1.14), a
 margin of 3 cycles (final 2) against the 16-cycle loop at which the engines
 would limit the dispatch rate to one a cycle.
+
+Fill and Write-back Stages
+--------------------------
+
+The read beats and the write-back beats each pass one register in the
+crossbar band, between the AXI4 manager in the south-west and the banks. The
+stages split the longest wires of the top, from the manager's FIFOs to the far
+banks, into one cycle each side of the band.
+
+* Fill. The head of the R FIFO is popped into the fill stage at an edge, and
+  the stage sends the beat to its bank (``fill_valid`` of that bank) in the
+  next cycle. The pop needs a beat in the FIFO and every bank's ``fill_ready``
+  high in the cycle before, held in a register, so it depends on registered
+  state only and never waits for the stage. A bank keeps ``fill_ready`` high
+  from the end of its reset on. It enters reset one edge before the manager's
+  ``clk`` side and leaves it well before, so a popped beat always meets
+  ``fill_ready`` high at its bank, which an assertion in the top checks.
+* Write-back. The bank whose ``wb_ready`` is high has its beat taken at an
+  edge, through the 4:1 AND-OR of the four banks' beats, into the write-back
+  stage. The stage writes the beat into the W FIFO, and the first beat of a
+  record its address into the AW FIFO, at the next edge. A grant counts the
+  FIFO level, the beat in the stage and the beat taken in this cycle, so a
+  granted beat always finds room.
+
+The fill of every miss reaches its bank one cycle later than it would without
+the stage, and each write-back beat reaches the W FIFO one cycle later. The hit
+latency and the lock loop are unchanged. A beat in either stage keeps the AXI4
+crossing busy for the drain.
 
 Scheduler Rules
 ---------------
@@ -714,47 +759,60 @@ Die
 
 The die is derived from its contents. Its height is the stack of a bank row,
 the crossbar band and a second bank row, and its width follows from the
-aspect ratio of about 1.4:1 that the requirements set.
+aspect ratio of about 1.4:1 that the requirements set. Widths are multiples of
+0.432 um, the common step of the placement sites and the M3 and M5 tracks, so
+that every copy of a partition sits on the top's tracks. Heights are whole
+rows of 0.27 um. The values as built are given below, and the top was placed
+with them in run 002 (commit 1bd74a2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 36 22 42
 
    * - Item
      - Value
      - Derivation
    * - Bank outline
-     - 88 x 92 um
+     - 116.208 x 91.8 um
+     - `Cell Estimates and Outlines`_
+   * - Scheduler outline
+     - 63.936 x 91.8 um
      - `Cell Estimates and Outlines`_
    * - Crossbar band
-     - 60 um
-     - `Crossbar Band`_, to be confirmed by the global route
+     - 59.94 um
+     - `Crossbar Band`_, 222 rows
    * - Edge spacing, north and south
-     - 4 um
-     - Channel for the bank rows' edges
+     - 1.08 um
+     - Four rows between each bank row and the die edge
    * - Die height
-     - 252 um
-     - 4 + 92 + 60 + 92 + 4
+     - 245.7 um
+     - 1.08 + 91.8 + 59.94 + 91.8 + 1.08
    * - Die width
-     - 353 um
-     - 1.4 x 252
+     - 343.872 um
+     - 1.4 x 245.7, on the 0.432 um step
+   * - Aspect ratio
+     - 1.40:1
+     -
    * - Die area
-     - 88,956 um\ :sup:`2`
+     - 84,489 um\ :sup:`2`
      -
 
-The width left over by the ratio goes to the west region, which keeps its
-cells at low density. The outline is a planned estimate. It is re-derived from
-the partitions' first synthesis (to be measured) and frozen at RTL freeze.
+The first estimate was 353 x 252 um, from an 88 x 92 um bank, a 60 um band
+and 4 um edges. The banks came out 28 um wider (see
+`Cell Estimates and Outlines`_), which the ratio's width absorbs. The north
+row of scheduler, two banks, channels and keep-out takes 335.7 um of the
+343.872 um. The die is lower than the estimate mainly because the edge spacing
+shrank from 4 to 1.08 um. The outline is frozen at RTL freeze.
 
 Regions and Partition Outlines
 ------------------------------
 
 The die coordinates below have their origin at the south-west corner. The
-partitions are placed as follows.
+partitions are placed as follows (run 002, commit 1bd74a2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 22 22 24
+   :widths: 14 14 24 24 24
 
    * - Instance
      - Position
@@ -763,51 +821,62 @@ partitions are placed as follows.
      - Orientation, port edges
    * - ``u_bank0``
      - north-west
-     - 146 to 234
-     - 156 to 248
+     - 80.784 to 196.992
+     - 152.82 to 244.62
      - R0, south
    * - ``u_bank1``
      - north-east
-     - 238 to 326
-     - 156 to 248
+     - 201.312 to 317.52
+     - 152.82 to 244.62
      - R0, south
    * - ``u_bank2``
      - south-west
-     - 161 to 249
-     - 4 to 96
+     - 95.472 to 211.68
+     - 1.08 to 92.88
      - MX, north
    * - ``u_bank3``
      - south-east
-     - 253 to 341
-     - 4 to 96
+     - 216.0 to 332.208
+     - 1.08 to 92.88
      - MX, north
    * - ``u_sched``
-     - west
-     - 65 to 142
-     - 88 to 165
+     - north row, west
+     - 8.208 to 72.144
+     - 152.83 to 244.63
      - R0, west and east
 
-The scheduler is centred on the band. Its east edge faces the band's west
-end, and its west edge faces the ingress and the return buffer.
+The scheduler has the banks' height and stands in the north bank row, 8.64 um
+west of the north-west bank. Its west edge takes events and releases from the
+ingress and the return buffer, which sit south-west of it at the band's level
+beside the west pins. Its east edge issues down the 8.64 um channel into the
+band's west end. With the scheduler at the band's level, across the west
+region's way into the band, the first global route overflowed 40,885 gcell
+edges (run 002).
 
 The top's own logic is placed in three regions, which together with the
-partitions and the keep-out cover the die.
+partitions, the keep-out and the channels cover the die. Each register is
+assigned to a region by its module, and every other top cell joins one of
+them.
 
-* West region. Everything west of the banks (x below 146 north of y = 96, x
-  below 161 south of it), less the scheduler. The ingress, configuration and
-  return buffer sit at the west edge west of the scheduler, level with the
-  band, and the AXI4 manager in the south part above its pins.
-* Crossbar band. x from 146 to 341, y from 96 to 156. It holds the bank input
-  queues next to their banks, the first stage of the dispatch mux, the fill
-  broadcast and the write-back collection, and the repeaters of every
-  east-west bus.
-* East region. x from 341 to 353 below the keep-out, and x from 326 to 353
-  between y = 156 and the keep-out. It holds the last stage of the dispatch
-  mux, the rate unit and the ``disp_`` and ``rate_`` registers.
+* West region. x from 0 to 50.784 north of the band's south side (y = 92.88),
+  and x from 0 to 95.472 south of it. It holds the ingress, configuration,
+  flush control, reset synchronisers and return buffer beside the west pins,
+  and the AXI4 manager in the south part above its pins. The channel east of
+  the scheduler belongs to no region and carries only the issue wires.
+* Crossbar band. x from 50.784 to 332.208, y from 92.88 to 152.82. It starts
+  30 um west of the north-west bank, in open space, so that the wires from
+  the west region and the scheduler's channel spread over the band's whole
+  height instead of crowding the corners of the west banks. It holds the bank
+  input queues next to their banks, the fill and write-back stage registers,
+  and the repeaters of every east-west bus.
+* East region. x from 332.208 to 343.872 below the keep-out, and x from
+  317.52 to 332.208 between the band's north side and the keep-out. It holds
+  the dispatch mux with the ``disp_`` register and the rate unit with the
+  ``rate_`` register.
 
-The keep-out pushes the north bank row 15 um west of the south row (25 um of
-keep-out and 2 um of spacing, less the 12 um east region beside the south-east
-bank). The north-east bank is the farthest bank from the east pins.
+The north-east bank stands 1.352 um west of the keep-out. The south row is
+14.688 um further east, which leaves 11.664 um east of the south-east bank for
+the east region. The north-east bank is the farthest bank from the east pins.
 
 Crossbar Band
 -------------
@@ -815,7 +884,8 @@ Crossbar Band
 The top routes M7 only, which is vertical, so no east-west top wire can cross
 a partition. Every east-west bus runs in the band, and every bank has its
 whole port edge on it. The worst cut lies between the west and east banks. The
-nets that cross it, counted from the RTL ports, are given below.
+nets that cross it, counted from the RTL ports, are given below. The fill and
+write-back stage registers change no bus width at the cut.
 
 .. list-table::
    :header-rows: 1
@@ -862,19 +932,27 @@ which the M6 straps (a VDD and VSS pair of 0.288 um every 5.4 um) take about
 14%, leaving 13.4. M2 is left to the cells. At 75% usable, 60 um gives
 60 x 34.2 x 0.75 = 1,539 tracks, so the through nets take 84% and leave about
 240 tracks with M2 for the queues' own wiring. The first estimate of 48 um
-gives 1,231 tracks, on which the through nets would need 105%. The band height
-is to be confirmed by the global route, from the congestion map of the first
-top global route with the partition abstracts (DR-10, DR-16).
+gives 1,231 tracks, on which the through nets would need 105%. The band is
+built 59.94 um high, the nearest whole number of rows.
+
+The global route of the placed base revision confirms the height (run 002,
+commit 1bd74a2). At the midline between the north banks (x = 199.152 um),
+1,771 nets have pins on both sides. The route crosses it with 731 nets on the
+1,248 M4 tracks of the band (58.6%) and 410 nets on its 936 M6 tracks
+(43.8%), and no gcell edge of the die overflows. The final revision gives
+1,770 nets, 57.9% and 44.6%. The count from the placed pins is 37% above the
+count from the ports, and has not been broken down by bus.
 
 Macro Placement and Orientation
 -------------------------------
 
 Within a bank (coordinates of the bank in R0, port edge at y = 0) the macros
-are placed as follows. The south banks are the same layout mirrored (MX).
+are placed as follows (run 002). The south banks are the same layout mirrored
+(MX).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 22 18 18
+   :widths: 24 10 24 24 18
 
    * - Macro
      - Orient.
@@ -883,47 +961,49 @@ are placed as follows. The south banks are the same layout mirrored (MX).
      - Pins face
    * - Record bits 127:0
      - MY
-     - 2.0 to 18.72
-     - 6.0 to 90.0
+     - 0 to 16.72
+     - 7.776 to 91.776
      - east
    * - Record bits 255:128
      - R0
-     - 69.28 to 86.0
-     - 6.0 to 90.0
+     - 99.488 to 116.208
+     - 7.776 to 91.776
      - west
    * - Tag way 0, way 1
      - MY
-     - 22.0 to 36.63
-     - 82 to 88, 74 to 80
+     - 21.72 to 36.35
+     - 85.776 to 91.776, 79.296 to 85.296
      - east
    * - Tag way 2, way 3
      - R0
-     - 51.37 to 66.0
-     - 82 to 88, 74 to 80
+     - 79.858 to 94.488
+     - 85.776 to 91.776, 79.296 to 85.296
      - west
 
-The data macros stand along the bank's west and east edges with their pins
-facing inward, 6 um clear of the port edge so that no macro blocks it. Their
-address and control pins are at the north end and their read data pins at the
-south end, next to the port edge. The tag macros and the compare column
-between them (x from 36.63 to 51.37) sit next to the data macros' address
-pins. The record path runs from the read data pins south to the dispatch FIFO
-and its head register at the port edge. The input register is at the port
-edge and drives the tag macro address about 75 um north, which has a whole
-cycle.
+The data macros stand along the bank's west and east edges, flush with the
+north edge, with their pins facing inward and 7.8 um clear of the port edge so
+that no macro blocks it. Their address and control pins are at the north end
+and their read data pins at the south end, next to the port edge. The tag
+macros stand 5 um from the data macros' address pins, which leaves room for
+the address escape, with the compare logic between them (x from 36.35 to
+79.858). The record path runs from the read data pins south to the dispatch
+FIFO and its head register at the port edge. The input register is at the
+port edge and drives the tag macro address about 80 um north, which has a
+whole cycle.
 
 Within the scheduler the two payload macros stand one above the other at the
-middle of the east side, 6 um from the east edge, in R0 so that their pins
-face west toward the flow-ID table. The issue output register sits in the
-strip between the macros and the east edge. The flow-ID table and its
+middle of the east side, 6 um from the east edge (x from 49.576 to 57.936, y
+from 17.664 to 45.664 and from 46.176 to 74.176), in R0 so that their pins
+face west toward the pending table. The issue output register sits in the
+strip between the macros and the east edge. The pending table and its
 comparators fill the middle of the scheduler, with the event input register
 at the west edge.
 
 Pins by Edge
 ------------
 
-The top's pins are placed as follows. Pins on the west and east edges use M4
-and M6, and pins on the south edge M3 and M5.
+The top's pins are placed as follows (run 002, commit 1bd74a2). Pins on the
+west and east edges use M4 and M6, and pins on the south edge M3 and M5.
 
 .. list-table::
    :header-rows: 1
@@ -934,57 +1014,63 @@ and M6, and pins on the south edge M3 and M5.
      - Placement (um)
    * - West
      - ``ret_*`` (262)
-     - y 66 to 120
+     - y 62.8 to 114.8
    * - West
-     - ``rst_n``, ``clk``
-     - y 123, y 126 (level with the band's centre)
+     - ``rst_n``, ``scan_en``
+     - y 117.5, y 120.7
+   * - West
+     - ``clk``
+     - y 122.85, level with the band's centre
+   * - West
+     - ``scan_in``, ``scan_out`` (24)
+     - y 123.4 to 129.7
    * - West
      - ``evt_*`` (130)
-     - y 130 to 160
-   * - West
-     - ``scan_*`` (25)
-     - y 170 to 180
+     - y 131.0 to 162.7
    * - East
      - ``disp_*`` (389)
-     - y 78 to 174, centred on the band
+     - y 94.0 to 200.7, from the band's south side
    * - East
      - ``rate_*`` (65)
-     - y 180 to 196
+     - y 201.0 to 218.5
    * - South
-     - ``m_axi_*`` (410), ``aclk``
-     - x 10 to 150, ``aclk`` at x 80
+     - ``aclk``, ``m_axi_*`` (410)
+     - x 2.1 to 93.4, ``aclk`` at the west end
    * - North
      - none
      -
 
-No pin lies on the east edge at or above y = 227, which is the keep-out.
+No pin lies on the east edge at or above y = 220.7, which is the keep-out.
 
-Each bank has all its pins on its port edge, on M3 and M5, about 1,010 on an
-88 um edge. The input, fill, write-back and miss request pins take the west
-half, the dispatch output the east half, and clock, reset, credits, flush and
-scan the middle. Half the pins on each layer use about one M3 track in five
-and one M5 track in four.
+Each bank has all its pins on its port edge, on M3 and M5, 1,008 signal pins
+on the 116.208 um edge. From west to east they follow the data flow: the low
+record half of the input and the output under the west data macro, the fill
+beats, the input and output controls, the merged event, the write-back beats,
+and the high record half under the east data macro. ``clk`` is in the middle
+of the edge.
 
 The scheduler has two port edges, on M4 and M6. The west edge carries the
-event input, ``ev_credit``, the release, ``stat_merge``, ``idle``, reset and
-scan, about 150 pins. The east edge carries the issue output, ``iss_credit``
-and ``miss_credit``, about 170 pins, with ``clk`` in its middle.
+release, the event input and ``ev_credit`` from its south end, then scan,
+reset, ``idle`` and ``stat_merge``, 144 pins in all. The east edge
+carries ``iss_credit``, ``miss_credit`` and the issue fields at its south end
+and the payload halves beside their macros, 168 pins, with ``clk`` in its
+middle.
 
 Keep-out
 --------
 
 The keep-out for the chip's process and thermal monitor is the square x from
-328 to 353, y from 227 to 252. It holds no cells, no rows and no rails, and no
-routing on M1 to M4. Power straps on M5 and above may cross it. The north-east
-bank keeps 2 um from it.
+318.872 to 343.872, y from 220.7 to 245.7. It holds no cells, no rows and no
+rails, and no routing on M1 to M4. Power straps on M5 and above may cross it.
+The north-east bank keeps 1.352 um from it.
 
 Channels
 --------
 
 A channel is a space between partitions, or between a partition and the die
 edge or keep-out, that holds no top logic besides repeaters. The requirements
-limit it to 12 um. The channels of this floorplan are listed below. Every
-other space belongs to a logic region.
+limit it to 12 um. The channels of this floorplan, as built, are listed below.
+Every other space belongs to a logic region.
 
 .. list-table::
    :header-rows: 1
@@ -993,16 +1079,18 @@ other space belongs to a logic region.
    * - Channel
      - Width
    * - South bank row to the south edge, north bank row to the north edge
-     - 4 um
+     - 1.08 um
    * - Between the two banks of a row
-     - 4 um
+     - 4.32 um
    * - Scheduler to the north-west bank
-     - 4 um
+     - 8.64 um
    * - North-east bank to the keep-out
-     - 2 um
+     - 1.352 um
 
-The floorplan script reports the outline and every empty rectangle between
-partitions, keep-out, regions and edges, measured against 12 um (DR-13).
+The floorplan script reports the outline and every channel and stops on one
+wider than 12 um. The project's floorplan check measures the widest empty
+rectangle between partitions, keep-out, regions and edges against 12 um, and
+passes on every placed level and revision in run 002 (DR-13).
 
 Clocking
 ========
@@ -1071,8 +1159,8 @@ synchronous reset, because the ASAP7 scan flops have no asynchronous reset,
 and only control state is reset. ``rst_n`` is synchronised into ``clk`` by
 ``ccsc_sync2``. That copy, ``rst_clk_n``, resets the top's ``clk`` logic and
 the scheduler, and drives the banks' ``rst_n`` pins, where it is registered
-once more. Its net runs in one cycle from the synchroniser, placed at the west
-end of the band, to the top's ``clk`` registers, the scheduler's registers and
+once more. Its net runs in one cycle from the synchroniser, placed in the west
+region, to the top's ``clk`` registers, the scheduler's registers and
 the banks' reset registers. ``rst_n`` is also synchronised into ``aclk``, and
 that copy starts the reset of the clock crossing.
 
@@ -1299,11 +1387,22 @@ estimate to be measured at the first global route.
      - about 190
      - 0.667 - 0.20 = 0.47
      - round robin grant, AND-OR 2:1 and 2:1
+   * - R FIFO head in the AXI4 manager to the far bank's fill input,
+       through the fill stage in the band
+     - about 300 in all
+     - 1.076 to the stage, 0.667 after it
+     - R FIFO read mux and bank decode before the stage
+   * - Far bank's write-back beat to the W FIFO, through the write-back
+       stage in the band
+     - about 300 in all
+     - 0.667 to the stage, 1.076 after it
+     - 4:1 AND-OR before the stage, context base adder after it
 
 Only the dispatch path crosses from the partition tier to the port tier, and
-its 0.47 ns for about 190 um, the grant and two AND-OR levels is the
-tightest. A register added on it would cost a cycle of hit latency and lock
-loop.
+its 0.47 ns for about 190 um, the grant and two AND-OR levels is the tightest.
+A register added on it would cost a cycle of hit latency and lock loop.
+Without the fill stage the whole fill wire had one cycle, and it missed setup
+by 12 ps in the placed final top (run 002, commit 1bd74a2).
 
 Scan
 ====
@@ -1356,9 +1455,9 @@ instance overrides a parameter.
 
 The final unit adds one pipeline stage in front of the dispatch FIFO, so the
 hit latency is 10 cycles and the lock loop 14. It adds about 8% to each bank's
-cells, which raises the bank's utilisation from 51% to about 55% in the same
-outline. The final's bank floorplan reads the base's committed outline and pin
-files, and the top floorplan is the same for both.
+cells, which raises the bank's utilisation from 51.3% to 54.8% in the same
+outline (run 002, commit 1bd74a2). The final's bank floorplan reads the base's
+committed outline and pin files, and the top floorplan is the same for both.
 
 Sizes and Margins
 =================
@@ -1366,17 +1465,22 @@ Sizes and Margins
 Pending Table Depth
 -------------------
 
-The requirements accept 32 to 96 entries, and this plan allows 32 to 64 with
-64 planned. The table does not set the throughput. A credit is held about 6
-cycles for an event that allocates and issues at once (see `Credit Loops`_),
-so 6 entries sustain one event a cycle. The depth sets how many distinct
-flows can wait while the engines are busy, which is the coalescing depth.
-Above 64 entries the payload needs a second pair of 64-row macros, which would
-make 28 macros against the 26 of the requirements, so it is not planned. Each
-entry costs about 150 to 190 cells (32 flops, a 24-bit comparator, its share
-of the pick and encode logic and its write enables). At 32 entries the
-scheduler would shrink by about 5,500 cells. The depth stays 64 unless the
-first synthesis misses the scheduler's 46% utilisation in its outline.
+The requirements accept 32 to 96 entries, and this plan allows 32 to 64. The
+table does not set the throughput. A credit is held about 6 cycles for an event
+that allocates and issues at once (see `Credit Loops`_), so 6 entries sustain
+one event a cycle. The depth sets how many distinct flows can wait while the
+engines are busy, which is the coalescing depth. Above 64 entries the payload
+needs a second pair of 64-row macros, which would make 28 macros against the 26
+of the requirements, so it is not planned. Each entry costs about 150 to 190
+cells (32 flops, a 24-bit comparator, its share of the pick and encode logic
+and its write enables). At 32 entries the scheduler would shrink by about 5,500
+cells.
+
+The depth is 64. The scheduler synthesizes at 15,370 cells with 64 entries
+(commit 1bd74a2), 23% below its estimate of 20,000, and places at 46.3% in
+its outline (run 002). A deeper table would come nearer the estimate but needs
+a second pair of payload macros, so 64, the largest depth that keeps two
+payload macros, is the depth nearest the estimate.
 
 Queue Sizes
 -----------
@@ -1443,46 +1547,91 @@ below.
 Cell Estimates and Outlines
 ---------------------------
 
-The cell estimates of the requirements and the outlines derived from them are
-given below, with an average cell area of 0.125 um\ :sup:`2` taken as an
-estimate until the first synthesis.
+The cell estimates of the requirements and the counts of each level at
+synthesis and placement are given below. The synthesized counts are those of
+commit 1bd74a2, which run 002 placed. Placed counts include the scan swap,
+timing repair and buffers of placement, and no clock tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 16 14 18 20
+   :widths: 18 16 20 22 24
 
    * - Level
-     - Cells
-     - Cell area (um\ :sup:`2`)
-     - Macros (um\ :sup:`2`)
-     - Utilisation
-     - Outline (um)
-   * - Bank
+     - Estimate
+     - Synthesized
+     - Placed (run 002)
+     - Utilisation (run 002)
+   * - Bank, base
      - 20,000
-     - 2,500
-     - 3,160
-     - 51% (final 55%)
-     - 88 x 92
+     - 19,335
+     - 20,494
+     - 51.3%
+   * - Bank, final
+     - about 21,600
+     - 20,605
+     - 22,006
+     - 54.8%
    * - Scheduler
      - 20,000
-     - 2,500
-     - 468
-     - 46%
-     - 77 x 77
-   * - Top, own
-     - 12,000 (requirements)
-     - see below
+     - 15,370
+     - 16,400
+     - 46.3%
+   * - Top, own (base)
+     - 12,000
+     - 18,054
+     - 29,027, 11,008 of them buffers
+     - not set (15.0%)
+   * - Whole design (base)
+     - 112,000 (about 118,000 placed)
+     - 110,764
+     - 127,403
      -
-     - not set
-     - 353 x 252
 
-The bank outline gives 8,096 - 3,160 = 4,936 um\ :sup:`2` for cells, and
-2,500 / 4,936 = 51%. With 8% more cells in the final, 2,700 / 4,936 = 55%.
-The scheduler gives 5,929 - 468 = 5,461 um\ :sup:`2`, and 2,500 / 5,461 = 46%.
-The estimates sum to 112,000 cells, about 118,000 placed with the clock trees
-and repair. The bank's dispatch FIFO adds about 1,940 flops to each bank
-(5 x 388), which the bank's first synthesis counts against its estimate (to be
-measured).
+Each deviation from the estimates has its own cause.
+
+* Bank. The base is 3% below its estimate and the final 5% below the
+  estimate with the drop's 8%. The
+  dispatch FIFO, which moved into the banks after the top's first synthesis,
+  added about 2,100 cells a bank (run 001).
+* Scheduler. 23% below its estimate at 64 entries (see
+  `Pending Table Depth`_).
+* Top, synthesized. 50% above its estimate of 12,000 and below its ceiling of
+  24,000. The bank input queues, about 1,475 cells a bank, stay in the band
+  (run 001). The fill and write-back stages raised the top to 18,561 cells at
+  the synthesis of commit 9626c7e.
+* Top, placed. Timing-driven placement and repair added 11,008 buffers on the
+  top's long wires, which span the 344 um die.
+* Whole design. About 127,000 cells are placed against the requirements'
+  about 118,000. The plan allowed about 6,000 cells for trees and repair in
+  all, and the top's buffers alone take 11,008. The final revision places at
+  about 133,300.
+
+The first outlines took 0.125 um\ :sup:`2` a cell, which gave 88 x 92 um for
+the bank (2,500 um\ :sup:`2` of cells at 51% and 3,160 um\ :sup:`2` of
+macros) and 77 x 77 um for the scheduler (2,500 um\ :sup:`2` at 46% and 468
+um\ :sup:`2`). The bank's placed cells average about 0.19 um\ :sup:`2`, mainly
+because a third of them are flops of 0.29 um\ :sup:`2` or more. The outlines as
+built are derived from the placed cell area (taps included) and the utilisation
+targets, with the height set by the stacked contents, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Height
+     - Width
+   * - Bank
+     - 91.8 um (340 rows): the 84.0 um data macro and 7.8 um on the port
+       side, so that no macro stands on the port edge
+     - (3,829 / 0.51 + 3,160) / 91.8 = 116.2 um, rounded up to 269 x 0.432
+       = 116.208 um
+   * - Scheduler
+     - 91.8 um, the banks' height, so that it stands in the north bank row
+     - (2,480 / 0.46 + 468) / 91.8 = 63.8 um, rounded up to 148 x 0.432 =
+       63.936 um
+
+The final bank fills the same outline to 54.8%.
 
 The flops of the top, counted from the RTL, are given below.
 
@@ -1517,10 +1666,11 @@ The flops of the top, counted from the RTL, are given below.
 
 The first synthesis of the top with the earlier queue depths, dispatch queues
 in the top and a skid FIFO at the ingress gave 63,501 cells, 21,289 of them
-flops, against the 24,000-cell ceiling of the top's limits. With the present
-RTL the trial synthesis of the top, with the partitions as black boxes, gave
-17,711 cells, 7,795 of them flops and 58 clock gates (DR-14). The top's own
-count is above the requirements' estimate of 12,000 and below its ceiling.
+flops, against the 24,000-cell ceiling of the top's limits. With the dispatch
+queues in the banks the trial synthesis of the top, with the partitions as
+black boxes, gave 17,711 cells, 7,795 of them flops and 58 clock gates (run
+001, commit 76d976b, DR-14). The placed top has 7,802 flops (run 002). The
+fill and write-back stages add about 290 flops.
 
 Margins
 -------
@@ -1541,8 +1691,8 @@ The main margins of this plan are summarised below.
      - 13 (final 14) cycles
      - 3 (final 2) against 16
    * - Band tracks at the worst cut
-     - 1,297 nets on 1,539 usable
-     - 16%
+     - 1,297 nets on 1,539 usable (estimate)
+     - M4 58.6% and M6 43.8% used, no overflow (run 002)
    * - Tag to data address path
      - 0.78 ns for logic and wire
      - to be measured
@@ -1553,8 +1703,8 @@ The main margins of this plan are summarised below.
      - 0.47 ns for 190 um and the mux
      - about 0.1 ns by the wire estimate
    * - Top's own cells
-     - 17,711 in the trial synthesis
-     - 26% against 24,000
+     - 18,561 at synthesis (commit 9626c7e)
+     - 23% against 24,000
    * - Return credits
      - 4
      - none for a cycle added outside the block
@@ -1598,8 +1748,11 @@ The following weaknesses are known from this plan and are not yet settled.
   engines and the NIC add at most one cycle to the credit loop. Each added
   register stage lowers the return rate, and with it the dispatch rate, to
   4/(4 + n) a cycle.
-* The band carries about 1,297 nets at its worst cut. Its height is set from a
-  track count, and the first top global route confirms it (DR-16).
+* The band's global route has no overflow (run 002), but no detailed route
+  has run. The router estimates 4.9% of the top above what detailed routing
+  can fill, at the band's west boundary.
+* The top's own placement holds 11,008 buffers (run 002), and the whole
+  design places at about 127,000 cells against about 118,000.
 * The top ``clk`` scan chain holds about 7,000 flops against about 1,600 to
   3,100 in the other chains, so it sets the shift time. Balancing needs more
   top chains, which is a change of the ``scan_*`` port width.

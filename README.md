@@ -38,10 +38,10 @@ parentheses). "Open" means that nothing has measured the target yet.
 | Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cells, blockages in place; routing: open | 002 (1bd74a2) |
 | Layers | partitions to M6, top to M7 | flow settings as required; routed: open | 002 (1bd74a2) |
 | Static IR drop | 3% per rail (1% top, 2% partition) | open | |
-| Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,179 (final 20,596), scheduler 15,370, top 17,835; placed in all: about 127,000 | 002 (1bd74a2) |
+| Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,335 (final 20,605), scheduler 15,370, top 18,054; placed in all: about 127,000 | 002 (1bd74a2) |
 | Sign-off | SIGNOFF PASS at every level, both revisions | open | |
 
-The top is 48% above its own cell estimate; `runs/001-top-size.rst` gives the
+The top is 50% above its own cell estimate at synthesis (18,054 cells, run 002); `runs/001-top-size.rst` gives the
 cause and what was done. The scheduler stays below its estimate at the
 largest pending-table depth that keeps two payload macros (64 entries).
 
