@@ -584,9 +584,29 @@ module ccsc_axi_mgr (
     aclk_rst_q_n <= aclk_rst_n;
   end
 
+  // Checks only: for each clock, its reset as seen in the last three cycles,
+  // and a flag set once it has been low in four cycles in a row and never
+  // cleared. They start cleared, so the checks wait until the first reset has
+  // reached the unit and outlasted the start-up values of the reset flops
+  // ahead of it.
+  reg  [2:0] chk_aclk_rst_low = 3'd0;
+  reg        chk_aclk_rst_seen = 1'b0;
+  reg  [2:0] chk_rst_low = 3'd0;
+  reg        chk_rst_seen = 1'b0;
+
+  always @(posedge aclk) begin
+    chk_aclk_rst_low <= {chk_aclk_rst_low[1:0], ~aclk_rst_q_n};
+    chk_aclk_rst_seen <= chk_aclk_rst_seen | (&chk_aclk_rst_low & ~aclk_rst_q_n);
+  end
+
+  always @(posedge clk) begin
+    chk_rst_low <= {chk_rst_low[1:0], ~clk_rst_n};
+    chk_rst_seen <= chk_rst_seen | (&chk_rst_low & ~clk_rst_n);
+  end
+
   // no AR or AW while either domain is in reset
   always @(posedge aclk) begin
-    if (!aclk_rst_q_n) begin
+    if (chk_aclk_rst_seen && !aclk_rst_q_n) begin
       assert (!m_axi_arvalid);
       assert (!m_axi_awvalid);
     end
@@ -594,7 +614,7 @@ module ccsc_axi_mgr (
 
   // pushes only with room, one grant at a time
   always @(posedge clk) begin
-    if (clk_rst_n) begin
+    if (chk_rst_seen && clk_rst_n) begin
       assert (!(ar_push & (ar_level == 2'd2)));
       assert (!(aw_push & (aw_level == 2'd2)));
       assert (!(w_push & (w_level == 3'd4)));

@@ -471,9 +471,21 @@ module ccsc_bank (
   assign victim_bit = way_bit(victim_way);
   assign flush_dirty_line = cur_valid[s1_way_given] & cur_dirty[s1_way_given];
 
+  // Checks only: the reset as seen in the last three cycles, and a flag set
+  // once it has been low in four cycles in a row and never cleared. Both
+  // start cleared, so the checks wait until the first reset has reached the
+  // unit and outlasted the start-up values of the reset flops ahead of it.
+  reg  [2:0] chk_rst_low = 3'd0;
+  reg        chk_rst_seen = 1'b0;
+
+  always @(posedge clk) begin
+    chk_rst_low <= {chk_rst_low[1:0], ~rst_reg_n};
+    chk_rst_seen <= chk_rst_seen | (&chk_rst_low & ~rst_reg_n);
+  end
+
   // line state invariants
   always @(posedge clk) begin
-    if (rst_reg_n) begin
+    if (chk_rst_seen && rst_reg_n) begin
       assert (!(s1_fill & cur_pinned[s1_way_given]));
       assert (!(s1_take & cur_pinned[victim_way]));
       assert ((hit_vec & cur_filling) == 4'h0);

@@ -152,9 +152,21 @@ module ccsc_rate (
     rate_data <= ({64{take_resp}} & resp_word) | ({64{take_rate}} & rate_word);
   end
 
+  // Checks only: the reset as seen in the last three cycles, and a flag set
+  // once it has been low in four cycles in a row and never cleared. Both
+  // start cleared, so the checks wait until the first reset has reached the
+  // unit and outlasted the start-up values of the reset flops ahead of it.
+  reg  [2:0] chk_rst_low = 3'd0;
+  reg        chk_rst_seen = 1'b0;
+
+  always @(posedge clk) begin
+    chk_rst_low <= {chk_rst_low[1:0], ~rst_n};
+    chk_rst_seen <= chk_rst_seen | (&chk_rst_low & ~rst_n);
+  end
+
   // credit bounds
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       assert (!(upd_push & (rate_count == 2'd2)));
       assert (!(resp_push & (resp_count == 2'd2)));
     end

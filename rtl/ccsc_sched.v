@@ -654,16 +654,28 @@ module ccsc_sched #(
     end
   endfunction
 
+  // Checks only: the reset as seen in the last three cycles, and a flag set
+  // once it has been low in four cycles in a row and never cleared. Both
+  // start cleared, so the checks wait until the first reset has reached the
+  // unit and outlasted the start-up values of the reset flops ahead of it.
+  reg  [2:0] chk_rst_low = 3'd0;
+  reg        chk_rst_seen = 1'b0;
+
+  always @(posedge clk) begin
+    chk_rst_low <= {chk_rst_low[1:0], ~rst_n};
+    chk_rst_seen <= chk_rst_seen | (&chk_rst_low & ~rst_n);
+  end
+
   // DR-02: an allocation always finds a free entry
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       assert (!allocate || free_any);
     end
   end
 
   // DR-03: a blocked entry waits on the lock that holds its flow
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       for (entry = 0; entry < 64; entry = entry + 1) begin
         assert (!entry_valid[entry] || entry_ready[entry] || (lock_busy[entry_lock[entry]] && (lock_flow[entry_lock[entry]] == entry_flow[entry])));
       end
@@ -672,7 +684,7 @@ module ccsc_sched #(
 
   // a lock is taken only when free, and a flow holds at most one lock
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       assert (!issue_fire || !lock_busy[engine_index] || release_now[engine_index]);
       for (engine = 0; engine < 16; engine = engine + 1) begin
         assert (!issue_fire || !lock_busy[engine] || release_now[engine] || (lock_flow[engine] != issue_flow));
@@ -682,7 +694,7 @@ module ccsc_sched #(
 
   // a release names a taken lock, and the free queue holds every free engine
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       assert (!rel_valid || lock_busy[rel_engine]);
       assert (free_count == free_engines(lock_busy));
       assert (free_nonempty == (free_count != 5'd0));
@@ -691,7 +703,7 @@ module ccsc_sched #(
 
   // credits within their maximum, and spent only where available
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       for (bank = 0; bank < 4; bank = bank + 1) begin
         assert (iss_count[bank] <= ISS_CREDITS);
         assert (miss_count[bank] <= MISS_CREDITS);
@@ -702,7 +714,7 @@ module ccsc_sched #(
 
   // one entry per flow
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (chk_rst_seen && rst_n) begin
       for (entry = 0; entry < 63; entry = entry + 1) begin
         for (other = entry + 1; other < 64; other = other + 1) begin
           assert (!entry_valid[entry] || !entry_valid[other] || (entry_flow[entry] != entry_flow[other]));

@@ -789,12 +789,24 @@ module ccsc_top (
   // checks
   // ==========================================================================
 
+  // Checks only: the reset as seen in the last three cycles, and a flag set
+  // once it has been low in four cycles in a row and never cleared. Both
+  // start cleared, so the checks wait until the first reset has reached the
+  // unit and outlasted the start-up values of the reset flops ahead of it.
+  reg  [2:0] chk_rst_low = 3'd0;
+  reg        chk_rst_seen = 1'b0;
+
+  always @(posedge clk) begin
+    chk_rst_low <= {chk_rst_low[1:0], ~rst_clk_n};
+    chk_rst_seen <= chk_rst_seen | (&chk_rst_low & ~rst_clk_n);
+  end
+
   // a fill beat meets fill_ready high at its bank; one grant at a time
   always @(posedge clk) begin
-    if (rst_clk_n) begin
+    if (chk_rst_seen && rst_clk_n) begin
       assert ((fill_stage_valid & ~fill_ready) == 4'd0);
     end
-    if (clk_xing_rst_n) begin
+    if (chk_rst_seen && clk_xing_rst_n) begin
       assert ((fill_stage_valid & (fill_stage_valid - 4'd1)) == 4'd0);
       assert ((wb_take & (wb_take - 4'd1)) == 4'd0);
     end
