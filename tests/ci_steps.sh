@@ -28,12 +28,13 @@ step() {
   fi
 }
 
-# bench on the RTL, at every level and revision
-step lock-design-bench-top-base     signoff run signoff/ccsc_top.toml   --only lock,design,bench
-step lock-design-bench-top-final    signoff run signoff/ccsc_top.toml   --only lock,design,bench -D rev=final
-step lock-design-bench-sched        signoff run signoff/ccsc_sched.toml --only lock,design,bench
-step lock-design-bench-bank-base    signoff run signoff/ccsc_bank.toml  --only lock,design,bench
-step lock-design-bench-bank-final   signoff run signoff/ccsc_bank.toml  --only lock,design,bench -D rev=final
+# bench on the RTL at every level and revision, with coverage and mutants;
+# misses listed in signoff/pending leave a run open, not failed
+step function-top-base     signoff run signoff/ccsc_top.toml   -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function-top-base
+step function-top-final    signoff run signoff/ccsc_top.toml   -j 4 --only lock,design,bench -D rev=final --out build/ci/function-top-final
+step function-sched        signoff run signoff/ccsc_sched.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function-sched
+step function-bank-base    signoff run signoff/ccsc_bank.toml  -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function-bank-base
+step function-bank-final   signoff run signoff/ccsc_bank.toml  -j 4 --only lock,design,bench,coverage,mutants -D rev=final --out build/ci/function-bank-final
 
 # synthesis of every level, and the SLVT share
 step synth-and-vt                   make vt-all
@@ -46,11 +47,11 @@ step eq-fault-bank-base             make eq-fault-base-ccsc_bank
 step floorplan-targets-bank-base    python3 scripts/check_floorplan.py build/base/ccsc_bank/3_place.def --rev base
 
 # constraints and taps of every level, before routing
-step early-bank-base                signoff run signoff/ccsc_bank.toml  --early build/base/ccsc_bank/3_place.def
-step early-bank-final               signoff run signoff/ccsc_bank.toml  --early build/final/ccsc_bank/1_synth.v -D rev=final
-step early-sched                    signoff run signoff/ccsc_sched.toml --early build/base/ccsc_sched/1_synth.v
-step early-top-base                 signoff run signoff/ccsc_top.toml   --early build/base/ccsc_top/1_synth.v
-step early-top-final                signoff run signoff/ccsc_top.toml   --early build/final/ccsc_top/1_synth.v -D rev=final
+step early-bank-base                signoff run signoff/ccsc_bank.toml  --early build/base/ccsc_bank/3_place.def --out build/ci/early-bank-base
+step early-bank-final               signoff run signoff/ccsc_bank.toml  --early build/final/ccsc_bank/1_synth.v -D rev=final --out build/ci/early-bank-final
+step early-sched                    signoff run signoff/ccsc_sched.toml --early build/base/ccsc_sched/1_synth.v --out build/ci/early-sched
+step early-top-base                 signoff run signoff/ccsc_top.toml   --early build/base/ccsc_top/1_synth.v --out build/ci/early-top-base
+step early-top-final                signoff run signoff/ccsc_top.toml   --early build/final/ccsc_top/1_synth.v -D rev=final --out build/ci/early-top-final
 
 # four-state reset check of the RTL
 step reset-xcheck                   make reset-xcheck
