@@ -13,8 +13,9 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports bank_id*]
 # static input tied at the top: no hold check
 set_false_path -hold -from [get_ports bank_id*]
 
-# Ready inputs of the miss and write-back handshakes are read in the cycle
-# they arrive.
+# The ready inputs of the miss and write-back handshakes and the dispatch
+# pop are read in the cycle they arrive, ahead of a register: the pop drives
+# the head register's clock gate and the FIFO pointers.
 if {$mode eq "shift"} {
   set handshake $outside
 } else {
@@ -26,8 +27,8 @@ input_budget  $core $outside [ports_in  in_*]
 output_budget $core $outside [ports_out in_*]
 
 # dispatch head, its pop from the top, and miss credits
-output_budget $core $outside [ports_out {out_* miss_credit}]
-input_budget  $core $outside [ports_in  disp_pop]
+output_budget $core $outside   [ports_out {out_* miss_credit}]
+input_budget  $core $handshake [ports_in  disp_pop]
 
 # miss read requests
 output_budget $core $outside   [ports_out mr_*]

@@ -6,6 +6,8 @@ design = "designs/ccsc_bank-$rev.json"
 
 [vars]
 rev = "base"
+build = "build"                  # -D build=DIR for a layout built elsewhere
+stage = "7_eco"                  # the hand-off; -D stage=6_final judges the layout before its ECO
 
 [[macro]]                        # tag and state, one per way
 name = "fakeram7_64x28"
@@ -14,3 +16,55 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[macro]]                        # record halves
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+[files]                          # the layout flow's hand-off of this revision
+synth = "$build/$rev/ccsc_bank/1_synth.v"
+def = "$build/$rev/ccsc_bank/$stage.def"
+gds = "$build/$rev/ccsc_bank/$stage.gds"
+
+[[mode]]                         # functional: scan_en held at 0
+name = "func"
+sdc = ["constraints/ccsc_bank.sdc"]
+
+[[mode]]                         # scan shift: scan_en held at 1, clk at 10 ns
+name = "shift"
+sdc = ["constraints/ccsc_bank.sdc"]
+
+[[timing.port]]                  # read ahead of a register in the cycle they arrive
+name = ["mr_ready", "wb_ready", "disp_pop"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]                  # reset from the top's synchroniser
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]                  # every other port: 0.8 of the period outside the partition
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.889]
+output_ns = [0.0, 0.889]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]                  # scan shift: 8 ns outside at the 10 ns shift clock
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[crossing]]                     # bank number, tied to a constant at each instance in the top
+scheme = "static"
+from = ["bank_id"]
+reason = "bank_id is tied to the bank's number at each of the four instances in the top"
+
+[[inserted]]                     # scan chains
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement, and again by clock leaf after the tree"

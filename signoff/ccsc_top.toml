@@ -6,6 +6,7 @@ design = "designs/ccsc_top-$rev.json"
 
 [vars]
 rev = "base"
+build = "build"                  # -D build=DIR for a layout built elsewhere
 
 [[macro]]                        # tag and state, four per bank
 name = "fakeram7_64x28"
@@ -23,8 +24,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 figure = "bench_dispatches_per_kcycle_ret1"
 min = 990
 
-[files]
-synth = "build/$rev/ccsc_top/1_synth.v"
+[files]                          # the layout flow's hand-off of this revision
+synth = "$build/$rev/ccsc_top/1_synth.v"
+def = "$build/$rev/ccsc_top/7_eco.def"
+gds = "$build/$rev/ccsc_top/7_eco.gds"
 
 [[mode]]                         # functional: scan_en held at 0
 name = "func"
@@ -36,9 +39,15 @@ sdc = ["constraints/ccsc_top.sdc"]
 
 [[macro]]                        # hardened banks; views from their own runs
 name = "ccsc_bank"
+lef = "$build/$rev/ccsc_bank/views/ccsc_bank.lef"
+gds = "$build/$rev/ccsc_bank/7_eco.gds"
+lib = { slow = "$build/$rev/ccsc_bank/views/ccsc_bank_slow.lib", typical = "$build/$rev/ccsc_bank/views/ccsc_bank_typical.lib", fast = "$build/$rev/ccsc_bank/views/ccsc_bank_fast.lib" }
 
 [[macro]]                        # hardened scheduler; views from its own run
 name = "ccsc_sched"
+lef = "$build/$rev/ccsc_sched/views/ccsc_sched.lef"
+gds = "$build/$rev/ccsc_sched/7_eco.gds"
+lib = { slow = "$build/$rev/ccsc_sched/views/ccsc_sched_slow.lib", typical = "$build/$rev/ccsc_sched/views/ccsc_sched_typical.lib", fast = "$build/$rev/ccsc_sched/views/ccsc_sched_fast.lib" }
 
 [[timing.port]]                  # scan ports outside shift: 30% of the clock, as in shift
 name = "scan_*"
@@ -62,3 +71,40 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[inserted]]                     # the top's own scan chains, one per clock
+hold = { scan_en = 0 }
+ports = ["scan_in[10]", "scan_in[11]", "scan_out[10]", "scan_out[11]"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location into one chain per clock after global placement"
+
+[[crossing]]                     # Gray pointers and the reset handshake levels, each into a ccsc_sync2
+scheme = "synchroniser"
+from = ["u_axi.u_ar_fifo.rd_gray", "u_axi.u_ar_fifo.wr_gray", "u_axi.u_aw_fifo.rd_gray", "u_axi.u_aw_fifo.wr_gray", "u_axi.u_b_fifo.rd_gray", "u_axi.u_b_fifo.wr_gray", "u_axi.u_r_fifo.rd_gray", "u_axi.u_r_fifo.wr_gray", "u_axi.u_w_fifo.rd_gray", "u_axi.u_w_fifo.wr_gray", "u_reset.aclk_side_n", "u_reset.clk_side_n"]
+reason = "Gray-coded read and write pointers of the AR, AW, W, R and B FIFOs, and the reset level of each side of the crossing handshake, each taken into the other clock by a two-stage synchroniser"
+
+[[crossing]]                     # the reset input into each clock domain
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync_aclk.stage1", "u_reset.u_sync_clk.stage1"]
+reason = "rst_n is asynchronous to both clocks and enters each through its own two-stage synchroniser"
+
+[[crossing]]                     # the aclk copy of the reset into the clk side of the handshake
+scheme = "reset"
+from = ["u_reset.u_sync_aclk.stage2"]
+reason = "the reset synchronised into aclk reaches the clk side of the crossing handshake only through a synchroniser chain"
+
+[[crossing]]                     # FIFO words, read once the synchronised write pointer shows them
+scheme = "qualified"
+from = ["u_axi.b_mem", "u_axi.g_w[*].w_entry", "u_axi.g_aw[*].aw_entry", "u_axi.g_ar[*].entry", "u_axi.g_r[*].entry"]
+reason = "words of the asynchronous FIFOs: written in one clock, held steady while the Gray write pointer crosses, and read in the other clock only where the synchronised pointer shows them"
+
+[[allow]]                        # AXI4 fields that the interface fixes
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awid[0]", "m_axi_awid[1]", "m_axi_wstrb"]
+reason = "the interface fixes them: addresses are 32-byte aligned (base plus flow times 32), bursts are arlen = awlen = 1, arsize = awsize = 4, INCR, awid is {bank, 2'b00} and wstrb is all ones"
+
+[[allow]]                        # write response ID bits that carry nothing
+what = "unread_input"
+names = ["m_axi_bid[0]", "m_axi_bid[1]"]
+reason = "a write response goes to its bank by BID[3:2]; the block writes AWID[1:0] as 0, so BID[1:0] carry nothing"

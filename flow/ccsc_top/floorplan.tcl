@@ -40,6 +40,23 @@ set bank_gap      4.32
 set south_shift   14.688
 set north_y  [expr {$die_height - $edge_space - $bank_height}]
 set south_y  $edge_space
+
+# The bank's pins are short stubs at its port edge (38 nm on M3), which
+# the router reaches through an M4 track across the stub. In the north row
+# an M4 track crosses each stub at some depth from the port edge; the
+# mirrored south row would put the port edge at the stubs' other end. The
+# south row is therefore set, within one M4 pitch below the edge spacing,
+# so that an M4 track crosses its stubs at the same depth from its port
+# edge as in the north row.
+set m4_grid  [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin - m4_pitch
+set m4_origin [expr {$m4_origin / double($dbu)}]
+set m4_pitch  [expr {$m4_pitch / double($dbu)}]
+set m4_depth  [expr {$m4_origin + $m4_pitch * ceil(($north_y - $m4_origin) / $m4_pitch - 1e-6) - $north_y}]
+set south_edge [expr {$m4_origin + $m4_pitch * floor(($south_y + $bank_height - $m4_depth - $m4_origin) / $m4_pitch + 1e-6) \
+  + $m4_depth}]
+set south_y  [expr {round(($south_edge - $bank_height) * $dbu) / double($dbu)}]
+puts [format "M4 tracks cross the bank port edges %.3f um in; south bank row at y = %.3f um" $m4_depth $south_y]
 set ne_x     [expr {$step * floor(($die_width - $keep_out_size - $edge_space - $bank_width) / $step)}]
 set nw_x     [expr {$ne_x - $bank_width - $bank_gap}]
 set sw_x     [expr {$nw_x + $south_shift}]
@@ -72,7 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # logic region must stay within 12 um.
 set channels [list \
   "north banks to north edge"   $edge_space \
-  "south banks to south edge"   $edge_space \
+  "south banks to south edge"   $south_y \
   "scheduler to north-west"     $sched_gap \
   "north-west to north-east"    $bank_gap \
   "south-west to south-east"    $bank_gap \

@@ -5,14 +5,30 @@
 
 set macros {}
 
-# Partitions as blocks: the abstract and the slow-corner timing view, both
-# from their placement.
+# Partitions as blocks. The abstract and the timing views are those of the
+# routed hand-off (views/) once the partition's run has written them, else
+# the abstract and slow-corner view of its placement. The routed abstract
+# shows the partition's metal near its edges, which the top's wires to its
+# pins must clear. The routed views, one a corner, state the partitions'
+# clock insertion delay (min and max clock tree path at clk), which the
+# top's tree balances its registers to (clock.tcl).
 set partition_dir [file dirname $::env(RESULTS)]
 set blocks {}
 set block_views {}
 foreach partition {ccsc_bank ccsc_sched} {
-  lappend blocks [dict create lef $partition_dir/$partition/$partition.place.lef]
-  lappend block_views [dict create lib $partition_dir/$partition/${partition}_slow.lib]
+  set abstract $partition_dir/$partition/views/$partition.lef
+  if {![file exists $abstract]} {
+    set abstract $partition_dir/$partition/$partition.place.lef
+  }
+  lappend blocks [dict create lef $abstract]
+  set views [dict create lib $partition_dir/$partition/${partition}_slow.lib]
+  foreach corner {slow typical fast} {
+    set routed $partition_dir/$partition/views/${partition}_$corner.lib
+    if {[file exists $routed]} {
+      dict set views lib_$corner $routed
+    }
+  }
+  lappend block_views $views
 }
 
 # The top routes to M7, which runs north-south over the partitions.
@@ -40,3 +56,28 @@ set region_modules {
 set scan_exclude  {*stage1*}
 set scan_chains   {{scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] aclk}}
 set scan_band     5.4
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both, as in the partitions. Margins are in ps.
+set repair_corners {slow fast}
+set setup_margin   10
+set hold_margin    2
+
+# Global route keeps a fifth of each layer's tracks for the detailed
+# router's pin access and vias.
+set routing_adjustment 0.20
+
+# Row fill after routing: plain fillers of each threshold flavour, since a
+# filler takes the implant of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# No slew and load repair on the global routes, nor in the ECO: the top's
+# wires run over the partitions on M7, and the repair buffers every net
+# into or over a hardened block for crosstalk, which no limit asks for
+# (17,400 buffers in 15,900 nets on the base revision's global route). The
+# clock tree stage's repair holds slew and load, and sign-off's electrical
+# check judges them on the extracted wires.
+set grt_repair_design 0

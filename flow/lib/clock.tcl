@@ -3,57 +3,47 @@
 # SRAM clock pins on the register tree
 # ============================================================================
 
-# Takes the SRAMs' clock pins off the clock net before the tree is built,
-# so that the tree builder does not put them on a macro tree of their own,
-# clocked well before the flops. Returns {iterm net} pairs.
-proc detach_macro_clocks {} {
-  set detached {}
+# The tree builder balances the SRAMs' clock pins with the registers. A
+# macro tree of their own would clock them well apart from the flops, and
+# every SRAM input would then need hold buffers, so the run stops if an
+# SRAM's clock pin lies more than LIMIT ps from the registers' mean arrival
+# at the given corner.
+proc check_macro_clocks {clock corner limit} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock $corner]
+  set faults {}
+  set checked 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst isBlock]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
-          || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          lappend detached [list $iterm $net]
-          $iterm disconnect
-        }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      set arrival [clock_pin_arrival $pin $clock $corner]
+      incr checked
+      if {$arrival eq "" || abs($arrival - $mean) > $limit} {
+        lappend faults "[get_full_name $pin] at $arrival ps"
       }
     }
   }
-  puts "macro clock pins detached: [llength $detached]"
-  return $detached
+  if {[llength $faults]} {
+    error "SRAM clock pins off the register tree (mean [format %.1f $mean] ps): [join $faults {, }]"
+  }
+  puts [format "SRAM clock pins within %s ps of the registers' mean arrival (%.1f ps): %d" $limit $mean $checked]
 }
 
-# Joins each detached SRAM clock pin to the leaf net of the nearest flop on
-# the same clock, so that it shares the flops' latency.
-proc attach_macro_clocks {detached} {
-  set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![string match *DF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y [$clock_pin getNet]]
+# Latest arrival of the rising clock edge at a pin, in ps, at one corner.
+proc clock_pin_arrival {pin clock corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
   }
-  foreach pair $detached {
-    lassign $pair iterm root_net
-    lassign [$iterm getAvgXY] ok px py
-    set best ""
-    set best_distance 1e30
-    foreach flop $flops {
-      lassign $flop x y net
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    $iterm connect $best
-  }
-  puts "macro clock pins attached to leaf nets: [llength $detached]"
+  return $late
 }

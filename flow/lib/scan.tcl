@@ -90,7 +90,13 @@ proc clock_root {net} {
 # runs up one half of its column and down the other, in serpentine bands,
 # so that both ends lie near the port edge. SDFH has only QN, so every
 # stage inverts; the scan shift test accounts for that.
-proc scan_stitch {chains band_height} {
+#
+# With BY_LEAF, once the clock tree stands, the chains are stitched again
+# and each flop is ordered by the centre of the flops on its leaf clock
+# net: a chain then runs through one leaf's flops before it moves on.
+# Flops on one leaf share their clock arrival, so only the hops between
+# leaves carry skew into the shift path's hold check.
+proc scan_stitch {chains band_height {by_leaf 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -121,30 +127,57 @@ proc scan_stitch {chains band_height} {
       set members [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
       incr index
       set middle [lindex [lindex $members [expr {[llength $members] / 2}]] 1]
+      set centres [dict create]
+      if {$by_leaf} {
+        foreach flop $members {
+          lassign $flop inst x y
+          set leaf [[[$inst findITerm CLK] getNet] getName]
+          dict lappend centres $leaf [list $x $y]
+        }
+        dict for {leaf places} $centres {
+          set xs [lmap place $places {lindex $place 0}]
+          set ys [lmap place $places {lindex $place 1}]
+          dict set centres $leaf [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+      }
       set ordered {}
       foreach half {up down} {
         set keyed {}
         foreach flop $members {
-          lassign $flop inst x y
+          lassign $flop inst own_x own_y
+          set x $own_x
+          set y $own_y
+          if {$by_leaf} {
+            lassign [dict get $centres [[[$inst findITerm CLK] getNet] getName]] x y
+          }
           if {($half eq "up") != ($x < $middle)} {
             continue
           }
           set band [expr {int($y / $band_height)}]
           set along [expr {($band % 2) ? -$x : $x}]
+          set own_along [expr {($band % 2) ? -$own_x : $own_x}]
           if {$half eq "down"} {
             set band [expr {-$band}]
             set along [expr {-$along}]
+            set own_along [expr {-$own_along}]
           }
-          lappend keyed [list $inst $band $along]
+          lappend keyed [list $inst $band $along $own_along]
         }
-        foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+        set keyed [lsort -real -index 3 $keyed]
+        set keyed [lsort -real -index 2 $keyed]
+        foreach item [lsort -integer -index 1 $keyed] {
           lappend ordered [lindex $item 0]
         }
       }
 
       set previous [[$block findBTerm $scan_in] getNet]
       foreach inst $ordered {
-        [$inst findITerm SI] connect $previous
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+          $scan_input disconnect
+        }
+        $scan_input connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
           set previous [odb::dbNet_create $block [$inst getName]_scan_q]
@@ -152,20 +185,36 @@ proc scan_stitch {chains band_height} {
         }
       }
 
-      # The output port's net is driven by a tie cell or left open in the
-      # netlist: take the port onto the last flop's output.
+      # In the netlist the output port's net is driven by a tie cell or
+      # left open: take the port onto the last flop's output. Once the port
+      # has its buffer, and maybe repair buffers before it, the last flop
+      # drives the first buffer of that string instead.
       set port [$block findBTerm $scan_out]
       set old_net [$port getNet]
-      if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lappend tie_cells [$iterm getInst]
-          }
-        }
-        $port disconnect
+      set port_buffer ""
+      set net $old_net
+      while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" \
+             && [string match BUF* [[[$driver getInst] getMaster] getName]] \
+             && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+        set port_buffer [$driver getInst]
+        set net [[$port_buffer findITerm A] getNet]
       }
-      $port connect $previous
-      puts "scan chain $scan_in to $scan_out on $clock: [llength $ordered] flops"
+      if {$port_buffer ne ""} {
+        set buffer_input [$port_buffer findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+      } else {
+        if {$old_net ne "NULL"} {
+          foreach iterm [$old_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+              lappend tie_cells [$iterm getInst]
+            }
+          }
+          $port disconnect
+        }
+        $port connect $previous
+      }
+      puts "scan chain $scan_in to $scan_out on $clock: [llength $ordered] flops[expr {$by_leaf ? {, by clock leaf} : {}}]"
     }
   }
 

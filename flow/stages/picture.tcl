@@ -13,10 +13,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, regions and pins; the supply grid, rails and cell pins
-# are left out, since they hide the placement. The image is drawn three
-# times wider than it is kept, since cells under about a pixel are not
-# drawn, and make reduces it.
+# Cells, macros, regions and pins; the supply grid, rails, cell pins and
+# fillers are left out, since they hide the placement. The image is drawn
+# three times wider than it is kept, since cells under about a pixel are
+# not drawn, and make reduces it.
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
@@ -26,4 +26,5 @@ save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Layers/M6 false} \
   -display_option {Layers/M7 false} \
   -display_option {Misc/Instances/Pins false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $::env(PICTURE_PNG)

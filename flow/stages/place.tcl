@@ -27,10 +27,13 @@ if {$regions} {
   global_placement -incremental -timing_driven -density $place_density
 }
 
-# Chains follow the placement; then buffer scan_en and long nets, and
-# repair setup with the placement's wire estimates.
+# Chains follow the placement. Every port then gets a buffer of its own,
+# so that the wire outside sees one known load and driver; then scan_en
+# and long nets are buffered, and setup is repaired with the placement's
+# wire estimates.
 scan_stitch $scan_chains $scan_band
 check_constrained_endpoints
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
