@@ -1,0 +1,17 @@
+name,figure,value
+ccsc_sched,bench_dispatches_per_kcycle,1000
+ccsc_sched,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_sched,bench_events_per_kcycle,1000
+ccsc_sched,bench_hit_latency_cycles,9
+ccsc_sched,cell_area_um2,2528.92
+ccsc_sched,core_area_um2,5869.32
+ccsc_sched,die_area_um2,5869.32
+ccsc_sched,excepted_endpoints,0
+ccsc_sched,exceptions,2
+ccsc_sched,hold_slack_ns,0.004489
+ccsc_sched,period_ns,1.111
+ccsc_sched,power_mw,20.604
+ccsc_sched,setup_slack_ns,0.027531
+ccsc_sched,synth_cells,15368
+ccsc_sched,timed_endpoints,13554
+ccsc_sched,wire_length_um,96074.5
