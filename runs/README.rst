@@ -28,6 +28,11 @@ Records
   the move of the dispatch queues into the banks.
 * ``002-placement.rst``: placement of every level, the crossbar band's
   congestion and the overflow fixes.
+* ``003-partition-signoff.rst``: the partitions through routing and their
+  first whole sign-off runs, three layouts of the bank.
+* ``004-top-route.rst``: the top through clock tree and routing, and its
+  sign-off groups.
 
-Pictures of the placed levels and of the band's congestion are under
-``pictures/``.
+Pictures of the placed levels, the routed top and the band's congestion
+are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off
+recorded, against which its ``record`` check compares later runs.

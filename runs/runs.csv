@@ -6,3 +6,8 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 002,ccsc_sched,both,1bd74a2,placement,+0.047,0.000,-0.008,,,2460,placement parasitics; ideal clocks
 002,ccsc_top,base,1bd74a2,placement,+0.096,0.000,-0.006,0,,5195,top's own cells; global route overflow
 002,ccsc_top,final,1bd74a2,placement,-0.012,-0.033,-0.006,0,,4915,top's own cells; global route overflow
+003,ccsc_bank,base,9b7acca,sign-off (layout 1),,,,,,,failed mutants gatesim electrical record
+003,ccsc_bank,base,9b7acca,sign-off (layout 3),+0.014,0.000,+0.002,0,0,4088,failed mutants and record only
+003,ccsc_sched,both,9b7acca,sign-off (layout 3),+0.028,0.000,+0.004,0,0,2529,failed structure only (60 unused event bits; now listed)
+003,ccsc_bank,final,9b7acca,ECO stage,+0.013,0.000,+0.004,0,0,4365,no whole sign-off run yet
+004,ccsc_top,base,9b7acca,sign-off groups,+0.098,0.000,+0.003,0,36,5186,routing open: end-of-line markers at partition pins
