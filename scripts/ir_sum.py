@@ -69,8 +69,8 @@ def read_map(folder, net):
                 return index
         cannot_run("%s: no column named %s in header %s" % (path, " or ".join(names), rows[0]))
 
-    x_column = column(("x", "x_um"))
-    y_column = column(("y", "y_um"))
+    x_column = column(("x", "x_um", "x location"))
+    y_column = column(("y", "y_um", "y location"))
     v_column = column(("voltage", "voltage_v", "v", "volts"))
     points = []
     for number, row in enumerate(rows[1:], start=2):
@@ -148,6 +148,11 @@ def main():
             if not inside:
                 cannot_run("%s: no point of %s inside %s" % (rail, top_path, component.name))
             top_drop = max(inside)
+            # A partition whose power the top's analysis left out shows no
+            # drop at all; that is a missing input, not a pass.
+            if top_drop <= 0.0:
+                cannot_run("%s: the top's map shows no drop inside %s; its power is not in the top's analysis"
+                           % (rail, component.name))
             own = own_worst[component.master]
             total = top_drop + own
             percent = 100.0 * total / supply

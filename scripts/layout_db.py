@@ -150,7 +150,7 @@ class Component:
 class Def:
     SECTIONS = ("COMPONENTS", "PINS", "BLOCKAGES", "REGIONS", "SPECIALNETS", "NETS",
                 "VIAS", "GROUPS", "SCANCHAINS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS",
-                "FILLS", "PINPROPERTIES", "STYLES", "GCELLGRID")
+                "FILLS", "PINPROPERTIES", "STYLES")
 
     def __init__(self, path):
         if not os.path.isfile(path):
