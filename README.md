@@ -12,11 +12,14 @@ macros. Two revisions are built from one tree: `base`, and `final`, the
 delay-based variant whose banks compute the minimum and a smoothed gradient of
 each record's RTT samples.
 
-![Placement of ccsc_top (base): scheduler and two banks in the north row, the crossbar band, two banks in the south row, keep-out at the north-east corner](runs/pictures/ccsc_top-base-place.png)
+![Routed ccsc_top (base): scheduler and two banks in the north row, the crossbar band, two banks in the south row, keep-out at the north-east corner](runs/pictures/ccsc_top-base-routed.png)
 
-**Status: not signed off.** Every level has been synthesized, floorplanned
-and placed, and the bench passes on the RTL; clock trees, routing, GDS and the
-sign-off runs are open. The tables below say what is measured and where.
+**Status: not signed off.** Every level and revision has been synthesized,
+placed, routed and streamed to GDS. The bank (base) fails its whole sign-off
+run only on mutants and on the missing record row, and the scheduler only on
+a structure item that is now listed; the top has passed sign-off by groups
+except routing markers at the partition pins. The tables below say what is
+measured and where.
 
 ## Targets and measured results
 
@@ -25,7 +28,7 @@ parentheses). "Open" means that nothing has measured the target yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | placed setup slack: bank +0.023 ns (final +0.034), scheduler +0.047, top +0.096 (final -0.012); routed: open | 002 (1bd74a2) |
+| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns, scheduler +0.028/+0.004, top +0.098/+0.003; flat across the hierarchy +0.052 setup, +0.003 hold | 003, 004 (9b7acca), flat timing (ee17997) |
 | Fabric clock `aclk` | 1.666 ns, asynchronous | constrained; included in the top's placed timing above | 002 (1bd74a2) |
 | Modes | functional and 100 MHz scan shift | both modes read by `signoff --early` on the top: pass | e698b1c |
 | Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | written in the constraints; `signoff --early` sdc check on the top: pass | e698b1c |
@@ -35,11 +38,11 @@ parentheses). "Open" means that nothing has measured the target yet.
 | Utilisation | bank 51% (final 55%), scheduler 46% | bank 51.3% (final 54.8%), scheduler 46.3% | 002 (1bd74a2) |
 | Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; every channel within 12 um | 002 (1bd74a2) |
 | Pin edges | events and returns west, dispatch and rate east, AXI4 south | as required (`scripts/check_floorplan.py`) | 002 (1bd74a2) |
-| Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cells, blockages in place; routing: open | 002 (1bd74a2) |
-| Layers | partitions to M6, top to M7 | flow settings as required; routed: open | 002 (1bd74a2) |
-| Static IR drop | 3% per rail (1% top, 2% partition) | open | |
+| Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cells, no signal wire on any layer after routing | 002 (1bd74a2), 004 (9b7acca) |
+| Layers | partitions to M6, top to M7 | as required in the settings and in the routed wires | 003, 004 (9b7acca) |
+| Static IR drop | 3% per rail (1% top, 2% partition) | bank 1.62%, scheduler 1.12%, top 0.34% of its own cells; the sum at the partitions is open, because the top's analysis so far left out the partitions' power | 003, 004 (9b7acca) |
 | Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,335 (final 20,605), scheduler 15,370, top 18,054; placed in all: about 127,000 | 002 (1bd74a2) |
-| Sign-off | SIGNOFF PASS at every level, both revisions | open | |
+| Sign-off | SIGNOFF PASS at every level, both revisions | bank base: FAIL on mutants and record only; scheduler: FAIL on one structure item, since listed; top: by groups, routing open; others not yet run whole | 003, 004 (9b7acca) |
 
 The top is 50% above its own cell estimate at synthesis (18,054 cells, run 002); `runs/001-top-size.rst` gives the
 cause and what was done. The scheduler stays below its estimate at the
@@ -49,13 +52,19 @@ largest pending-table depth that keeps two payload macros (64 entries).
 
 Closed: the specification and the review table (`doc/`), the protocol models
 of the bank (`make model`), the RTL of every level and revision, the bench
-with its reference model (twelve runs, passing on the top), synthesis,
-floorplans and placement of every level with placed timing inside the 5%
-target, equivalence of the synthesized and placed netlists to the RTL.
+with its reference model (twelve runs, passing at every level and revision),
+synthesis, floorplans, placement, clock trees, routing and GDS of every level,
+equivalence of the synthesized and placed netlists to the RTL, coverage of
+the partitions (bank 100% of lines and branches, scheduler 100% and 97%),
+the scheduler's mutants (30 of 30, 18 of 20), flat timing across the
+hierarchy.
 
-Open: clock trees, routing, GDS and the hand-off views; `signoff run` of each
-level; coverage and mutants; the static IR drop; flat timing across the
-hierarchy; RTL freeze.
+Open: mutants of the bank and the top (23 of 30 each, 26 needed); a whole
+sign-off run of the top and of the final revision; the routing markers at
+the partition pins (the partitions' abstracts need room around the pins);
+the summed static drop with the partitions' power in the top's analysis;
+RTL freeze. Each open sign-off item stands in `signoff/pending` with its
+figure and reason.
 
 ## Using the repository
 
