@@ -532,6 +532,37 @@ module ccsc_tb;
       fail($sformatf("workload: %0d misses among the hits measured for latency", u_mem.ar_count - reads_before));
     end
 
+    // one bank at a time: cached flows of one bank back to back with every
+    // engine free, against the top's rate of one dispatch of a bank every
+    // other cycle
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        send(ev(workload_kind(k), work[4 * k + b]));
+      end
+      wait_quiet(5000, "workload one-bank burst");
+      for (int k = 0; k < 48; k++) begin
+        send(ev(workload_kind(k), work[4 * (16 + k % 24) + b]));
+      end
+      wait_quiet(5000, "workload one-bank stream");
+    end
+    if (u_mem.ar_count != reads_before) begin
+      fail($sformatf("workload: %0d misses among the one-bank hits", u_mem.ar_count - reads_before));
+    end
+
+    // misses of one bank whose fills come back in a stream of hits, so that
+    // the bank's replays and hits queue for dispatch
+    u_eng.configure(1, 1);
+    for (int r = 0; r < 8; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        send(ev(T_ACK, make_flow(r % 4, 16 * i + r, 16'h0800 + 4 * r + i)));
+      end
+      for (int k = 0; k < 96; k++) begin
+        send(ev(workload_kind(k), work[(r < 4) ? (4 * ((k * 5) % 64) + r % 4) : ((k * 5 + r) % 256)]));
+      end
+      wait_quiet(5000, "workload misses in a stream of hits");
+    end
+    u_eng.configure(4, 4);
+
     $display("workload: %0d-cycle window, engine delay 4: %0.1f events and %0.1f dispatches per 1000 cycles",
              5000, events_rate, dispatch_rate);
     $display("workload: 2000-cycle window, engine delay 1: %0.1f events and %0.1f dispatches per 1000 cycles",
@@ -551,6 +582,54 @@ module ccsc_tb;
   // --------------------------------------------------------------------------
   // merge: back-to-back merges, merges into a running flow, same-cycle release
   // --------------------------------------------------------------------------
+
+  // An event that arrives in the cycle its flow's entry is issued restarts
+  // the entry, at every entry of the pending table. Bank 0 stalls on four
+  // misses with slow reads, so its later events keep the lowest entries
+  // valid; each step adds one such entry, so that an idle, cached flow of
+  // another bank allocates the next entry with two events back to back, and
+  // a third event merges into the entry while its flow runs.
+  task automatic restart_sweep();
+    logic [23:0] stall [4];
+    logic [23:0] pair [64];
+    int reads_before;
+    for (int n = 0; n < 64; n++) begin
+      pair[n] = make_flow(1 + n % 3, n, 16'h2300 + n);
+      send(ev(T_ACK, pair[n]));
+    end
+    wait_quiet(5000, "restart sweep warm-up");
+    u_eng.configure(4, 4);
+    u_mem.configure(4200, 4200, 10, 20, 100, 0, 0);
+    reads_before = u_mem.ar_count;
+    for (int i = 0; i < 4; i++) begin
+      stall[i] = make_flow(0, 60 + i, 16'h2380 + i);
+      send(ev(T_ACK, stall[i]));
+    end
+    while (u_mem.ar_count < reads_before + 4) begin
+      @(negedge clk);
+    end
+    u_mem.configure(10, 20, 10, 20, 100, 0, 0);
+    for (int n = 0; n < 64; n++) begin
+      send(ev(T_ACK, pair[n]));
+      send(ev(T_RTT, pair[n]));
+      idle(3);
+      send(ev(T_ECN, pair[n]));
+      while (u_ref.waiting_of(pair[n]) != 0 || u_ref.engine_of(pair[n]) >= 0) begin
+        @(negedge clk);
+        if (u_mem.rd_outstanding < 4) begin
+          fail($sformatf("restart sweep: the stalled reads ended at step %0d", n));
+          break;
+        end
+      end
+      if (n < 63) begin
+        send(ev(T_ACK, make_flow(0, n, 16'h2400 + n)));
+      end
+    end
+    if (u_mem.rd_outstanding < 4) begin
+      fail("restart sweep: the stalled reads ended before the sweep");
+    end
+    wait_quiet(20000, "restart sweep");
+  endtask
 
   task automatic test_merge();
     logic [23:0] flow;
@@ -624,7 +703,25 @@ module ccsc_tb;
     end
     wait_quiet(5000, "merge saturation");
 
-    // a return of the flow from 8 cycles previous to 8 cycles after a new event of it
+    // two running flows, their events alternating, so that every merge
+    // reads the stored payload rather than the one just written
+    flow = make_flow(1, 12, 16'h2102);
+    sweep[0] = make_flow(2, 13, 16'h2103);
+    u_eng.hold(flow);
+    u_eng.hold(sweep[0]);
+    send(ev(T_ACK, flow));
+    send(ev(T_ACK, sweep[0]));
+    wait_running(flow, 2000, "merge saturation, alternating");
+    wait_running(sweep[0], 2000, "merge saturation, alternating");
+    for (int i = 0; i < 300; i++) begin
+      send(ev((i % 5 == 0) ? T_RTT : (i % 7 == 0) ? T_ECN : T_ACK, flow));
+      send(ev((i % 3 == 0) ? T_CNP : T_ACK, sweep[0]));
+    end
+    u_eng.release_flow(flow);
+    u_eng.release_flow(sweep[0]);
+    wait_quiet(5000, "merge saturation, alternating");
+
+    // a return of the flow from 10 cycles before to 10 cycles after a new event of it
     for (int i = 0; i < 21; i++) begin
       sweep[i] = make_flow(i % 4, 20 + i, 16'h2200 + i);
       send(ev(T_ACK, sweep[i]));
@@ -650,7 +747,8 @@ module ccsc_tb;
       wait_dispatch(flow, previous, 300, $sformatf("release %0d cycles after the event", d));
       wait_quiet(3000, "release sweep");
     end
-    $display("merge: bursts, gaps 0-5, 20 and 300 events into running flows, return -10..+10 cycles around an event");
+    restart_sweep();
+    $display("merge: bursts, gaps 0-5, 20 and 300 events into running flows, return -10..+10 cycles around an event, an event in the issue cycle at every entry");
     flush_and_check("merge");
   endtask
 
@@ -821,7 +919,421 @@ module ccsc_tb;
       wait_quiet(5000, "hit race");
     end
     $display("pinned: set with all ways pinned and 6 waiting misses; update then miss at -6..+10 cycles; hit then miss at 0..3 cycles");
+    test_lines(40'h00_3000_0000);
     flush_and_check("pinned");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Line state of every set: hits, victim choice, filling ways, pins
+  // --------------------------------------------------------------------------
+  // Slot s is set s of bank s % 4, so the 64 slots cover every set index and
+  // every bank. The bench keeps its own view of each slot from the AXI
+  // traffic alone: the flows cached, most recently used first. Every line is
+  // dirty once its engine has returned, so each eviction shows as the
+  // write-back of its victim, and each miss as one read. The rules checked
+  // are the specification's: a cached flow hits; a miss evicts no valid line
+  // while its set has a free way; a miss in a full set chooses by a three-bit
+  // pseudo-LRU tree, which never evicts either of the two most recently used
+  // lines; a filling way is no victim; a pinned way is no victim.
+
+  localparam int LINE_SLOTS = 64;
+
+  bit          axi_log = 0;
+  logic [39:0] ar_log [$];
+  logic [39:0] aw_log [$];
+
+  always @(posedge aclk) begin
+    if (axi_log && rst_n) begin
+      if (ar_note) begin
+        ar_log.push_back(ar_note_addr);
+      end
+      if (aw_note) begin
+        aw_log.push_back(aw_note_addr);
+      end
+    end
+  end
+
+  logic [39:0] lines_base;
+  logic [23:0] slot_lines [LINE_SLOTS][$];
+  logic [23:0] slot_access [LINE_SLOTS][$];
+  logic [23:0] slot_writes [LINE_SLOTS][$];
+  int          slot_next [LINE_SLOTS];
+
+  function automatic logic [23:0] slot_flow(input int slot, input int tag);
+    return make_flow(slot % 4, slot, 16'hC000 + 32 * slot + tag);
+  endfunction
+
+  function automatic logic [23:0] addr_flow(input logic [39:0] addr);
+    logic [39:0] offset;
+    offset = addr - lines_base;
+    return offset[28:5];
+  endfunction
+
+  function automatic int slot_find(input int slot, input logic [23:0] flow);
+    foreach (slot_lines[slot][i]) begin
+      if (slot_lines[slot][i] == flow) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit in_access(input int slot, input logic [23:0] flow);
+    foreach (slot_access[slot][i]) begin
+      if (slot_access[slot][i] == flow) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // all work done and AXI idle for 40 cycles
+  task automatic lines_settle(input string what);
+    longint start;
+    int stable;
+    start = cyc;
+    stable = 0;
+    while (stable < 40) begin
+      @(negedge clk);
+      if (u_ref.quiet() && u_mem.rd_outstanding == 0 && u_mem.wr_outstanding == 0) begin
+        stable++;
+      end else begin
+        stable = 0;
+      end
+      if (cyc - start > 20000) begin
+        fail($sformatf("%s: work still open after 20000 cycles", what));
+        u_ref.show_waiting();
+        return;
+      end
+    end
+  endtask
+
+  task automatic lines_start();
+    ar_log.delete();
+    aw_log.delete();
+    axi_log = 1;
+  endtask
+
+  // Compare the round's reads and write-backs with slot_access. Rule
+  // LINES_SETTLED: the first access of a slot in a round meets a settled set,
+  // so its victim is neither of the two most recently used lines; later
+  // accesses of the round overlap it, and their victims are any line not
+  // accessed in the round. LINES_AFTER_HIT: every access of the round starts
+  // after the earlier ones have been looked up, so the rule of the two most
+  // recently used lines holds for each. LINES_HELD: every line was just held,
+  // and the victim is any of them.
+  localparam int LINES_SETTLED = 0;
+  localparam int LINES_AFTER_HIT = 1;
+  localparam int LINES_HELD = 2;
+
+  task automatic lines_check(input string what, input int rule);
+    int reads [logic [23:0]];
+    logic [23:0] flow;
+    axi_log = 0;
+    for (int s = 0; s < LINE_SLOTS; s++) begin
+      slot_writes[s].delete();
+    end
+    foreach (ar_log[i]) begin
+      flow = addr_flow(ar_log[i]);
+      if (reads.exists(flow)) begin
+        reads[flow]++;
+      end else begin
+        reads[flow] = 1;
+      end
+    end
+    foreach (aw_log[i]) begin
+      int s;
+      flow = addr_flow(aw_log[i]);
+      s = set_of(flow);
+      if (bank_of(flow) != s % 4 || slot_find(s, flow) < 0) begin
+        fail($sformatf("%s: write-back of %h, which is not a line the bench knows in set %0d of bank %0d",
+                       what, aw_log[i], s, bank_of(flow)));
+      end else begin
+        slot_writes[s].push_back(flow);
+      end
+    end
+    for (int s = 0; s < LINE_SLOTS; s++) begin
+      foreach (slot_access[s][p]) begin
+        int at;
+        flow = slot_access[s][p];
+        at = slot_find(s, flow);
+        if (at >= 0) begin
+          if (reads.exists(flow)) begin
+            fail($sformatf("%s: flow %h, cached in set %0d of bank %0d, was read again", what, flow, s, s % 4));
+          end
+          slot_lines[s].delete(at);
+        end else begin
+          if (!reads.exists(flow)) begin
+            fail($sformatf("%s: miss of flow %h in set %0d of bank %0d without a read", what, flow, s, s % 4));
+          end else begin
+            reads[flow]--;
+            if (reads[flow] == 0) begin
+              reads.delete(flow);
+            end
+          end
+          if (slot_lines[s].size() >= 4) begin
+            if (slot_writes[s].size() == 0) begin
+              fail($sformatf("%s: miss of flow %h in the full set %0d of bank %0d wrote no victim back",
+                             what, flow, s, s % 4));
+              void'(slot_lines[s].pop_back());
+            end else begin
+              logic [23:0] victim;
+              int vat;
+              victim = slot_writes[s].pop_front();
+              vat = slot_find(s, victim);
+              if (rule == LINES_HELD) begin
+                if (victim == flow) begin
+                  fail($sformatf("%s: miss of flow %h in set %0d of bank %0d evicted itself", what, flow, s, s % 4));
+                end
+              end else if ((p == 0 || rule == LINES_AFTER_HIT) && vat < 2) begin
+                fail($sformatf("%s: miss of flow %h in set %0d of bank %0d evicted %h, one of the two most recently used lines",
+                               what, flow, s, s % 4, victim));
+              end else if (p > 0 && in_access(s, victim)) begin
+                fail($sformatf("%s: miss of flow %h in set %0d of bank %0d evicted %h, a line filling or used in the same round",
+                               what, flow, s, s % 4, victim));
+              end
+              slot_lines[s].delete(vat);
+            end
+          end
+        end
+        slot_lines[s].push_front(flow);
+      end
+      if (slot_writes[s].size() != 0) begin
+        fail($sformatf("%s: %0d write-backs from set %0d of bank %0d beyond its evictions (the set had a free way or a hit)",
+                       what, slot_writes[s].size(), s, s % 4));
+      end
+      slot_access[s].delete();
+    end
+    foreach (reads[f]) begin
+      fail($sformatf("%s: %0d reads of flow %h that no miss explains", what, reads[f], f));
+    end
+  endtask
+
+  // each slot's accesses of the round, back to back within a slot, for the
+  // slots lo to hi - 1; with hold, every flow of the round stays pinned
+  // until all of them have been dispatched
+  task automatic lines_round(input string what, input int lo, input int hi, input bit hold);
+    lines_start();
+    for (int s = lo; s < hi; s++) begin
+      foreach (slot_access[s][p]) begin
+        if (hold) begin
+          u_eng.hold(slot_access[s][p]);
+        end
+        send(ev(random_kind(), slot_access[s][p]));
+      end
+    end
+    if (hold) begin
+      for (int s = lo; s < hi; s++) begin
+        foreach (slot_access[s][p]) begin
+          wait_running(slot_access[s][p], 3000, what);
+        end
+      end
+      for (int s = lo; s < hi; s++) begin
+        foreach (slot_access[s][p]) begin
+          u_eng.release_flow(slot_access[s][p]);
+        end
+      end
+    end
+    lines_settle(what);
+    lines_check(what, LINES_SETTLED);
+  endtask
+
+  // a flow of the slot that is neither cached nor accessed in this round
+  function automatic logic [23:0] slot_new(input int slot);
+    logic [23:0] flow;
+    for (int n = 0; n < 32; n++) begin
+      flow = slot_flow(slot, slot_next[slot]);
+      slot_next[slot] = (slot_next[slot] + 1) % 32;
+      if (slot_find(slot, flow) < 0 && !in_access(slot, flow)) begin
+        return flow;
+      end
+    end
+    return flow;
+  endfunction
+
+  task automatic lines_flush();
+    cfg_write(R_CTRL, 32'h1);
+    lines_settle("lines flush");
+    for (int s = 0; s < LINE_SLOTS; s++) begin
+      slot_lines[s].delete();
+    end
+  endtask
+
+  task automatic test_lines(input logic [39:0] base);
+    int order [10];
+    int pair_first [6];
+    int pair_held [6];
+    logic [23:0] extra [LINE_SLOTS];
+    lines_base = base;
+    for (int s = 0; s < LINE_SLOTS; s++) begin
+      slot_access[s].delete();
+      slot_next[s] = 6;
+    end
+    lines_flush();
+
+    // victim order: ten accesses to six flows of each set, two sets of each
+    // bank at a time, so that the two-record victim buffer never makes a
+    // miss wait; the order fills three ways, hits, fills the fourth, and
+    // then evicts, with a hit before two misses twice
+    order = '{0, 1, 2, 1, 3, 4, 2, 5, 0, 3};
+    for (int g = 0; g < LINE_SLOTS; g += 8) begin
+      foreach (order[r]) begin
+        for (int s = g; s < g + 8; s++) begin
+          slot_access[s].push_back(slot_flow(s, order[r]));
+        end
+        lines_round($sformatf("victim order, access %0d", r), g, g + 8, 0);
+      end
+    end
+
+    // a hit on an older line, then two misses, each a round of its own, in
+    // every set at once: the second miss must still keep the line that was hit
+    for (int k = 1; k < 4; k++) begin
+      for (int s = 0; s < LINE_SLOTS; s++) begin
+        slot_access[s].push_back(slot_lines[s][k]);
+      end
+      lines_round($sformatf("hit on the line used %0d before", k), 0, LINE_SLOTS, 0);
+      for (int m = 0; m < 2; m++) begin
+        for (int s = 0; s < LINE_SLOTS; s++) begin
+          slot_access[s].push_back(slot_new(s));
+        end
+        lines_round($sformatf("miss %0d after a hit on an older line", m), 0, LINE_SLOTS, 0);
+      end
+    end
+
+    // three misses at once into a full set, one set of each bank at a time,
+    // all held until dispatched: the later two must find the earlier victims
+    // filling
+    for (int r = 0; r < 2; r++) begin
+      for (int g = 0; g < LINE_SLOTS; g += 4) begin
+        for (int s = g; s < g + 4; s++) begin
+          for (int k = 0; k < 3; k++) begin
+            slot_access[s].push_back(slot_new(s));
+          end
+        end
+        lines_round($sformatf("three misses in a set, round %0d", r), g, g + 4, 1);
+      end
+    end
+
+    // a miss while two other lines were just used, the later one still held:
+    // eight sets (two of each bank) at a time hit one line, hold a second,
+    // and miss a new flow, for six choices of the two lines
+    pair_first = '{1, 2, 1, 3, 2, 3};
+    pair_held = '{2, 1, 3, 1, 3, 2};
+    for (int c = 0; c < 6; c++) begin
+      for (int g = 0; g < LINE_SLOTS; g += 8) begin
+        logic [23:0] held [LINE_SLOTS];
+        int count_before [LINE_SLOTS];
+        lines_start();
+        for (int s = g; s < g + 8; s++) begin
+          held[s] = slot_lines[s][pair_held[c]];
+          slot_access[s].push_back(slot_lines[s][pair_first[c]]);
+          slot_access[s].push_back(held[s]);
+          count_before[s] = u_ref.dispatches_of(slot_access[s][0]);
+          send(ev(random_kind(), slot_access[s][0]));
+        end
+        for (int s = g; s < g + 8; s++) begin
+          wait_dispatch(slot_access[s][0], count_before[s], 2000, "lines miss beside a held line");
+        end
+        for (int s = g; s < g + 8; s++) begin
+          u_eng.hold(held[s]);
+          send(ev(random_kind(), held[s]));
+        end
+        for (int s = g; s < g + 8; s++) begin
+          wait_running(held[s], 2000, "lines miss beside a held line");
+        end
+        for (int s = g; s < g + 8; s++) begin
+          extra[s] = slot_new(s);
+          slot_access[s].push_back(extra[s]);
+          send(ev(random_kind(), extra[s]));
+        end
+        for (int s = g; s < g + 8; s++) begin
+          wait_dispatch(extra[s], 0, 3000, "lines miss beside a held line");
+        end
+        for (int s = g; s < g + 8; s++) begin
+          u_eng.release_flow(held[s]);
+        end
+        lines_settle("lines miss beside a held line");
+        lines_check($sformatf("miss beside a held line, choice %0d", c), LINES_AFTER_HIT);
+      end
+    end
+
+    // pins: three sets of different banks at a time have all four lines held
+    // (12 engines), and a fifth flow of each set must wait until they return
+    for (int g = 0; g < LINE_SLOTS; g += 3) begin
+      int last;
+      last = (g + 3 < LINE_SLOTS) ? g + 3 : LINE_SLOTS;
+      lines_start();
+      for (int s = g; s < last; s++) begin
+        for (int i = 3; i >= 0; i--) begin
+          logic [23:0] line;
+          line = slot_lines[s][i];
+          slot_access[s].push_back(line);
+          u_eng.hold(line);
+          send(ev(random_kind(), line));
+        end
+      end
+      for (int s = g; s < last; s++) begin
+        foreach (slot_access[s][p]) begin
+          wait_running(slot_access[s][p], 2000, "lines pins hold");
+        end
+      end
+      for (int s = g; s < last; s++) begin
+        extra[s] = slot_new(s);
+        slot_access[s].push_back(extra[s]);
+        send(ev(random_kind(), extra[s]));
+      end
+      idle(100);
+      for (int s = g; s < last; s++) begin
+        if (u_ref.dispatches_of(extra[s]) != 0) begin
+          fail($sformatf("lines pins: flow %h dispatched while every way of set %0d of bank %0d was held",
+                         extra[s], s, s % 4));
+        end
+        foreach (ar_log[i]) begin
+          if (addr_flow(ar_log[i]) == extra[s]) begin
+            fail($sformatf("lines pins: flow %h read while every way of set %0d of bank %0d was held",
+                           extra[s], s, s % 4));
+          end
+        end
+      end
+      if (aw_log.size() != 0) begin
+        fail($sformatf("lines pins: %0d write-backs while every line of the sets was held", aw_log.size()));
+      end
+      for (int s = g; s < last; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          u_eng.release_flow(slot_access[s][i]);
+        end
+      end
+      lines_settle("lines pins release");
+      lines_check("lines pins", LINES_HELD);
+    end
+    // every way filling in turn: four misses at once into an empty set fill
+    // its four ways, and in a set with three lines two misses at once take the
+    // free way and then a valid one
+    lines_flush();
+    for (int g = 0; g < LINE_SLOTS; g += 4) begin
+      for (int s = g; s < g + 4; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          slot_access[s].push_back(slot_new(s));
+        end
+      end
+      lines_round("four misses into an empty set", g, g + 4, 1);
+    end
+    lines_flush();
+    for (int r = 0; r < 3; r++) begin
+      for (int s = 0; s < LINE_SLOTS; s++) begin
+        slot_access[s].push_back(slot_new(s));
+      end
+      lines_round($sformatf("empty set, access %0d", r), 0, LINE_SLOTS, 0);
+    end
+    for (int g = 0; g < LINE_SLOTS; g += 8) begin
+      for (int s = g; s < g + 8; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          slot_access[s].push_back(slot_new(s));
+        end
+      end
+      lines_round("two misses into a set with one free way", g, g + 8, 1);
+    end
+    $display("lines: every set of the cache: victim order, hits between misses, misses at once, a miss beside a held line, all ways held, every way filling");
   endtask
 
   // --------------------------------------------------------------------------
@@ -870,7 +1382,7 @@ module ccsc_tb;
     entries = u_ref.waiting_flows();
     $display("table_full: %0d flows waiting with every engine held", entries);
     if (entries < PEND_ENTRIES) begin
-      fail($sformatf("table_full: only %0d of %0d pending entries filled previous evt_ready fell", entries, PEND_ENTRIES));
+      fail($sformatf("table_full: only %0d of %0d pending entries filled before evt_ready fell", entries, PEND_ENTRIES));
     end
     if (evt_ready !== 1'b0) begin
       fail("table_full: evt_ready high with the pending table full");
@@ -883,6 +1395,23 @@ module ccsc_tb;
       @(negedge clk);
     end
     wait_quiet(20000, "table drain");
+
+    // forty events merged into each of 16 blocked entries, then every engine
+    // returns: the entries issue to all banks at once and queue for dispatch
+    u_eng.hold_all = 1;
+    for (int i = 0; i < 16; i++) begin
+      send(ev(T_ACK, held[i]));
+    end
+    while (u_eng.busy_count() < 16) begin
+      @(negedge clk);
+    end
+    for (int r = 0; r < 40; r++) begin
+      for (int i = 0; i < 16; i++) begin
+        send(ev((r % 8 == 3) ? T_RTT : T_ACK, held[i]));
+      end
+    end
+    u_eng.release_all();
+    wait_quiet(20000, "table drain of merged entries");
     $display("table_full: 16 engines held, 300 merges into one entry, 100 new flows against 64 entries");
     flush_and_check("table_full");
   endtask
@@ -924,6 +1453,14 @@ module ccsc_tb;
     cfg_write(R_BASE_HI, 32'hABCD_EF12);
     cfg_read(R_BASE_LO, CHECK_EXACT, 32'h1234_5660);
     cfg_read(R_BASE_HI, CHECK_EXACT, 32'h0000_0012);
+    cfg_write(R_BASE_LO, 32'hA5A5_A5BF);
+    cfg_write(R_BASE_HI, 32'hFFFF_FF5A);
+    cfg_read(R_BASE_LO, CHECK_EXACT, 32'hA5A5_A5A0);
+    cfg_read(R_BASE_HI, CHECK_EXACT, 32'h0000_005A);
+    cfg_write(R_BASE_LO, 32'h5A5A_5A5F);
+    cfg_write(R_BASE_HI, 32'h0000_00A5);
+    cfg_read(R_BASE_LO, CHECK_EXACT, 32'h5A5A_5A40);
+    cfg_read(R_BASE_HI, CHECK_EXACT, 32'h0000_00A5);
     wait_quiet(5000, "config registers");
     check_counters("config registers");
 
@@ -996,6 +1533,14 @@ module ccsc_tb;
       end
     end
     wait_quiet(40000, "axi errors");
+
+    // 300 reads in a row answered with an error
+    u_mem.set_errors(100, 0);
+    for (int i = 0; i < 300; i++) begin
+      send(ev(T_ACK, make_flow(i % 4, (i / 4) % 64, 16'h7200 + i)));
+    end
+    wait_quiet(40000, "axi read errors");
+    u_mem.set_errors(12, 12);
     if (u_ref.seen_invalid == 0 || u_mem.wr_err_count == 0) begin
       fail("axi_error: the run had no record-invalid dispatch or no write error");
     end
@@ -1044,7 +1589,7 @@ module ccsc_tb;
     if (u_ref.cnt_ret_drops != drops) begin
       fail($sformatf("ret_error: %0d returns dropped at the port, %0d sent without a record", u_ref.cnt_ret_drops, drops));
     end
-    $display("ret_error: %0d returns without a dispatched record: idle engine, 16 locked engines previous their fill, 6 duplicates", drops);
+    $display("ret_error: %0d returns without a dispatched record: idle engine, 16 locked engines before their fill, 6 duplicates", drops);
     flush_and_check("ret_error");
   endtask
 
@@ -1170,7 +1715,7 @@ module ccsc_tb;
       fail($sformatf("cold: %0d AXI reads for the first accesses of %0d flows after reset",
                      u_mem.ar_count - reads_before, flows.size()));
     end
-    $display("cold: %0d flows cached previous a reset, then every first access read from memory", flows.size());
+    $display("cold: %0d flows cached before a reset, then every first access read from memory", flows.size());
     flush_and_check("cold");
   endtask
 
@@ -1188,7 +1733,7 @@ module ccsc_tb;
                     40 + int'($urandom % 200), 60 + int'($urandom % 41), int'($urandom % 20), $urandom % 2);
     u_mem.set_errors(int'($urandom % 3), int'($urandom % 3));
     u_eng.configure(1, 2 + int'($urandom % 15));
-    start_run({8'h0C, 32'h0});
+    start_run({8'hA5, 32'h5A5A_5A40});
     for (int i = 0; i < 32; i++) hot.push_back(make_flow(i % 4, int'($urandom % 64), int'($urandom % 65536)));
     for (int i = 0; i < 200; i++) warm.push_back(make_flow(i % 4, int'($urandom % 64), int'($urandom % 65536)));
     for (int i = 0; i < 400; i++) cold.push_back(flow_unhash($urandom));
@@ -1197,7 +1742,7 @@ module ccsc_tb;
       int draw;
       draw = int'($urandom % 1000);
       if (i == events / 2) begin
-        cfg_write(R_BASE_LO, 32'h4000_0000);
+        cfg_write(R_BASE_LO, 32'hC3C3_C3C0);
       end
       if (draw < 20) begin
         send(ev(4'd6 + 4'($urandom % 2) + 4'(8 * ($urandom % 2)), cold[$urandom % cold.size()]));
