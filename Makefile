@@ -7,7 +7,7 @@ BUILD ?= build
 REV   ?= base
 LEVEL ?= ccsc_bank
 
-.DEFAULT_GOAL := place-all
+.DEFAULT_GOAL := layout-all
 
 include tools/tools.mk
 include flow/flow.mk

@@ -43,12 +43,15 @@ endef
 # The final revision reuses the base's pins as the base's run wrote them.
 pin_file = $(if $(filter final,$(1)),$(BUILD)/base/$(2)/pins.tcl)
 
-# The top reads its partitions' abstracts and slow-corner timing views, both
-# written from the partitions' placement.
-top_lefs  = $(BUILD)/$(1)/ccsc_bank/ccsc_bank.place.lef $(BUILD)/$(1)/ccsc_sched/ccsc_sched.place.lef
-top_libs  = $(BUILD)/$(1)/ccsc_bank/ccsc_bank_slow.lib $(BUILD)/$(1)/ccsc_sched/ccsc_sched_slow.lib
+# The top reads its partitions' hand-off: the abstract of each routed
+# partition and its timing view at each corner, all written from the
+# partition's ECO stage (views/).
+PARTITIONS := ccsc_bank ccsc_sched
+top_lefs  = $(foreach part,$(PARTITIONS),$(BUILD)/$(1)/$(part)/views/$(part).lef)
+top_libs  = $(foreach part,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(part)/views/$(part)_$(corner).lib))
 extra_fp  = $(if $(filter ccsc_top,$(2)),$(call top_lefs,$(1)))
 extra_pl  = $(if $(filter ccsc_top,$(2)),$(call top_libs,$(1)))
+extra_gds = $(if $(filter ccsc_top,$(2)),$(foreach part,$(PARTITIONS),$(BUILD)/$(1)/$(part)/7_eco.gds))
 
 define level_rules
 $(BUILD)/$(1)/$(2)/2_floorplan.key: $(BUILD)/$(1)/$(2)/1_synth.v $(call pin_file,$(1),$(2)) $(call extra_fp,$(1),$(2)) FORCE
@@ -79,19 +82,6 @@ $(BUILD)/$(1)/$(2)/3_place.odb: $(BUILD)/$(1)/$(2)/3_place.key $(BUILD)/$(1)/$(2
 	@cat $(BUILD)/$(1)/$(2)/3_place.timing.rpt
 
 $(BUILD)/$(1)/$(2)/3_place.def: $(BUILD)/$(1)/$(2)/3_place.odb
-
-$(BUILD)/$(1)/$(2)/views.key: $(BUILD)/$(1)/$(2)/3_place.key FORCE
-	$$(call write_key,$(BUILD)/$(1)/$(2)/3_place.key $(FLOW_LIB) $(FLOW_DIR)/stages/views.tcl)
-
-$(BUILD)/$(1)/$(2)/$(2).place.lef: $(BUILD)/$(1)/$(2)/views.key $(BUILD)/$(1)/$(2)/3_place.odb
-	$(call run_env,$(1),$(2)) VIEW_SOURCE=3_place VIEW_LEF=$$@ \
-	  $$(PNR) $(FLOW_DIR)/stages/views.tcl > $(BUILD)/$(1)/$(2)/logs/views.lef.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/$(2)/logs/views.lef.log; exit 1; }
-
-$(BUILD)/$(1)/$(2)/$(2)_slow.lib: $(BUILD)/$(1)/$(2)/views.key $(BUILD)/$(1)/$(2)/3_place.odb $(BUILD)/$(1)/$(2)/$(2).place.lef
-	$(call run_env,$(1),$(2)) SDC_WITHOUT_DRIVERS=1 VIEW_SOURCE=3_place VIEW_CORNER=slow VIEW_LIB=$$@ \
-	  $$(PNR) $(FLOW_DIR)/stages/views.tcl > $(BUILD)/$(1)/$(2)/logs/views.slow.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/$(2)/logs/views.slow.log; exit 1; }
 
 $(BUILD)/$(1)/$(2)/3_place.png: $(BUILD)/$(1)/$(2)/3_place.odb
 	$(call picture,$(1),$(2),3_place)
@@ -147,7 +137,7 @@ $(BUILD)/$(1)/$(2)/7_eco.def $(BUILD)/$(1)/$(2)/7_eco.v $(BUILD)/$(1)/$(2)/7_eco
 $(BUILD)/$(1)/$(2)/6_final.gds: $(BUILD)/$(1)/$(2)/6_final.odb
 	$(call stream,$(1),$(2),6_final)
 
-$(BUILD)/$(1)/$(2)/7_eco.gds: $(BUILD)/$(1)/$(2)/7_eco.odb
+$(BUILD)/$(1)/$(2)/7_eco.gds: $(BUILD)/$(1)/$(2)/7_eco.odb $(call extra_gds,$(1),$(2))
 	$(call stream,$(1),$(2),7_eco)
 
 $(BUILD)/$(1)/$(2)/7_eco.png: $(BUILD)/$(1)/$(2)/7_eco.odb
@@ -171,7 +161,7 @@ $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(2)/views/$(2)_$(corner).lib): \
 
 floorplan-$(1)-$(2): $(BUILD)/$(1)/$(2)/2_floorplan.odb
 place-$(1)-$(2): $(BUILD)/$(1)/$(2)/3_place.odb $(BUILD)/$(1)/$(2)/3_place.png \
-  $(if $(filter-out ccsc_top,$(2)),$(BUILD)/$(1)/$(2)/$(2)_slow.lib,$(BUILD)/$(1)/$(2)/3_place.congestion.png)
+  $(if $(filter ccsc_top,$(2)),$(BUILD)/$(1)/$(2)/3_place.congestion.png)
 cts-$(1)-$(2): $(BUILD)/$(1)/$(2)/4_cts.odb
 grt-$(1)-$(2): $(BUILD)/$(1)/$(2)/5_1_grt.odb
 route-$(1)-$(2): $(BUILD)/$(1)/$(2)/5_route.odb
@@ -190,9 +180,9 @@ picture_lefs = $(call macro_lefs,$(1),$(2)) $(if $(filter ccsc_top,$(2)),$(call 
 stream_lefs  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(call macro_lefs,$(1),$(2)) \
-               $(if $(filter ccsc_top,$(2)),$(foreach part,ccsc_bank ccsc_sched,$(BUILD)/$(1)/$(part)/views/$(part).lef))
+               $(if $(filter ccsc_top,$(2)),$(call top_lefs,$(1)))
 stream_gds   = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-               $(if $(filter ccsc_top,$(2)),$(foreach part,ccsc_bank ccsc_sched,$(BUILD)/$(1)/$(part)/7_eco.gds))
+               $(if $(filter ccsc_top,$(2)),$(foreach part,$(PARTITIONS),$(BUILD)/$(1)/$(part)/7_eco.gds))
 
 # The SRAMs of the kit have abstracts only, so they stay empty cells in the
 # GDS and are judged by their pins.
@@ -232,7 +222,7 @@ endef
 $(foreach rev,$(REVS),$(foreach level,$(LEVELS),$(eval $(call level_rules,$(rev),$(level)))))
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE floorplan place cts grt route final eco views place-all
+.PHONY: FORCE floorplan place cts grt route final eco views place-all layout-all
 FORCE:
 
 floorplan: floorplan-$(REV)-$(LEVEL)
@@ -244,3 +234,7 @@ final: final-$(REV)-$(LEVEL)
 eco: eco-$(REV)-$(LEVEL)
 views: views-$(REV)-$(LEVEL)
 place-all: $(foreach rev,$(REVS),$(foreach level,$(LEVELS),place-$(rev)-$(level)))
+
+# Every layout result: each partition of both revisions through ECO, GDS
+# and its hand-off views, then the top through ECO and GDS.
+layout-all: $(foreach rev,$(REVS),$(foreach part,$(PARTITIONS),eco-$(rev)-$(part) views-$(rev)-$(part)) eco-$(rev)-ccsc_top)

@@ -5,28 +5,24 @@
 
 set macros {}
 
-# Partitions as blocks. The abstract and the timing views are those of the
-# routed hand-off (views/) once the partition's run has written them, else
-# the abstract and slow-corner view of its placement. The routed abstract
-# shows the partition's metal near its edges, which the top's wires to its
-# pins must clear. The routed views, one a corner, state the partitions'
-# clock insertion delay (min and max clock tree path at clk), which the
-# top's tree balances its registers to (clock.tcl).
+# Partitions as blocks, read from each partition's routed hand-off
+# (views/): its abstract, whose obstructions leave room at each pin for the
+# top's wire end, and its timing view at each corner, each written in a
+# session of its own from an SDC without input drivers. The stages load the
+# slow corner alone up to placement, and the slow and the fast corner from
+# the clock tree on; each partition then needs its fast view (lib_fast)
+# too. The views state the partitions' clock insertion delay (min and max
+# clock tree path at clk), which the top's tree balances its registers to
+# (clock.tcl).
 set partition_dir [file dirname $::env(RESULTS)]
 set blocks {}
 set block_views {}
 foreach partition {ccsc_bank ccsc_sched} {
-  set abstract $partition_dir/$partition/views/$partition.lef
-  if {![file exists $abstract]} {
-    set abstract $partition_dir/$partition/$partition.place.lef
-  }
-  lappend blocks [dict create lef $abstract]
-  set views [dict create lib $partition_dir/$partition/${partition}_slow.lib]
+  set views_dir $partition_dir/$partition/views
+  lappend blocks [dict create lef [check_file $views_dir/$partition.lef]]
+  set views [dict create]
   foreach corner {slow typical fast} {
-    set routed $partition_dir/$partition/views/${partition}_$corner.lib
-    if {[file exists $routed]} {
-      dict set views lib_$corner $routed
-    }
+    dict set views lib_$corner [check_file $views_dir/${partition}_$corner.lib]
   }
   lappend block_views $views
 }

@@ -17,10 +17,17 @@ foreach script [lsort [glob $flow_dir/lib/*.tcl]] {
 source $flow_dir/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
+# The abstract keeps the partition's own shapes within edge_detail_um of
+# its edge, grown by the bloat factor (10) so that shapes closer than a
+# spacing merge, and closes each busy layer further in. The stock abstract
+# blocks every layer in use over the whole partition and shuts the pins
+# in, so that the top's router cannot close around them.
+set edge_detail_um 2
+
 if {[info exists ::env(VIEW_LEF)]} {
   read_kit_lib $macros
   read_db [check_file [results_file $source.odb]]
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  write_abstract_lef -bloat_factor 10 -edge_detail $edge_detail_um $::env(VIEW_LEF)
   exit
 }
 
