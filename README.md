@@ -76,7 +76,7 @@ project's floorplan and scan check, equivalence of its netlists, `signoff run
 what it uses and calls it. It ends with a line that counts the passed and
 failed steps.
 
-Other targets: `make place-all` (every level and revision to placement),
+Other targets: `make` or `make layout-all` (every level and revision through routing, ECO and GDS), `make place-all` (every level and revision to placement),
 `make place-base-ccsc_bank` (one level), `make model` and `make model-faults`
 (protocol models; not run in CI).
 
