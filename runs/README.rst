@@ -32,6 +32,8 @@ Records
   first whole sign-off runs, three layouts of the bank.
 * ``004-top-route.rst``: the top through clock tree and routing, and its
   sign-off groups.
+* ``005-handoff-and-final.rst``: the final bank's whole sign-off run, and
+  the top rebuilt on the partitions' routed hand-off.
 
 Pictures of the placed levels, the routed top and the band's congestion
 are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off

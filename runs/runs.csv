@@ -11,3 +11,5 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 003,ccsc_sched,both,9b7acca,sign-off (layout 3),+0.028,0.000,+0.004,0,0,2529,failed structure only (60 unused event bits; now listed)
 003,ccsc_bank,final,9b7acca,ECO stage,+0.013,0.000,+0.004,0,0,4365,no whole sign-off run yet
 004,ccsc_top,base,9b7acca,sign-off groups,+0.098,0.000,+0.003,0,36,5186,routing open: end-of-line markers at partition pins
+005,ccsc_bank,final,309cf11,sign-off,+0.017,0.000,+0.004,0,0,4365,failed a stale pending row (mutants pass) and record only
+005,ccsc_top,base,309cf11,sign-off groups,+0.107,0.000,+0.009,279 tracks at grt,15,5270,routing open: 9 end-of-line markers at scheduler pins and 6 M6 markers at bank edges

@@ -28,7 +28,7 @@ parentheses). "Open" means that nothing has measured the target yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns, scheduler +0.028/+0.004, top +0.098/+0.003; flat across the hierarchy +0.052 setup, +0.003 hold | 003, 004 (9b7acca), flat timing (ee17997) |
+| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.028/+0.004, top +0.107/+0.009; flat across the hierarchy +0.052 setup, +0.003 hold (run 004's top) | 003 (9b7acca), 005 (309cf11), flat timing (ee17997) |
 | Fabric clock `aclk` | 1.666 ns, asynchronous | constrained; included in the top's placed timing above | 002 (1bd74a2) |
 | Modes | functional and 100 MHz scan shift | both modes read by `signoff --early` on the top: pass | e698b1c |
 | Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | written in the constraints; `signoff --early` sdc check on the top: pass | e698b1c |
@@ -42,7 +42,7 @@ parentheses). "Open" means that nothing has measured the target yet.
 | Layers | partitions to M6, top to M7 | as required in the settings and in the routed wires | 003, 004 (9b7acca) |
 | Static IR drop | 3% per rail (1% top, 2% partition) | bank 1.62%, scheduler 1.12%, top 0.34% of its own cells; the sum at the partitions is open, because the top's analysis so far left out the partitions' power | 003, 004 (9b7acca) |
 | Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,335 (final 20,605), scheduler 15,370, top 18,054; placed in all: about 127,000 | 002 (1bd74a2) |
-| Sign-off | SIGNOFF PASS at every level, both revisions | bank base: FAIL on mutants and record only; scheduler: FAIL on one structure item, since listed; top: by groups, routing open; others not yet run whole | 003, 004 (9b7acca) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | bank base: FAIL on mutants and record only; bank final: FAIL on a stale pending row (its mutants pass) and record only; scheduler: FAIL on one structure item, since listed; top base: timing groups pass, routing keeps 15 markers at partition pins, whole run not finished; final top not built on the hand-off | 003 (9b7acca), 005 (309cf11) |
 
 The top is 50% above its own cell estimate at synthesis (18,054 cells, run 002); `runs/001-top-size.rst` gives the
 cause and what was done. The scheduler stays below its estimate at the
