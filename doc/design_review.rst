@@ -124,15 +124,21 @@ all of its twelve runs, in both revisions at 9626c7e.
      - 1% for the top and 2% for a partition, summed by the project's
        script from each level's drop map.
      - IR sign-off at each level and the summed drop
-     - open until run
+     - partly: bank 1.62%, scheduler 1.12% (run 003), top 0.34% of its own
+       cells (run 004); the sum is open, because the top's analysis by
+       groups left out the partitions' power and the summing script then
+       refuses to run
    * - DR-12
      - East output registers balanced to the banks' latency missed the
        ``disp_`` and ``rate_`` output budgets.
      - medium
-     - The port registers share an early branch near the trunk's end. The
-       bank to ``disp_`` path takes the skew.
-     - top timing after the clock tree, slow corner
-     - open until run
+     - Planned as an early branch for the port registers. Sign-off counts
+       port budgets from the mean register arrival and holds port registers
+       near it, so the port registers stay at the mean (399.5 ps against
+       404.8 ps) and the budgets hold from there.
+     - top sign-off timing after routing, slow corner
+     - closed: ``disp_`` +0.302 ns, ``rate_`` +0.169 ns, bank to ``disp_``
+       register +0.398 ns (run 004)
    * - DR-13
      - An outline from the ratio alone left a 25 x 67 um pocket outside
        every logic region and channels over 12 um.
