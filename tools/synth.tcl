@@ -82,7 +82,7 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 read_rtl -top $top {*}$blackboxes {*}$files
 
-# The SDC sources its neighbours and the sign-off budget helper.
+# The SDC sources its neighbours and the sign-off budget procedures.
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
 # Port budgets count from the mean clock arrival at the registers once the
