@@ -80,7 +80,7 @@ var
   memory       : array [flow_t] of boolean;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 -- AWID low bits of a write-back: one ID for every write of the bank

@@ -15,7 +15,7 @@ lines are kept in ``tools/excerpts/top-trial-synthesis.txt``.
 Cause
 =====
 
-The flops sat in storage that the first contract between the levels fixed
+The flops sat in storage that the first interface plan between the levels put
 in the top, and each stored bit cost about 2.1 cells (flop, enable
 multiplexer, inverter), because the kit's flops have no enable.
 

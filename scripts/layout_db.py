@@ -388,7 +388,7 @@ class Def:
             index += 1
         return index
 
-    # Helpers
+    # Utility functions
     def microns(self, value):
         return value / float(self.dbu)
 
