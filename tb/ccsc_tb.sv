@@ -938,6 +938,10 @@ module ccsc_tb;
 
   localparam int LINE_SLOTS = 64;
 
+  // loop bound of the slot loops, a variable so that the simulator keeps
+  // them as loops
+  int line_slots = LINE_SLOTS;
+
   bit          axi_log = 0;
   logic [39:0] ar_log [$];
   logic [39:0] aw_log [$];
@@ -1030,7 +1034,7 @@ module ccsc_tb;
     int reads [logic [23:0]];
     logic [23:0] flow;
     axi_log = 0;
-    for (int s = 0; s < LINE_SLOTS; s++) begin
+    for (int s = 0; s < line_slots; s++) begin
       slot_writes[s].delete();
     end
     foreach (ar_log[i]) begin
@@ -1052,7 +1056,7 @@ module ccsc_tb;
         slot_writes[s].push_back(flow);
       end
     end
-    for (int s = 0; s < LINE_SLOTS; s++) begin
+    for (int s = 0; s < line_slots; s++) begin
       foreach (slot_access[s][p]) begin
         int at;
         flow = slot_access[s][p];
@@ -1154,73 +1158,22 @@ module ccsc_tb;
   task automatic lines_flush();
     cfg_write(R_CTRL, 32'h1);
     lines_settle("lines flush");
-    for (int s = 0; s < LINE_SLOTS; s++) begin
+    for (int s = 0; s < line_slots; s++) begin
       slot_lines[s].delete();
     end
   endtask
 
-  task automatic test_lines(input logic [39:0] base);
-    int order [10];
+  task automatic lines_beside_held_and_pins();
     int pair_first [6];
     int pair_held [6];
     logic [23:0] extra [LINE_SLOTS];
-    lines_base = base;
-    for (int s = 0; s < LINE_SLOTS; s++) begin
-      slot_access[s].delete();
-      slot_next[s] = 6;
-    end
-    lines_flush();
-
-    // victim order: ten accesses to six flows of each set, two sets of each
-    // bank at a time, so that the two-record victim buffer never makes a
-    // miss wait; the order fills three ways, hits, fills the fourth, and
-    // then evicts, with a hit before two misses twice
-    order = '{0, 1, 2, 1, 3, 4, 2, 5, 0, 3};
-    for (int g = 0; g < LINE_SLOTS; g += 8) begin
-      foreach (order[r]) begin
-        for (int s = g; s < g + 8; s++) begin
-          slot_access[s].push_back(slot_flow(s, order[r]));
-        end
-        lines_round($sformatf("victim order, access %0d", r), g, g + 8, 0);
-      end
-    end
-
-    // a hit on an older line, then two misses, each a round of its own, in
-    // every set at once: the second miss must still keep the line that was hit
-    for (int k = 1; k < 4; k++) begin
-      for (int s = 0; s < LINE_SLOTS; s++) begin
-        slot_access[s].push_back(slot_lines[s][k]);
-      end
-      lines_round($sformatf("hit on the line used %0d before", k), 0, LINE_SLOTS, 0);
-      for (int m = 0; m < 2; m++) begin
-        for (int s = 0; s < LINE_SLOTS; s++) begin
-          slot_access[s].push_back(slot_new(s));
-        end
-        lines_round($sformatf("miss %0d after a hit on an older line", m), 0, LINE_SLOTS, 0);
-      end
-    end
-
-    // three misses at once into a full set, one set of each bank at a time,
-    // all held until dispatched: the later two must find the earlier victims
-    // filling
-    for (int r = 0; r < 2; r++) begin
-      for (int g = 0; g < LINE_SLOTS; g += 4) begin
-        for (int s = g; s < g + 4; s++) begin
-          for (int k = 0; k < 3; k++) begin
-            slot_access[s].push_back(slot_new(s));
-          end
-        end
-        lines_round($sformatf("three misses in a set, round %0d", r), g, g + 4, 1);
-      end
-    end
-
     // a miss while two other lines were just used, the later one still held:
     // eight sets (two of each bank) at a time hit one line, hold a second,
     // and miss a new flow, for six choices of the two lines
     pair_first = '{1, 2, 1, 3, 2, 3};
     pair_held = '{2, 1, 3, 1, 3, 2};
     for (int c = 0; c < 6; c++) begin
-      for (int g = 0; g < LINE_SLOTS; g += 8) begin
+      for (int g = 0; g < line_slots; g += 8) begin
         logic [23:0] held [LINE_SLOTS];
         int count_before [LINE_SLOTS];
         lines_start();
@@ -1259,7 +1212,7 @@ module ccsc_tb;
 
     // pins: three sets of different banks at a time have all four lines held
     // (12 engines), and a fifth flow of each set must wait until they return
-    for (int g = 0; g < LINE_SLOTS; g += 3) begin
+    for (int g = 0; g < line_slots; g += 3) begin
       int last;
       last = (g + 3 < LINE_SLOTS) ? g + 3 : LINE_SLOTS;
       lines_start();
@@ -1306,32 +1259,109 @@ module ccsc_tb;
       lines_settle("lines pins release");
       lines_check("lines pins", LINES_HELD);
     end
-    // every way filling in turn: four misses at once into an empty set fill
-    // its four ways, and in a set with three lines two misses at once take the
-    // free way and then a valid one
-    lines_flush();
-    for (int g = 0; g < LINE_SLOTS; g += 4) begin
-      for (int s = g; s < g + 4; s++) begin
-        for (int k = 0; k < 4; k++) begin
-          slot_access[s].push_back(slot_new(s));
+  endtask
+
+  // The plain rounds of the line checks, phase by phase; fills slot_access
+  // for the step and returns 0 past the phase's last step.
+  //   0 victim order: ten accesses to six flows of each set, two sets of
+  //     each bank at a time, so that the two-record victim buffer never makes
+  //     a miss wait; the order fills three ways, hits, fills the fourth, and
+  //     then evicts, with a hit before two misses twice
+  //   1 a hit on an older line, then two misses, each a round of its own, in
+  //     every set at once: the second miss must still keep the line that was
+  //     hit
+  //   2 three misses at once into a full set, one set of each bank at a time,
+  //     all held until dispatched: the later two must find the earlier
+  //     victims filling
+  //   3 after a flush, four misses at once into an empty set fill its four
+  //     ways, one set of each bank at a time
+  //   4 after a flush, three accesses fill three ways of every set, and then
+  //     two misses at once take the free way and then a valid one
+  function automatic bit lines_plan(input int phase, input int step, output int lo, output int hi, output bit hold,
+                                    output string name);
+    int order [10];
+    int count;
+    order = '{0, 1, 2, 1, 3, 4, 2, 5, 0, 3};
+    lo = 0;
+    hi = line_slots;
+    hold = 0;
+    count = 0;
+    name = "";
+    case (phase)
+      0: begin
+        if (step >= 80) return 0;
+        lo = 8 * (step / 10);
+        hi = lo + 8;
+        for (int s = lo; s < hi; s++) begin
+          slot_access[s].push_back(slot_flow(s, order[step % 10]));
+        end
+        name = $sformatf("victim order, access %0d", step % 10);
+      end
+      1: begin
+        if (step >= 9) return 0;
+        for (int s = 0; s < line_slots; s++) begin
+          if (step % 3 == 0) begin
+            slot_access[s].push_back(slot_lines[s][1 + step / 3]);
+          end else begin
+            slot_access[s].push_back(slot_new(s));
+          end
+        end
+        name = (step % 3 == 0) ? $sformatf("hit on the line used %0d before", 1 + step / 3)
+                               : $sformatf("miss %0d after a hit on an older line", step % 3);
+      end
+      2, 3: begin
+        if (step >= ((phase == 2) ? 32 : 16)) return 0;
+        lo = 4 * (step % 16);
+        hi = lo + 4;
+        hold = 1;
+        count = phase + 1;
+        name = (phase == 2) ? $sformatf("three misses in a set, round %0d", step / 16) : "four misses into an empty set";
+      end
+      default: begin
+        if (step >= 11) return 0;
+        if (step < 3) begin
+          count = 1;
+          name = $sformatf("empty set, access %0d", step);
+        end else begin
+          lo = 8 * (step - 3);
+          hi = lo + 8;
+          hold = 1;
+          count = 2;
+          name = "two misses into a set with one free way";
         end
       end
-      lines_round("four misses into an empty set", g, g + 4, 1);
-    end
-    lines_flush();
-    for (int r = 0; r < 3; r++) begin
-      for (int s = 0; s < LINE_SLOTS; s++) begin
+    endcase
+    for (int s = lo; s < hi; s++) begin
+      for (int k = 0; k < count; k++) begin
         slot_access[s].push_back(slot_new(s));
       end
-      lines_round($sformatf("empty set, access %0d", r), 0, LINE_SLOTS, 0);
     end
-    for (int g = 0; g < LINE_SLOTS; g += 8) begin
-      for (int s = g; s < g + 8; s++) begin
-        for (int k = 0; k < 2; k++) begin
-          slot_access[s].push_back(slot_new(s));
-        end
+    return 1;
+  endfunction
+
+  task automatic test_lines(input logic [39:0] base);
+    int lo;
+    int hi;
+    bit hold;
+    string name;
+    lines_base = base;
+    for (int s = 0; s < line_slots; s++) begin
+      slot_access[s].delete();
+      slot_next[s] = 6;
+    end
+    for (int phase = 0; phase < 5; phase++) begin
+      int step;
+      if (phase == 3) begin
+        lines_beside_held_and_pins();
       end
-      lines_round("two misses into a set with one free way", g, g + 8, 1);
+      if (phase == 0 || phase >= 3) begin
+        lines_flush();
+      end
+      step = 0;
+      while (lines_plan(phase, step, lo, hi, hold, name)) begin
+        lines_round(name, lo, hi, hold);
+        step++;
+      end
     end
     $display("lines: every set of the cache: victim order, hits between misses, misses at once, a miss beside a held line, all ways held, every way filling");
   endtask
