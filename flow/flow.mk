@@ -46,12 +46,15 @@ pin_file = $(if $(filter final,$(1)),$(BUILD)/base/$(2)/pins.tcl)
 # The top reads its partitions' hand-off: the abstract of each routed
 # partition and its timing view at each corner, all written from the
 # partition's ECO stage (views/).
+# The scheduler is the same in both revisions, so both tops hold the base
+# revision's scheduler layout (part_dir); only the banks differ.
 PARTITIONS := ccsc_bank ccsc_sched
-top_lefs  = $(foreach part,$(PARTITIONS),$(BUILD)/$(1)/$(part)/views/$(part).lef)
-top_libs  = $(foreach part,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(part)/views/$(part)_$(corner).lib))
+part_dir  = $(BUILD)/$(if $(filter ccsc_sched,$(2)),base,$(1))/$(2)
+top_lefs  = $(foreach part,$(PARTITIONS),$(call part_dir,$(1),$(part))/views/$(part).lef)
+top_libs  = $(foreach part,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(call part_dir,$(1),$(part))/views/$(part)_$(corner).lib))
 extra_fp  = $(if $(filter ccsc_top,$(2)),$(call top_lefs,$(1)))
 extra_pl  = $(if $(filter ccsc_top,$(2)),$(call top_libs,$(1)))
-extra_gds = $(if $(filter ccsc_top,$(2)),$(foreach part,$(PARTITIONS),$(BUILD)/$(1)/$(part)/7_eco.gds))
+extra_gds = $(if $(filter ccsc_top,$(2)),$(foreach part,$(PARTITIONS),$(call part_dir,$(1),$(part))/7_eco.gds))
 
 define level_rules
 $(BUILD)/$(1)/$(2)/2_floorplan.key: $(BUILD)/$(1)/$(2)/1_synth.v $(call pin_file,$(1),$(2)) $(call extra_fp,$(1),$(2)) FORCE
@@ -182,7 +185,7 @@ stream_lefs  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(call macro_lefs,$(1),$(2)) \
                $(if $(filter ccsc_top,$(2)),$(call top_lefs,$(1)))
 stream_gds   = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-               $(if $(filter ccsc_top,$(2)),$(foreach part,$(PARTITIONS),$(BUILD)/$(1)/$(part)/7_eco.gds))
+               $(if $(filter ccsc_top,$(2)),$(call extra_gds,$(1),$(2)))
 
 # The SRAMs of the kit have abstracts only, so they stay empty cells in the
 # GDS and are judged by their pins.
@@ -235,6 +238,7 @@ eco: eco-$(REV)-$(LEVEL)
 views: views-$(REV)-$(LEVEL)
 place-all: $(foreach rev,$(REVS),$(foreach level,$(LEVELS),place-$(rev)-$(level)))
 
-# Every layout result: each partition of both revisions through ECO, GDS
-# and its hand-off views, then the top through ECO and GDS.
-layout-all: $(foreach rev,$(REVS),$(foreach part,$(PARTITIONS),eco-$(rev)-$(part) views-$(rev)-$(part)) eco-$(rev)-ccsc_top)
+# Every layout result: the scheduler and each revision's bank through ECO,
+# GDS and their hand-off views, then each revision's top through ECO and GDS.
+layout-all: eco-base-ccsc_sched views-base-ccsc_sched \
+  $(foreach rev,$(REVS),eco-$(rev)-ccsc_bank views-$(rev)-ccsc_bank eco-$(rev)-ccsc_top)

@@ -749,8 +749,11 @@ def main():
 
     lef_files = ldb.kit_lefs(ldb.platform_dir(), LEVEL_MACROS[level]) + args.lef
     if level == "ccsc_top" and not args.lef:
+        # The scheduler's layout is the base revision's in both tops.
         results = os.path.dirname(os.path.dirname(os.path.abspath(args.def_file)))
-        lef_files += [os.path.join(results, p, p + ".lef") for p in ("ccsc_bank", "ccsc_sched")]
+        build = os.path.dirname(results)
+        lef_files += [os.path.join(results, "ccsc_bank", "ccsc_bank.lef"),
+                      os.path.join(build, "base", "ccsc_sched", "ccsc_sched.lef")]
     lef = ldb.Lef()
     try:
         for path in lef_files:

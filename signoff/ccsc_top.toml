@@ -43,11 +43,11 @@ lef = "$build/$rev/ccsc_bank/views/ccsc_bank.lef"
 gds = "$build/$rev/ccsc_bank/7_eco.gds"
 lib = { slow = "$build/$rev/ccsc_bank/views/ccsc_bank_slow.lib", typical = "$build/$rev/ccsc_bank/views/ccsc_bank_typical.lib", fast = "$build/$rev/ccsc_bank/views/ccsc_bank_fast.lib" }
 
-[[macro]]                        # hardened scheduler; views from its own run
+[[macro]]                        # hardened scheduler; one layout for both revisions, views from its own run
 name = "ccsc_sched"
-lef = "$build/$rev/ccsc_sched/views/ccsc_sched.lef"
-gds = "$build/$rev/ccsc_sched/7_eco.gds"
-lib = { slow = "$build/$rev/ccsc_sched/views/ccsc_sched_slow.lib", typical = "$build/$rev/ccsc_sched/views/ccsc_sched_typical.lib", fast = "$build/$rev/ccsc_sched/views/ccsc_sched_fast.lib" }
+lef = "$build/base/ccsc_sched/views/ccsc_sched.lef"
+gds = "$build/base/ccsc_sched/7_eco.gds"
+lib = { slow = "$build/base/ccsc_sched/views/ccsc_sched_slow.lib", typical = "$build/base/ccsc_sched/views/ccsc_sched_typical.lib", fast = "$build/base/ccsc_sched/views/ccsc_sched_fast.lib" }
 
 [[timing.port]]                  # scan ports outside shift: 30% of the clock, as in shift
 name = "scan_*"

@@ -46,7 +46,7 @@ proc partition_insertion_delay {master} {
 }
 
 proc read_insertion_delay {master} {
-  set folder $::partition_dir/$master
+  set folder [dict get $::partition_dirs $master]
   foreach stage {7_eco 6_final} {
     set report $folder/$stage.clock.rpt
     if {![file exists $report]} {

@@ -14,11 +14,16 @@ set macros {}
 # too. The views state the partitions' clock insertion delay (min and max
 # clock tree path at clk), which the top's tree balances its registers to
 # (clock.tcl).
-set partition_dir [file dirname $::env(RESULTS)]
+# The scheduler is the same in both revisions: both tops hold the base
+# revision's scheduler layout, and each its own revision's bank.
+set build_dir [file dirname [file dirname $::env(RESULTS)]]
+set partition_dirs [dict create \
+  ccsc_bank  $build_dir/$::env(REV)/ccsc_bank \
+  ccsc_sched $build_dir/base/ccsc_sched]
 set blocks {}
 set block_views {}
 foreach partition {ccsc_bank ccsc_sched} {
-  set views_dir $partition_dir/$partition/views
+  set views_dir [dict get $partition_dirs $partition]/views
   lappend blocks [dict create lef [check_file $views_dir/$partition.lef]]
   set views [dict create]
   foreach corner {slow typical fast} {
