@@ -304,7 +304,7 @@ def main():
     if not scan_ports:
         cannot_run("%s has no scan_in port" % top)
     width = scan_ports[0]
-    work = args.work or os.path.join(REPO, "build", "checks", "scan_flush", top)
+    work = os.path.abspath(args.work or os.path.join(REPO, "build", "checks", "scan_flush", top))
     os.makedirs(work, exist_ok=True)
 
     # Expected length and parity of every chain, from the netlist
