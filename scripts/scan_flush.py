@@ -412,7 +412,7 @@ def follow_with_blocks(modules, path, top, start, end):
         if len(terminals) != 1:
             raise ChainError("%s: after %s the chain reaches %d scan inputs" % (top, net, len(terminals)))
         kind, cell, name, pins, bit, inversions = terminals[0]
-        parity ^= inversions
+        parity ^= inversions & 1
         if kind == "end":
             return length, parity, " ".join(owners) or top
         seen.add(name)
