@@ -1,4 +1,21 @@
 name,figure,value
+ccsc_bank-base,bench_dispatches_per_kcycle,1000
+ccsc_bank-base,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_bank-base,bench_events_per_kcycle,1000
+ccsc_bank-base,bench_hit_latency_cycles,9
+ccsc_bank-base,cell_area_um2,4087.95
+ccsc_bank-base,core_area_um2,10667.9
+ccsc_bank-base,die_area_um2,10667.9
+ccsc_bank-base,excepted_endpoints,8
+ccsc_bank-base,exceptions,4
+ccsc_bank-base,hold_slack_ns,0.001875
+ccsc_bank-base,max_delays_ns,1.111
+ccsc_bank-base,period_ns,1.111
+ccsc_bank-base,power_mw,33.8588
+ccsc_bank-base,setup_slack_ns,0.014374
+ccsc_bank-base,synth_cells,19276
+ccsc_bank-base,timed_endpoints,28630
+ccsc_bank-base,wire_length_um,202092
 ccsc_sched,bench_dispatches_per_kcycle,1000
 ccsc_sched,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_sched,bench_events_per_kcycle,1000
