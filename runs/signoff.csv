@@ -27,7 +27,7 @@ ccsc_sched,excepted_endpoints,0
 ccsc_sched,exceptions,2
 ccsc_sched,hold_slack_ns,0.004489
 ccsc_sched,period_ns,1.111
-ccsc_sched,power_mw,20.604
+ccsc_sched,power_mw,20.3506
 ccsc_sched,setup_slack_ns,0.027531
 ccsc_sched,synth_cells,15368
 ccsc_sched,timed_endpoints,13554
