@@ -296,3 +296,57 @@ dict for {name entry} $pin_buffers {
 }
 puts [format "top mean register latency of clk at the slow corner: %.1f ps" $mean]
 repair_clock_nets
+
+# Port buffers
+# Every signal port is to meet only buffers, so that the wire outside sees
+# known loads or a known driver. Placement buffers every port, but its
+# repairs, and those after the tree, take a port's buffer out where the
+# port feeds registers directly (rst_n into its two synchronisers, and
+# ret_data bits into the return buffer's entries, in the final revision).
+# Here each port that meets other cells gets a buffer at the port again,
+# and every buffer at a port is held from here on.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+proc hold_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set other 1
+      }
+    }
+    if {$other} {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net
+      puts "port [$bterm getName]: buffer put back"
+      incr added
+      set net [$bterm getNet]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        error "port [$bterm getName] still meets [[$inst getMaster] getName] [$inst getName]"
+      }
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "port buffers: $added put back, $held held"
+}
+hold_port_buffers
