@@ -24,10 +24,291 @@ set_thread_count $::env(THREADS)
 # in, so that the top's router cannot close around them.
 set edge_detail_um 2
 
+# The abstract also covers the metal of each pin with an obstruction. Where
+# such a rectangle lies inside one pin shape of its layer and touches no
+# other obstruction of that layer, it repeats the pin and nothing else: the
+# pin shape already stands for that metal. Its ends then read at the top as
+# a second shape at the end of the top's wire (an end-of-line keep-out
+# marker at every entry into that pin), so it is left out. Obstructions that
+# join a pin to the partition's wire behind it stay.
+proc lef_nm {value} {
+  return [expr {round($value * 1000)}]
+}
+
+proc drop_pin_copies {path} {
+  set in [open $path r]
+  set lines [split [read $in] \n]
+  close $in
+  # Pin shapes and obstruction rectangles as {layer x0 y0 x1 y1} in nm.
+  set pins {}
+  set obstructions {}
+  set section none
+  set layer ""
+  set index 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN   { set section pin }
+      OBS   { set section obs }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        set box [concat [list $layer] [lmap value [lrange $words 1 4] { lef_nm $value }]]
+        if {$section eq "pin"} {
+          lappend pins $box
+        } elseif {$section eq "obs"} {
+          lappend obstructions [list $index $box]
+        }
+      }
+    }
+    incr index
+  }
+  set dropped {}
+  foreach obstruction $obstructions {
+    lassign $obstruction index box
+    lassign $box layer x0 y0 x1 y1
+    set in_pin 0
+    foreach pin $pins {
+      lassign $pin pin_layer px0 py0 px1 py1
+      if {$pin_layer eq $layer && $x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+        set in_pin 1
+        break
+      }
+    }
+    if {!$in_pin} {
+      continue
+    }
+    set alone 1
+    foreach other $obstructions {
+      lassign $other other_index other_box
+      lassign $other_box other_layer ox0 oy0 ox1 oy1
+      if {$other_index != $index && $other_layer eq $layer && $x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1} {
+        set alone 0
+        break
+      }
+    }
+    if {$alone} {
+      lappend dropped $index
+      puts "obstruction left out, a copy of a pin: $box (nm)"
+    }
+  }
+  set kept {}
+  set index 0
+  foreach line $lines {
+    if {$index ni $dropped} {
+      lappend kept $line
+    }
+    incr index
+  }
+  set out [open $path w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  puts "obstructions that copy a pin, left out: [llength $dropped]"
+}
+
+# Behind each pin on the partition's edge, the bloat merges the partition's
+# wires into wide obstructions. Where a wide obstruction comes within a
+# wide-metal spacing of a pin, the top's router reads the straight entry
+# into the pin along its layer as a spacing violation and drops a via into
+# the pin instead, whose pad on the layer above can then sit beside the
+# partition's own wire at the edge. So, behind each edge pin on pin_zone_layers,
+# the zone that reaches pin_zone_um beside and behind the pin is cut out of
+# the obstructions of the pin's layer, where the partition has no metal at
+# all in that zone (wires, supply shapes and cells' and macros' shapes): the
+# cut takes out bloat alone, and a zone that holds any metal stays as it was.
+# pin_zone_um is the widest spacing of the kit's M4 to M7 spacing tables.
+set pin_zone_layers {M5}
+set pin_zone_um 0.072
+
+# Metal of the loaded partition on one layer, as {x0 y0 x1 y1} in database
+# units: routed wires, supply wiring, and the shapes of placed cells and
+# macros.
+proc partition_metal {layer_name} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $itr begin $wire
+      while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          foreach box [[$shape getTechVia] getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer_name} {
+              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                               [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer_name} {
+              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                               [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq $layer_name} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set transform [$inst getTransform]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $shapes {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Rectangle a less rectangle b, as a list of rectangles {x0 y0 x1 y1}.
+proc rect_less {a b} {
+  lassign $a x0 y0 x1 y1
+  lassign $b bx0 by0 bx1 by1
+  if {$bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} {
+    return [list $a]
+  }
+  set pieces {}
+  if {$by0 > $y0} { lappend pieces [list $x0 $y0 $x1 $by0] }
+  if {$by1 < $y1} { lappend pieces [list $x0 $by1 $x1 $y1] }
+  set my0 [expr {max($y0, $by0)}]
+  set my1 [expr {min($y1, $by1)}]
+  if {$bx0 > $x0} { lappend pieces [list $x0 $my0 $bx0 $my1] }
+  if {$bx1 < $x1} { lappend pieces [list $bx1 $my0 $x1 $my1] }
+  return $pieces
+}
+
+proc rects_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc trim_pin_zones {path layers zone_um} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set zone [lef_nm $zone_um]
+  set in [open $path r]
+  set lines [split [read $in] \n]
+  close $in
+  # Edge pins of the zone layers and obstruction rectangles, in nm.
+  set zones {}
+  set section none
+  set layer ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN   { set section pin }
+      OBS   { set section obs }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$section ne "pin" || $layer ni $layers} {
+          continue
+        }
+        lassign [lmap value [lrange $words 1 4] { lef_nm $value }] x0 y0 x1 y1
+        if {$y0 == [$die yMin]} {
+          lappend zones [list $layer [list [expr {$x0 - $zone}] $y1 [expr {$x1 + $zone}] [expr {$y1 + $zone}]]]
+        } elseif {$y1 == [$die yMax]} {
+          lappend zones [list $layer [list [expr {$x0 - $zone}] [expr {$y0 - $zone}] [expr {$x1 + $zone}] $y0]]
+        } elseif {$x0 == [$die xMin]} {
+          lappend zones [list $layer [list $x1 [expr {$y0 - $zone}] [expr {$x1 + $zone}] [expr {$y1 + $zone}]]]
+        } elseif {$x1 == [$die xMax]} {
+          lappend zones [list $layer [list [expr {$x0 - $zone}] [expr {$y0 - $zone}] $x0 [expr {$y1 + $zone}]]]
+        }
+      }
+    }
+  }
+  # Zones without any metal of the partition.
+  set empty {}
+  foreach layer_name $layers {
+    set metal [partition_metal $layer_name]
+    foreach entry $zones {
+      lassign $entry zone_layer box
+      if {$zone_layer ne $layer_name} {
+        continue
+      }
+      set clear 1
+      foreach shape $metal {
+        if {[rects_meet $shape $box]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend empty $entry
+      }
+    }
+  }
+  # The obstruction rectangles of those layers, less the empty zones.
+  set kept {}
+  set section none
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS   { set section obs }
+      LAYER { set layer [lindex $words 1] }
+    }
+    if {$section ne "obs" || [lindex $words 0] ne "RECT" || $layer ni $layers} {
+      lappend kept $line
+      continue
+    }
+    set pieces [list [lmap value [lrange $words 1 4] { lef_nm $value }]]
+    foreach entry $empty {
+      lassign $entry zone_layer box
+      if {$zone_layer ne $layer} {
+        continue
+      }
+      set next {}
+      foreach piece $pieces {
+        lappend next {*}[rect_less $piece $box]
+      }
+      set pieces $next
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [lmap value [lrange $words 1 4] { lef_nm $value }]} {
+      lappend kept $line
+      continue
+    }
+    incr cut
+    foreach piece $pieces {
+      lappend kept "     RECT  [join [lmap value $piece { expr {$value / 1000.0} }] { }] ;"
+    }
+  }
+  set out [open $path w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  puts "edge pins on $layers: [llength $zones], zones without metal cut out: [llength $empty], obstructions cut: $cut"
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
   read_kit_lib $macros
   read_db [check_file [results_file $source.odb]]
   write_abstract_lef -bloat_factor 10 -edge_detail $edge_detail_um $::env(VIEW_LEF)
+  drop_pin_copies $::env(VIEW_LEF)
+  trim_pin_zones $::env(VIEW_LEF) $pin_zone_layers $pin_zone_um
   exit
 }
 
