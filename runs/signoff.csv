@@ -16,6 +16,23 @@ ccsc_bank-base,setup_slack_ns,0.014374
 ccsc_bank-base,synth_cells,19276
 ccsc_bank-base,timed_endpoints,28630
 ccsc_bank-base,wire_length_um,202092
+ccsc_bank-final,bench_dispatches_per_kcycle,1000
+ccsc_bank-final,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_bank-final,bench_events_per_kcycle,1000
+ccsc_bank-final,bench_hit_latency_cycles,10
+ccsc_bank-final,cell_area_um2,4364.74
+ccsc_bank-final,core_area_um2,10667.9
+ccsc_bank-final,die_area_um2,10667.9
+ccsc_bank-final,excepted_endpoints,8
+ccsc_bank-final,exceptions,4
+ccsc_bank-final,hold_slack_ns,0.003968
+ccsc_bank-final,max_delays_ns,1.111
+ccsc_bank-final,period_ns,1.111
+ccsc_bank-final,power_mw,34.9479
+ccsc_bank-final,setup_slack_ns,0.017391
+ccsc_bank-final,synth_cells,20570
+ccsc_bank-final,timed_endpoints,30458
+ccsc_bank-final,wire_length_um,212733
 ccsc_sched,bench_dispatches_per_kcycle,1000
 ccsc_sched,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_sched,bench_events_per_kcycle,1000
