@@ -1458,6 +1458,9 @@ hit latency is 10 cycles and the lock loop 14. It adds about 8% to each bank's
 cells, which raises the bank's utilisation from 51.3% to 54.8% in the same
 outline (run 002, commit 1bd74a2). The final's bank floorplan reads the base's
 committed outline and pin files, and the top floorplan is the same for both.
+The scheduler is the same in both revisions, so its layout is made once, in
+the base revision, and both tops hold it; each top holds its own revision's
+bank.
 
 Sizes and Margins
 =================
