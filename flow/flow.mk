@@ -203,11 +203,15 @@ define run_stage
 endef
 
 # GDS of a finished stage: stream,REV,LEVEL,STAGE
+# KLayout takes a relative LEF path from the DEF's folder and skips a file
+# that it does not find there with a warning only: the top then placed its
+# partitions as empty cells, and the mirrored banks at the wrong place. The
+# LEF paths are therefore made absolute.
 define stream
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/stages/gds.py \
 	  -rd def_file=$(BUILD)/$(1)/$(2)/$(3).def -rd out=$$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(call stream_lefs,$(1),$(2))" -rd cell_gds="$(call stream_gds,$(1),$(2))" \
+	  -rd lefs="$(abspath $(call stream_lefs,$(1),$(2)))" -rd cell_gds="$(call stream_gds,$(1),$(2))" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(BUILD)/$(1)/$(2)/logs/$(3).gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(2)/logs/$(3).gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/$(2)/logs/$(3).gds.log
