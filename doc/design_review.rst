@@ -116,8 +116,11 @@ all of its twelve runs, in both revisions at 9626c7e.
      - Fill and write-back in 128-bit beats, and a band sized from the net
        count at its worst cut (59.94 um as built).
      - run 002, global route of the placed top
-     - No overflow, M4 58.6% and M6 43.8% used at the midline. Detailed
-       route open.
+     - No overflow at placement, M4 58.6% and M6 43.8% used at the midline
+       (run 002). Routed in both revisions: the global route leaves overflow
+       on 246 (base) and 691 (final) gcell edges, which the detailed route
+       closes; sign-off finds no marker in the band, and 2 at bank pins in
+       each revision (run 006).
    * - DR-11
      - The 3% IR limit was given to each level, so the drops could add to 6%.
      - medium
