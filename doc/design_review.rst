@@ -127,10 +127,10 @@ all of its twelve runs, in both revisions at 9626c7e.
      - 1% for the top and 2% for a partition, summed by the project's
        script from each level's drop map.
      - IR sign-off at each level and the summed drop
-     - partly: bank 1.62%, scheduler 1.12% (run 003), top 0.34% of its own
-       cells (run 004); the sum is open, because the top's analysis by
-       groups left out the partitions' power and the summing script then
-       refuses to run
+     - partly: bank 1.62%, scheduler 1.12% (run 006); the top with the
+       partitions' power 0.45% on VDD and 0.94% on VSS (run 006), so the
+       sum at a bank is at most 2.56%, a bound from the worst figures; the
+       summing script has not yet run on the top's finished report
    * - DR-12
      - East output registers balanced to the banks' latency missed the
        ``disp_`` and ``rate_`` output budgets.

@@ -34,6 +34,10 @@ Records
   sign-off groups.
 * ``005-handoff-and-final.rst``: the final bank's whole sign-off run, and
   the top rebuilt on the partitions' routed hand-off.
+* ``006-whole-signoff.rst``: whole sign-off runs of every level and
+  revision, the scan flush of the routed netlists, the pin-entry ECO at the
+  top, flat timing and the RTL freeze. ``excerpts/`` holds short excerpts
+  of its reports.
 
 Pictures of the placed levels, the routed top and the band's congestion
 are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off

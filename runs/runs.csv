@@ -13,3 +13,8 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 004,ccsc_top,base,9b7acca,sign-off groups,+0.098,0.000,+0.003,0,36,5186,routing open: end-of-line markers at partition pins
 005,ccsc_bank,final,309cf11,sign-off,+0.017,0.000,+0.004,0,0,4365,failed a stale pending row (mutants pass) and record only
 005,ccsc_top,base,309cf11,sign-off groups,+0.107,0.000,+0.009,279 tracks at grt,15,5270,routing open: 9 end-of-line markers at scheduler pins and 6 M6 markers at bank edges
+006,ccsc_bank,base,f0485fd,sign-off,+0.014,0.000,+0.002,0,0,4088,SIGNOFF PASS (whole run, recorded)
+006,ccsc_bank,final,5165715,sign-off,+0.017,0.000,+0.004,0,0,4365,SIGNOFF PASS (whole run, recorded)
+006,ccsc_sched,both,ce02b09,sign-off,+0.028,0.000,+0.004,0,0,2529,SIGNOFF PASS (whole run, recorded)
+006,ccsc_top,base,9993e69,ECO stage,+0.052,0.000,+0.009,246 tracks at grt,8,5332,router's check; sign-off finds 2 (Short/M6 at mirrored bank pins)
+006,ccsc_top,final,9993e69,ECO stage,+0.114,0.000,+0.008,691 tracks at grt,8,5171,router's check; sign-off finds 2 (Short/M6 at mirrored bank pins)

@@ -14,62 +14,98 @@ each record's RTT samples.
 
 ![Routed ccsc_top (base): scheduler and two banks in the north row, the crossbar band, two banks in the south row, keep-out at the north-east corner](runs/pictures/ccsc_top-base-routed.png)
 
-**Status: not signed off.** Every level and revision has been synthesized,
-placed, routed and streamed to GDS. The bank (base) fails its whole sign-off
-run only on mutants and on the missing record row, and the scheduler only on
-a structure item that is now listed; the top has passed sign-off by groups
-except routing markers at the partition pins. The tables below say what is
-measured and where.
+**Status: the partitions are signed off; the top is not.** The bank of
+each revision and the scheduler pass their whole sign-off runs (SIGNOFF
+PASS, run 006). The top of each revision is routed on the partitions'
+hand-off and keeps two routing markers at bank pins, listed in
+`signoff/pending`, and two LVS shorts at the same pins, which are real
+faults; the base top's whole run had not finished its DRC and mutant checks
+at the time of this record, and the final top has been judged by groups
+only. The tables below say what is measured and
+where.
 
 ## Targets and measured results
 
 Each figure names the run that made it (run record in `runs/`, commit in
-parentheses). "Open" means that nothing has measured the target yet.
+parentheses).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.028/+0.004, top +0.107/+0.009; flat across the hierarchy +0.052 setup, +0.003 hold (run 004's top) | 003 (9b7acca), 005 (309cf11), flat timing (ee17997) |
-| Fabric clock `aclk` | 1.666 ns, asynchronous | constrained; included in the top's placed timing above | 002 (1bd74a2) |
-| Modes | functional and 100 MHz scan shift | both modes read by `signoff --early` on the top: pass | e698b1c |
-| Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | written in the constraints; `signoff --early` sdc check on the top: pass | e698b1c |
-| Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final) | bench `workload` (368144e) |
-| Hit latency | at most 11 cycles | 9 (base), 10 (final) | bench `workload` (368144e) |
+| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.028/+0.004, top (base) +0.072/+0.009 from its whole run's timing reports; flat across the hierarchy (base) +0.076 setup, +0.007 hold | 006 (f0485fd, ce02b09, 5165715, 8a517b1) |
+| Fabric clock `aclk` | 1.666 ns, asynchronous | timed in the top's sign-off runs with the core clock above (slack check passes, both revisions) | 006 (8a517b1) |
+| Modes | functional and 100 MHz scan shift | both modes in every whole sign-off run | 006 |
+| Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | in the constraints; met in the top's sign-off timing (DR-12: `disp_` +0.302 ns, `rate_` +0.169 ns) | 004 (9b7acca), 006 |
+| Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle | sign-off bench, 006 |
+| Hit latency | at most 11 cycles | 9 (base), 10 (final) | sign-off bench, 006 |
+| Coverage | at least 90% of lines and branches at every level | bank 100/100 (final 100/98.6), scheduler 100/98.1, top: coverage check passes (base whole run) | 006 |
+| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top 27/30 and 16/20 (CI run of 5858407) | 006 |
 | SLVT share | at most 32% of cells | 4 to 5% at every level | 002 (1bd74a2) |
-| Utilisation | bank 51% (final 55%), scheduler 46% | bank 51.3% (final 54.8%), scheduler 46.3% | 002 (1bd74a2) |
+| Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.7%), scheduler 47.5% | 006 |
 | Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; every channel within 12 um | 002 (1bd74a2) |
 | Pin edges | events and returns west, dispatch and rate east, AXI4 south | as required (`scripts/check_floorplan.py`) | 002 (1bd74a2) |
 | Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cells, no signal wire on any layer after routing | 002 (1bd74a2), 004 (9b7acca) |
 | Layers | partitions to M6, top to M7 | as required in the settings and in the routed wires | 003, 004 (9b7acca) |
-| Static IR drop | 3% per rail (1% top, 2% partition) | bank 1.62%, scheduler 1.12%, top 0.34% of its own cells; the sum at the partitions is open, because the top's analysis so far left out the partitions' power | 003, 004 (9b7acca) |
-| Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,335 (final 20,605), scheduler 15,370, top 18,054; placed in all: about 127,000 | 002 (1bd74a2) |
-| Sign-off | SIGNOFF PASS at every level, both revisions | bank base: FAIL on mutants and record only; bank final: FAIL on a stale pending row (its mutants pass) and record only; scheduler: FAIL on one structure item, since listed; top base: timing groups pass, routing keeps 15 markers at partition pins, whole run not finished; final top not built on the hand-off | 003 (9b7acca), 005 (309cf11) |
+| Static IR drop | 3% per rail (1% top, 2% partition) | bank 1.62%, scheduler 1.12%; top with the partitions' power 0.45% (VDD) and 0.94% (VSS); their sum at a bank is at most 2.56%, a bound from the worst drops, since `scripts/ir_sum.py` needs the top run's finished report | 006 |
+| Scan | every chain shifts; partition chains joined at the top | twelve chains, 7,530 shift cycles, no bit wrong on the routed netlists of both revisions (`scripts/scan_flush.py`) | 006 (9993e69) |
+| Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,276 (final 20,570), scheduler 15,368, top 18,561; placed: 131,451 (base) and 136,051 (final), of which the top's own 29,392 and 28,692; routed 142,608 and 147,518 | 006 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | bank base, bank final, scheduler: PASS; top (base): routing OPEN (2 markers), lvs FAIL (2 shorts), drc, mutants and levels not finished at this record, 23 other checks pass; top (final): timing groups, electrical and parasitics pass, routing 2 markers, lvs 2 shorts, by groups only | 006 |
 
-The top is 50% above its own cell estimate at synthesis (18,054 cells, run 002); `runs/001-top-size.rst` gives the
-cause and what was done. The scheduler stays below its estimate at the
-largest pending-table depth that keeps two payload macros (64 entries).
+The top is 55% above its own cell estimate at synthesis (18,561 cells);
+`runs/001-top-size.rst` gives the cause and what was done. The scheduler
+stays below its estimate at the largest pending-table depth that keeps two
+payload macros (64 entries).
+
+## RTL freeze
+
+The RTL is frozen at commit 65e18cd: nothing under `rtl/` has changed
+since, and the bench and design descriptions are those of 5858407. Frozen
+figures (run 006):
+
+| Level | Synthesized cells | Outline | Utilisation |
+|---|---|---|---|
+| `ccsc_bank` (base) | 19,276 | 116.208 x 91.800 um | 52.5% |
+| `ccsc_bank` (final) | 20,570 | 116.208 x 91.800 um | 55.6% |
+| `ccsc_sched` | 15,368 | 63.936 x 91.800 um | 46.6% |
+| `ccsc_top` | 18,561 own | 343.872 x 245.700 um | 14.5% (final 14.3%) |
+
+Utilisation is standard-cell and tap area over the core less macros and
+partitions, at placement (`3_place.util.rpt` of each level, run 006).
+From here on an RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit.
 
 ## What is closed and what is open
 
-Closed: the specification and the review table (`doc/`), the protocol models
-of the bank (`make model`), the RTL of every level and revision, the bench
-with its reference model (twelve runs, passing at every level and revision),
-synthesis, floorplans, placement, clock trees, routing and GDS of every level,
-equivalence of the synthesized and placed netlists to the RTL, coverage of
-the partitions (bank 100% of lines and branches, scheduler 100% and 97%),
-the scheduler's mutants (30 of 30, 18 of 20), flat timing across the
-hierarchy.
+Closed: the specification and the review table (`doc/`), the protocol
+models of the bank (`make model`), the RTL of every level and revision, the
+bench with its reference model, synthesis, floorplans, placement, clock
+trees, routing and GDS of every level and revision, the partitions'
+sign-off (SIGNOFF PASS for the bank of each revision and the scheduler),
+coverage and mutants at every level, the scan flush of both revisions,
+flat timing across the hierarchy of the base revision, the RTL freeze.
 
-Open: mutants of the bank and the top (23 of 30 each, 26 needed); a whole
-sign-off run of the top and of the final revision; the routing markers at
-the partition pins (the partitions' abstracts need room around the pins);
-the summed static drop with the partitions' power in the top's analysis;
-RTL freeze. Each open sign-off item stands in `signoff/pending` with its
-figure and reason.
+Open: the two LVS shorts and routing markers at mirrored bank pins in each
+revision's top (the router enters those M5 pins from M7 through a via stack
+whose M6 pad touches the bank's own M6 wire); the rest of the base top's
+whole run (drc, mutants, levels, record) and a whole run of the final top;
+the summed drop by `scripts/ir_sum.py` on the top's finished report; flat
+timing of the final revision. Each open sign-off item stands in
+`signoff/pending` with its figure and reason.
+
+Known weaknesses: the project's equivalence rule (registers unpaired,
+reference powered up free) once passed a routed bank netlist that sign-off's
+equivalence check and the gate-level bench showed to be wrong
+(`tools/README.rst`); sign-off's own check stands. The top's ingress
+registers event bits 75:32, which no unit reads. The scan chains of the
+top's own core-clock registers hold 7,274 flops against 3,336 in a bank
+chain, which lengthens the shift but breaks no check. The top's global
+route leaves overflow on 246 (base) and 691 (final) gcell edges of the
+band, which its detailed route closes.
 
 ## Using the repository
 
 `make ci` is the test command: the bench on the RTL at every level and
-revision through `signoff run --only lock,design,bench`, synthesis of every
+revision through `signoff run --only lock,design,bench` (with coverage and
+mutants at every level but the final top), synthesis of every
 level with its SLVT share, the bank through global placement with the
 project's floorplan and scan check, equivalence of its netlists, `signoff run
 --early` on every level, and a four-state reset check. `.ci/run` installs
