@@ -174,6 +174,9 @@ final netlist and parasitics from the whole sign-off runs above: setup
 +75.8 ps at the slow corner and hold +7.1 ps at the fast corner; the worst
 crossing paths run from a bank's miss request registers into the AXI4
 manager's AR entries (``runs/excerpts/006-flat-timing-base.txt``).
+The final revision, timed the same way with the top's parasitics from an
+``--only parasitics`` run, gives setup +77.5 ps and hold +5.1 ps
+(``runs/excerpts/006-flat-timing-final.txt``).
 
 The top's static drop in the base top's whole run, with each partition
 drawing the power of its own run, is 0.45% on VDD and 0.94% on VSS, within

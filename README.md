@@ -31,14 +31,14 @@ parentheses).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.028/+0.004, top (base) +0.072/+0.009 from its whole run's timing reports; flat across the hierarchy (base) +0.076 setup, +0.007 hold | 006 (f0485fd, ce02b09, 5165715, 8a517b1) |
+| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.028/+0.004, top (base) +0.072/+0.009 from its whole run's timing reports; flat across the hierarchy +0.076/+0.007 (base), +0.078/+0.005 (final) | 006 (f0485fd, ce02b09, 5165715, 8a517b1) |
 | Fabric clock `aclk` | 1.666 ns, asynchronous | timed in the top's sign-off runs with the core clock above (slack check passes, both revisions) | 006 (8a517b1) |
 | Modes | functional and 100 MHz scan shift | both modes in every whole sign-off run | 006 |
 | Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | in the constraints; met in the top's sign-off timing (DR-12: `disp_` +0.302 ns, `rate_` +0.169 ns) | 004 (9b7acca), 006 |
 | Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle | sign-off bench, 006 |
 | Hit latency | at most 11 cycles | 9 (base), 10 (final) | sign-off bench, 006 |
-| Coverage | at least 90% of lines and branches at every level | bank 100/100 (final 100/98.6), scheduler 100/98.1, top: coverage check passes (base whole run) | 006 |
-| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top 27/30 and 16/20 (CI run of 5858407) | 006 |
+| Coverage | at least 90% of lines and branches at every level | bank 100/100 (final 100/98.6), scheduler 100/98.1, top 99.7/99.4 | 006 (60c0039, `--only` run of the CI step) |
+| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top 27/30 and 16/20 | 006 (60c0039, `--only` run of the CI step) |
 | SLVT share | at most 32% of cells | 4 to 5% at every level | 002 (1bd74a2) |
 | Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.7%), scheduler 47.5% | 006 |
 | Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; every channel within 12 um | 002 (1bd74a2) |
@@ -81,14 +81,13 @@ bench with its reference model, synthesis, floorplans, placement, clock
 trees, routing and GDS of every level and revision, the partitions'
 sign-off (SIGNOFF PASS for the bank of each revision and the scheduler),
 coverage and mutants at every level, the scan flush of both revisions,
-flat timing across the hierarchy of the base revision, the RTL freeze.
+flat timing across the hierarchy of both revisions, the RTL freeze.
 
 Open: the two LVS shorts and routing markers at mirrored bank pins in each
 revision's top (the router enters those M5 pins from M7 through a via stack
 whose M6 pad touches the bank's own M6 wire); the rest of the base top's
 whole run (drc, mutants, levels, record) and a whole run of the final top;
-the summed drop by `scripts/ir_sum.py` on the top's finished report; flat
-timing of the final revision. Each open sign-off item stands in
+the summed drop by `scripts/ir_sum.py` on the top's finished report. Each open sign-off item stands in
 `signoff/pending` with its figure and reason.
 
 Known weaknesses: the project's equivalence rule (registers unpaired,
