@@ -349,19 +349,361 @@ proc reroute_faulty_pin_entries {gap_um depth_um} {
   return $keepouts
 }
 
-proc remove_pin_entry_keepouts {args} {
+# ----------------------------------------------------------------------------
+# Via stacks into edge pins, moved out past the partition's edge
+# ----------------------------------------------------------------------------
+# Where the detailed route still enters a partition's edge pin through a via
+# from the layer above, and that via's pad on the upper layer lies within
+# spacing of the partition's own metal (the banks' M6 wire 64 nm inside
+# their edge), the via stack is moved along the pin's direction to the first
+# track of the upper layer whose pad keeps the spacing to every obstruction
+# of the partition on that layer, and the pin's layer runs from the old via
+# position to the new one. The wire is written again path by path: every
+# point that lay at the old via position, and the ends of wires that met
+# there, move with the stack, and nothing else changes.
+
+# A wire as a list of paths {layer type {item ...}}, each item one of
+# {point x y}, {point_ext x y ext}, {tech_via name}, {rect dx0 dy0 dx1 dy1},
+# {iterm iterm} or {bterm bterm}. Junctions, shorts, virtual wires, block
+# vias and rules are not used by the detailed router's wires; a wire with
+# any of them stops the stage.
+proc wire_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 {
+        if {[$decoder getRule] ne "NULL"} {
+          error "wire of [[$wire getNet] getName]: a path with a routing rule is not handled"
+        }
+        if {[llength $path]} { lappend paths $path }
+        set path [list [[$decoder getLayer] getName] [$decoder getWireType] {}]
+      }
+      4 { lset path 2 [concat [lindex $path 2] [list [concat point [$decoder getPoint]]]] }
+      5 { lset path 2 [concat [lindex $path 2] [list [concat point_ext [$decoder getPoint_ext]]]] }
+      7 { lset path 2 [concat [lindex $path 2] [list [list tech_via [[$decoder getTechVia] getName]]]] }
+      8 { lset path 2 [concat [lindex $path 2] [list [concat rect [$decoder getRect]]]] }
+      9 { lset path 2 [concat [lindex $path 2] [list [list iterm [$decoder getITerm]]]] }
+      10 { lset path 2 [concat [lindex $path 2] [list [list bterm [$decoder getBTerm]]]] }
+      12 { break }
+      default {
+        error "wire of [[$wire getNet] getName]: decoder code $op is not handled"
+      }
+    }
+  }
+  if {[llength $path]} { lappend paths $path }
+  return $paths
+}
+
+proc write_wire_paths {wire paths} {
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    lassign $path layer type items
+    $encoder newPath [$tech findLayer $layer] $type
+    foreach item $items {
+      switch -- [lindex $item 0] {
+        point     { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+        point_ext { $encoder addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3] }
+        tech_via  { $encoder addTechVia [$tech findVia [lindex $item 1]] }
+        rect      { $encoder addRect {*}[lrange $item 1 4] }
+        iterm     { $encoder addITerm [lindex $item 1] }
+        bterm     { $encoder addBTerm [lindex $item 1] }
+      }
+    }
+  }
+  $encoder end
+}
+
+# Spacing on a routing layer between a shape of the given width and
+# another shape of other_width, from the layer's spacing table (parallel
+# run length 0) or its single spacing.
+proc layer_spacing {layer width other_width} {
+  set spacing [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [$layer findV55Spacing [expr {max($width, $other_width)}] 0]
+  }
+  return $spacing
+}
+
+# Metal on the given layers within a window, of every net but one and of
+# the partitions (obstructions and pins), as {layer x0 y0 x1 y1 owner}:
+# the owner is the signal net whose routed wire it is, and empty for metal
+# that stays (supply wiring, partitions' obstructions and pins).
+proc metal_near {net layers window} {
+  set block [ord::get_db_block]
+  lassign $window wx0 wy0 wx1 wy1
+  set found {}
+  set candidates {}
+  foreach other [$block getNets] {
+    if {$other eq $net} { continue }
+    set boxes [net_wire_boxes $other]
+    set fixed {}
+    foreach swire [$other getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            lappend fixed [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] {}]
+          }
+        } else {
+          lappend fixed [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] {}]
+        }
+      }
+    }
+    set owner [expr {[$other getSigType] in {POWER GROUND} ? "" : [$other getName]}]
+    foreach box $boxes {
+      lappend candidates [concat $box [list $owner]]
+    }
+    lappend candidates {*}$fixed
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach obstruction [block_obstructions $inst] {
+      lappend candidates [concat $obstruction [list {}]]
+    }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $net} { continue }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq "NULL"} { continue }
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          lappend candidates [list [[$geometry getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] {}]
+        }
+      }
+    }
+  }
+  foreach box $candidates {
+    lassign $box l x0 y0 x1 y1
+    if {$l in $layers && $x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
+      lappend found $box
+    }
+  }
+  return $found
+}
+
+# Moves the via stack of one faulty entry {net inst pin box side reason}.
+# Returns the net's name followed by the nets whose wires were taken up, or
+# nothing where the stack stays.
+proc move_pin_entry_via {entry} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  lassign $entry net inst_name pin_name box side
+  lassign $box layer x0 y0 x1 y1
+  set pin_layer [$tech findLayer $layer]
+  set upper_name [routing_layer_next $layer 1]
+  set upper [$tech findLayer $upper_name]
+  if {$side ni {north south} || [$pin_layer getDirection] ne "VERTICAL"} {
+    puts "  [$net getName] at $inst_name/$pin_name: only vertical pins on a north or south edge are handled"
+    return {}
+  }
+  set wire [$net getWire]
+  set paths [wire_paths $wire]
+  # The via from the pin's layer up, placed on the pin.
+  set via_x ""
+  foreach path $paths {
+    lassign $path path_layer type items
+    if {$path_layer ne $layer || [llength $items] != 2} { continue }
+    lassign $items first second
+    if {[lindex $first 0] ne "point" || [lindex $second 0] ne "tech_via"} { continue }
+    lassign $first - x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set via_x $x
+      set via_y $y
+      set via_name [lindex $second 1]
+    }
+  }
+  if {$via_x eq ""} {
+    puts "  [$net getName] at $inst_name/$pin_name: no via on the pin"
+    return {}
+  }
+  # The pad of the via on the upper layer, relative to the via's point.
+  set pad {}
+  foreach via_box [[$tech findVia $via_name] getBoxes] {
+    if {[$via_box getTechLayer] eq $upper} {
+      set pad [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+    }
+  }
+  lassign $pad px0 py0 px1 py1
+  set pad_width [expr {min($px1 - $px0, $py1 - $py0)}]
+  # Shapes of the stack after the move, for a candidate height y: the pin's
+  # layer from the old via point up to the new via's pad, and the pads of
+  # the vias and the wires of the upper layer at that height.
+  set stack_points {}
+  set upper_boxes {}
+  foreach path $paths {
+    lassign $path path_layer type items
+    set last ""
+    foreach item $items {
+      if {[lindex $item 0] in {point point_ext}} {
+        set last [lrange $item 1 2]
+        if {[lindex $last 1] == $via_y && abs([lindex $last 0] - $via_x) <= 2 * [$upper getPitch]} {
+          lappend stack_points [list $path_layer {*}$last]
+        }
+      } elseif {[lindex $item 0] eq "tech_via" && $last ne "" && [lindex $last 1] == $via_y \
+                  && abs([lindex $last 0] - $via_x) <= 2 * [$upper getPitch]} {
+        foreach via_box [[$tech findVia [lindex $item 1]] getBoxes] {
+          if {[$via_box getTechLayer] eq $upper} {
+            lappend upper_boxes [list [expr {[lindex $last 0] + [$via_box xMin]}] [$via_box yMin] \
+                                   [expr {[lindex $last 0] + [$via_box xMax]}] [$via_box yMax]]
+          }
+        }
+      }
+    }
+  }
+  # The upper layer's shapes of the stack, relative to the via's height:
+  # the via pads and the wires between them at the upper layer's width.
+  set half [expr {[$upper getWidth] / 2}]
+  set stack_xs [lmap point $stack_points { lindex $point 1 }]
+  lappend upper_boxes [list [tcl::mathfunc::min {*}$stack_xs] -$half [tcl::mathfunc::max {*}$stack_xs] $half]
+  set ux0 [tcl::mathfunc::min {*}[lmap b $upper_boxes { lindex $b 0 }]]
+  set ux1 [tcl::mathfunc::max {*}[lmap b $upper_boxes { lindex $b 2 }]]
+  set uy0 [tcl::mathfunc::min {*}[lmap b $upper_boxes { lindex $b 1 }]]
+  set uy1 [tcl::mathfunc::max {*}[lmap b $upper_boxes { lindex $b 3 }]]
+  set pin_half [expr {[$pin_layer getWidth] / 2}]
+  set pin_pad 0
+  foreach via_box [[$tech findVia $via_name] getBoxes] {
+    if {[$via_box getTechLayer] eq $pin_layer} {
+      set pin_pad [expr {max($pin_pad, abs([$via_box yMin]), abs([$via_box yMax]))}]
+    }
+  }
+  # Metal of other nets and of the partitions on both layers near the pin.
+  set inst [$block findInst $inst_name]
+  set outward [expr {$side eq "north" ? 1 : -1}]
+  set pitch [$upper getPitch]
+  set reach [expr {40 * $pitch}]
+  set window [list [expr {$via_x - 4 * $pitch}] [expr {$via_y - $reach}] [expr {$via_x + 4 * $pitch}] [expr {$via_y + $reach}]]
+  set others [metal_near $net [list $layer $upper_name] $window]
+  # The first track of the upper layer, outward from the via, where the
+  # stack keeps the spacing to all metal that stays; routed signal wires in
+  # its way are taken up and routed again, as few as the nearest such track
+  # needs.
+  set new_y ""
+  set blockers {}
+  for {set k 1} {$k < 40 && $new_y eq ""} {incr k} {
+    set y [expr {$via_y + $outward * $k * $pitch}]
+    set shapes [list [list $upper_name [expr {$ux0}] [expr {$y + $uy0}] [expr {$ux1}] [expr {$y + $uy1}]] \
+                  [list $layer [expr {$via_x - $pin_half}] [expr {min($via_y, $y) - $pin_pad}] \
+                     [expr {$via_x + $pin_half}] [expr {max($via_y, $y) + $pin_pad}]]]
+    set clear 1
+    set in_way {}
+    foreach shape $shapes {
+      lassign $shape l sx0 sy0 sx1 sy1
+      set width [expr {min($sx1 - $sx0, $sy1 - $sy0)}]
+      foreach other $others {
+        lassign $other ol ox0 oy0 ox1 oy1 owner
+        if {$ol ne $l} { continue }
+        # The partition's metal that touches the pin is the pin's own.
+        if {$l eq $layer && $owner eq "" && [box_gap [lrange $other 0 4] $box] == 0} { continue }
+        set spacing [layer_spacing [$tech findLayer $l] $width [expr {min($ox1 - $ox0, $oy1 - $oy0)}]]
+        if {[layer_boxes_overlap $shape $other] || [box_gap $shape [lrange $other 0 4]] < $spacing} {
+          if {$owner eq ""} {
+            set clear 0
+            break
+          }
+          lappend in_way $owner
+        }
+      }
+      if {!$clear} { break }
+    }
+    if {$clear} {
+      set new_y $y
+      set blockers [lsort -unique $in_way]
+    }
+  }
+  if {$new_y eq ""} {
+    puts "  [$net getName] at $inst_name/$pin_name: no track within 40 pitches is clear of fixed metal"
+    return {}
+  }
+  # Points of the stack: at the via's height, within two upper pitches of it.
+  set moved 0
+  set new_paths {}
+  foreach path $paths {
+    lassign $path path_layer type items
+    set new_items {}
+    foreach item $items {
+      if {[lindex $item 0] in {point point_ext}} {
+        lassign $item kind x y
+        if {$y == $via_y && abs($x - $via_x) <= 2 * $pitch} {
+          lset item 2 $new_y
+          incr moved
+        }
+      }
+      lappend new_items $item
+    }
+    # A wire of the stack whose two ends now meet would fold back over the
+    # pin: the move stops there.
+    set points [lmap item $new_items { expr {[lindex $item 0] in {point point_ext} ? [lrange $item 1 2] : [continue]} }]
+    if {$new_items ne $items && [llength $points] == 2 && [lindex $points 0] eq [lindex $points 1]} {
+      puts "  [$net getName] at $inst_name/$pin_name: a $path_layer wire of the stack would be left with no length"
+      return {}
+    }
+    lappend new_paths [list $path_layer $type $new_items]
+  }
+  # The pin's layer from the old via point to the new one.
+  lappend new_paths [list $layer ROUTED [list [list point $via_x $via_y] [list point $via_x $new_y]]]
+  write_wire_paths $wire $new_paths
+  puts "  [$net getName] at $inst_name/$pin_name: via stack moved from y [expr {$via_y / 1000.0}] to [expr {$new_y / 1000.0}] um ($moved points), with $layer between; wires taken up: [expr {[llength $blockers] ? [join $blockers {, }] : {none}}]"
+  foreach name $blockers {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  return [list [$net getName] {*}$blockers]
+}
+
+# Returns the nets whose wires were taken up, to be routed again.
+proc move_faulty_pin_entry_vias {} {
+  set moved 0
+  set taken_up {}
+  set entries [faulty_pin_entries]
+  foreach entry $entries {
+    if {[string match "via pad on*" [lindex $entry 5]]} {
+      set nets [move_pin_entry_via $entry]
+      if {[llength $nets]} {
+        incr moved
+        lappend taken_up {*}[lrange $nets 1 end]
+      }
+    }
+  }
+  puts "faulty entries after the route: [llength $entries], via stacks moved out: $moved, wires taken up: [llength $taken_up]"
+  return $taken_up
+}
+
+proc finish_pin_entries {args} {
   foreach obstruction $::pin_entry_keepouts {
     odb::dbObstruction_destroy $obstruction
   }
   puts "pin entry keep-outs removed: [llength $::pin_entry_keepouts]"
   set ::pin_entry_keepouts {}
-  trace remove execution detailed_route leave remove_pin_entry_keepouts
+  trace remove execution detailed_route leave finish_pin_entries
+  # Via stacks that the route left on pins beside the partitions' metal are
+  # moved out, and the wires taken up for them are routed again.
+  set taken_up [move_faulty_pin_entry_vias]
+  if {[llength $taken_up]} {
+    lassign [split $::signal_layers -] bottom top
+    detailed_route \
+      -output_drc [results_file 7_eco.drc.rpt] \
+      -bottom_routing_layer $bottom \
+      -top_routing_layer $top \
+      -or_seed 1 \
+      -verbose 1
+  }
+  puts "faulty entries into partition pins left: [llength [faulty_pin_entries]]"
   # The route's own report counts the keep-outs as obstructions; the
   # stage's report is written again on the layout as it stays.
   drt::check_drc -output_file [results_file 7_eco.drc.rpt]
 }
 
-# The stage's detailed route follows this file; the keep-outs go when it
-# returns.
+# The stage's detailed route follows this file; when it returns, the
+# keep-outs go and the via stacks left beside the partitions' metal are
+# moved out.
 set pin_entry_keepouts [reroute_faulty_pin_entries $pin_entry_gap_um $pin_entry_depth_um]
-trace add execution detailed_route leave remove_pin_entry_keepouts
+trace add execution detailed_route leave finish_pin_entries
