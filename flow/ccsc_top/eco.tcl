@@ -587,10 +587,33 @@ proc move_pin_entry_via {entry} {
   # stack keeps the spacing to all metal that stays; routed signal wires in
   # its way are taken up and routed again, as few as the nearest such track
   # needs.
+  # The net's own vias on the pin's column further out: a track within two
+  # pitches of one of them would break the cut spacing, and a track at one
+  # of them joins the stack there.
+  set own_ys {}
+  foreach path $paths {
+    lassign $path path_layer type items
+    if {[llength $items] == 2 && [lindex $items 0 0] eq "point" && [lindex $items 1 0] eq "tech_via"} {
+      lassign [lindex $items 0] - x y
+      if {$y != $via_y && abs($x - $via_x) <= 2 * $pitch} {
+        lappend own_ys $y
+      }
+    }
+  }
+  set own_ys [lsort -unique -integer $own_ys]
   set new_y ""
   set blockers {}
   for {set k 1} {$k < 40 && $new_y eq ""} {incr k} {
     set y [expr {$via_y + $outward * $k * $pitch}]
+    set near_own 0
+    foreach own $own_ys {
+      if {$own != $y && abs($own - $y) < 2 * $pitch} {
+        set near_own 1
+      }
+    }
+    if {$near_own} {
+      continue
+    }
     set shapes [list [list $upper_name [expr {$ux0}] [expr {$y + $uy0}] [expr {$ux1}] [expr {$y + $uy1}]] \
                   [list $layer [expr {$via_x - $pin_half}] [expr {min($via_y, $y) - $pin_pad}] \
                      [expr {$via_x + $pin_half}] [expr {max($via_y, $y) + $pin_pad}]]]
@@ -640,14 +663,75 @@ proc move_pin_entry_via {entry} {
       }
       lappend new_items $item
     }
-    # A wire of the stack whose two ends now meet would fold back over the
-    # pin: the move stops there.
+    # A wire of the stack whose two ends now meet at a height other than a
+    # joined stack's would fold back over the pin: the move stops there.
     set points [lmap item $new_items { expr {[lindex $item 0] in {point point_ext} ? [lrange $item 1 2] : [continue]} }]
-    if {$new_items ne $items && [llength $points] == 2 && [lindex $points 0] eq [lindex $points 1]} {
+    if {$new_items ne $items && [llength $points] == 2 && [lindex $points 0] eq [lindex $points 1] && $new_y ni $own_ys} {
       puts "  [$net getName] at $inst_name/$pin_name: a $path_layer wire of the stack would be left with no length"
       return {}
     }
     lappend new_paths [list $path_layer $type $new_items]
+  }
+  # Where the stack joined the net's own stack further out, the wire between
+  # them on the layers above is left with no length and the vias are there
+  # twice: both go. A joined stack that then leads nowhere on the layers
+  # above the pin's goes too, since the pin's layer now runs through.
+  set kept {}
+  foreach path $new_paths {
+    set points [lmap item [lindex $path 2] { expr {[lindex $item 0] in {point point_ext} ? [lrange $item 1 2] : [continue]} }]
+    if {[llength $points] == 2 && [lindex $points 0] eq [lindex $points 1]} {
+      continue
+    }
+    if {$path ni $kept} {
+      lappend kept $path
+    }
+  }
+  set new_paths $kept
+  if {$new_y in $own_ys} {
+    set top_name [routing_layer_next $upper_name 1]
+    set stack_x0 [expr {$via_x - 2 * $pitch}]
+    set stack_x1 [expr {$via_x + 2 * $pitch}]
+    set leads_on 0
+    foreach path $new_paths {
+      lassign $path path_layer type items
+      set points [lmap item $items { expr {[lindex $item 0] in {point point_ext} ? [lrange $item 1 2] : [continue]} }]
+      set at_stack 0
+      set away 0
+      foreach point $points {
+        lassign $point x y
+        if {$y == $new_y && $x >= $stack_x0 && $x <= $stack_x1} {
+          set at_stack 1
+        } else {
+          set away 1
+        }
+      }
+      if {$at_stack && $away && ($path_layer eq $top_name || $path_layer eq $upper_name)} {
+        set leads_on 1
+      }
+    }
+    if {!$leads_on} {
+      set kept {}
+      foreach path $new_paths {
+        lassign $path path_layer type items
+        set points [lmap item $items { expr {[lindex $item 0] in {point point_ext} ? [lrange $item 1 2] : [continue]} }]
+        set in_stack 1
+        foreach point $points {
+          lassign $point x y
+          if {$y != $new_y || $x < $stack_x0 || $x > $stack_x1} {
+            set in_stack 0
+          }
+        }
+        set via [expr {[lsearch -index 0 $items tech_via] >= 0}]
+        # Vias up from the pin's layer or the upper layer, and upper-layer
+        # wires and patches, at the joined stack.
+        if {$in_stack && (($via && $path_layer in [list $layer $upper_name]) || (!$via && $path_layer eq $upper_name))} {
+          continue
+        }
+        lappend kept $path
+      }
+      puts "  [$net getName] at $inst_name/$pin_name: joined the net's stack at y [expr {$new_y / 1000.0}] um, which now leads nowhere above $layer and goes ([expr {[llength $new_paths] - [llength $kept]}] paths)"
+      set new_paths $kept
+    }
   }
   # The pin's layer from the old via point to the new one.
   lappend new_paths [list $layer ROUTED [list [list point $via_x $via_y] [list point $via_x $new_y]]]
@@ -659,22 +743,24 @@ proc move_pin_entry_via {entry} {
   return [list [$net getName] {*}$blockers]
 }
 
-# Returns the nets whose wires were taken up, to be routed again.
+# Moves the stacks of all faulty entries of the via kind. Returns a list of
+# two lists: the nets whose stacks were moved, and the nets whose wires were
+# taken up, to be routed again.
 proc move_faulty_pin_entry_vias {} {
-  set moved 0
+  set moved {}
   set taken_up {}
   set entries [faulty_pin_entries]
   foreach entry $entries {
     if {[string match "via pad on*" [lindex $entry 5]]} {
       set nets [move_pin_entry_via $entry]
       if {[llength $nets]} {
-        incr moved
+        lappend moved [lindex $nets 0]
         lappend taken_up {*}[lrange $nets 1 end]
       }
     }
   }
-  puts "faulty entries after the route: [llength $entries], via stacks moved out: $moved, wires taken up: [llength $taken_up]"
-  return $taken_up
+  puts "faulty entries after the route: [llength $entries], via stacks moved out: [llength $moved], wires taken up: [llength $taken_up]"
+  return [list $moved $taken_up]
 }
 
 proc finish_pin_entries {args} {
@@ -685,16 +771,36 @@ proc finish_pin_entries {args} {
   set ::pin_entry_keepouts {}
   trace remove execution detailed_route leave finish_pin_entries
   # Via stacks that the route left on pins beside the partitions' metal are
-  # moved out, and the wires taken up for them are routed again.
-  set taken_up [move_faulty_pin_entry_vias]
-  if {[llength $taken_up]} {
-    lassign [split $::signal_layers -] bottom top
+  # moved out, and the wires taken up for them are routed again. The route
+  # may move a net whose stack was moved back onto its pin while it makes
+  # way for the others; in a further round, the nets moved so far are held
+  # (dont_touch) while the route runs, and released after it.
+  lassign [split $::signal_layers -] bottom top
+  set held {}
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [move_faulty_pin_entry_vias] moved taken_up
+    if {![llength $taken_up]} {
+      break
+    }
+    if {$round > 1} {
+      set held [lsort -unique [concat $held $moved]]
+      foreach name $held {
+        [[ord::get_db_block] findNet $name] setDoNotTouch 1
+      }
+      puts "round $round: nets held while the route runs: [join $held {, }]"
+    }
     detailed_route \
       -output_drc [results_file 7_eco.drc.rpt] \
       -bottom_routing_layer $bottom \
       -top_routing_layer $top \
       -or_seed 1 \
       -verbose 1
+    foreach name $held {
+      [[ord::get_db_block] findNet $name] setDoNotTouch 0
+    }
+    if {$round == 1} {
+      set held $moved
+    }
   }
   puts "faulty entries into partition pins left: [llength [faulty_pin_entries]]"
   # The route's own report counts the keep-outs as obstructions; the
