@@ -49,3 +49,20 @@ ccsc_sched,setup_slack_ns,0.027531
 ccsc_sched,synth_cells,15368
 ccsc_sched,timed_endpoints,13554
 ccsc_sched,wire_length_um,96074.5
+ccsc_top-base,bench_dispatches_per_kcycle,1000
+ccsc_top-base,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_top-base,bench_events_per_kcycle,1000
+ccsc_top-base,bench_hit_latency_cycles,9
+ccsc_top-base,cell_area_um2,5332.37
+ccsc_top-base,core_area_um2,84489.4
+ccsc_top-base,die_area_um2,84489.4
+ccsc_top-base,excepted_endpoints,1568
+ccsc_top-base,exceptions,8
+ccsc_top-base,hold_slack_ns,0.009279
+ccsc_top-base,max_delays_ns,1.111
+ccsc_top-base,period_ns,1.111
+ccsc_top-base,power_mw,164.895
+ccsc_top-base,setup_slack_ns,0.071862
+ccsc_top-base,synth_cells,18556
+ccsc_top-base,timed_endpoints,37372
+ccsc_top-base,wire_length_um,734024
