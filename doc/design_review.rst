@@ -119,18 +119,21 @@ all of its twelve runs, in both revisions at 9626c7e.
      - No overflow at placement, M4 58.6% and M6 43.8% used at the midline
        (run 002). Routed in both revisions: the global route leaves overflow
        on 246 (base) and 691 (final) gcell edges, which the detailed route
-       closes; sign-off finds no marker in the band, and 2 at bank pins in
-       each revision (run 006).
+       closes; sign-off finds no marker in the band, and found 2 at bank
+       pins in each revision (run 006), where the band's M6 left no room for
+       a via stack beside the pin. The top's ECO moves those stacks out
+       past the bank's edge; the base top's whole run passes routing with
+       no marker (run 007).
    * - DR-11
      - The 3% IR limit was given to each level, so the drops could add to 6%.
      - medium
      - 1% for the top and 2% for a partition, summed by the project's
        script from each level's drop map.
      - IR sign-off at each level and the summed drop
-     - partly: bank 1.62%, scheduler 1.12% (run 006); the top with the
-       partitions' power 0.45% on VDD and 0.94% on VSS (run 006), so the
-       sum at a bank is at most 2.56%, a bound from the worst figures; the
-       summing script has not yet run on the top's finished report
+     - closed: bank 1.62%, scheduler 1.12% (run 006); the top with the
+       partitions' power 0.45% on VDD and 0.94% on VSS, and summed by
+       ``scripts/ir_sum.py`` at each partition's supply pins at most 2.48%
+       (u_bank1, VSS) and 1.55% at the scheduler (run 007)
    * - DR-12
      - East output registers balanced to the banks' latency missed the
        ``disp_`` and ``rate_`` output budgets.

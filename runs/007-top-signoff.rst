@@ -89,3 +89,57 @@ Flat timing
 partitions' whole runs of run 006: setup +75.8 ps at the slow corner, hold
 +7.1 ps at the fast corner, the same worst paths as in run 006
 (``runs/excerpts/007-flat-timing-base.txt``).
+
+Base top, whole run
+===================
+
+``signoff run signoff/ccsc_top.toml -D build=build/final-pass -j 8
+--record``, started at e28ed85 on the layout of that commit, passed every
+check that applies, both modes included
+(``runs/excerpts/007-signoff-top-base.txt``)::
+
+    SIGNOFF PASS ccsc_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  =====================================================
+Check                  Figure
+=====================  =====================================================
+slack                  setup +0.072 ns, hold +0.009 ns, 36 of 36 items
+routing                0 violations, 0 shorts, 0 of 35,803 signal nets open
+lvs                    0 shorts, 0 of 35,805 nets open
+drc                    0 violations, 258 rules, 175 windows (5,112 s)
+ir                     VDD 0.45%, VSS 0.94% (3.17 and 6.58 mV at u_bank1)
+coverage               lines 99.7% (1,188 of 1,191), branches 99.4% (489 of 492)
+mutants                27 of 30, control 16 of 20
+clocks                 port skew 8.4 ps on clk and 4.6 ps on aclk (slow)
+levels                 bank and scheduler whole runs PASS; 110,954 cells at
+                       all levels (sign-off's count)
+power                  164.9 mW
+=====================  =====================================================
+
+The run took 91 minutes on 8 cores, most of it in drc. Its 17 figures are
+in ``runs/signoff.csv`` (9e8b2e2).
+
+Summed drop
+===========
+
+``scripts/ir_sum.py`` on the base top's whole run, with the bank's and the
+scheduler's whole runs of run 006 (drop at each partition's supply pins in
+the top's map, plus the partition's own worst drop):
+
+::
+
+    instance   rail    top (mV)    own (mV)    sum (mV)  sum (%)
+    u_bank0    VDD         2.01       11.31       13.32    1.90%  ok
+    u_bank1    VDD         3.17       11.31       14.48    2.07%  ok
+    u_bank2    VDD         1.56       11.31       12.87    1.84%  ok
+    u_bank3    VDD         3.03       11.31       14.34    2.05%  ok
+    u_sched    VDD         3.03        7.81       10.84    1.55%  ok
+    u_bank0    VSS         6.53       10.75       17.29    2.47%  ok
+    u_bank1    VSS         6.58       10.75       17.34    2.48%  ok
+    u_bank2    VSS         3.18       10.75       13.93    1.99%  ok
+    u_bank3    VSS         2.32       10.75       13.07    1.87%  ok
+    u_sched    VSS         2.40        7.19        9.59    1.37%  ok
+    PASS: every partition's summed drop is within 3.0 % of the supply
+
+The worst sum, 2.48% at u_bank1 on VSS, is within the 3% limit of design
+review DR-11.

@@ -38,6 +38,9 @@ Records
   revision, the scan flush of the routed netlists, the pin-entry ECO at the
   top, flat timing and the RTL freeze. ``excerpts/`` holds short excerpts
   of its reports.
+* ``007-top-signoff.rst``: the pin-entry shorts at the mirrored banks
+  mended in the top's ECO, the base top's whole sign-off run, the summed
+  drop, flat timing and the scan flush on the new layouts.
 
 Pictures of the placed levels, the routed top and the band's congestion
 are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off
