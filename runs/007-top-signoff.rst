@@ -143,3 +143,50 @@ the top's map, plus the partition's own worst drop):
 
 The worst sum, 2.48% at u_bank1 on VSS, is within the 3% limit of design
 review DR-11.
+
+Final top, whole run
+====================
+
+``signoff run signoff/ccsc_top.toml -D build=build/final-pass -D rev=final
+-j 12 --record``, started at c664fc3 on the layout of 1ebaed5, passed every
+check that applies, both modes included
+(``runs/excerpts/007-signoff-top-final.txt``)::
+
+    SIGNOFF PASS ccsc_top-final: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  =====================================================
+Check                  Figure
+=====================  =====================================================
+slack                  setup +0.140 ns, hold +0.008 ns, 36 of 36 items
+routing                0 violations, 0 shorts, 0 of 33,533 signal nets open
+lvs                    0 shorts, 0 of 33,535 nets open
+drc                    0 violations, 258 rules, 175 windows (4,322 s)
+ir                     VDD 0.47%, VSS 0.97% (3.27 and 6.80 mV at u_bank1)
+coverage               lines 99.8% (1,210 of 1,213), branches 98.8% (504 of 510)
+mutants                28 of 30, control 16 of 20
+levels                 final bank and scheduler whole runs PASS; 116,130
+                       cells at all levels (sign-off's count)
+power                  169.0 mW
+=====================  =====================================================
+
+The run took 74 minutes on 12 cores. Its 17 figures are in
+``runs/signoff.csv``. An earlier ``--only routing,lvs,slack`` run on the
+same layout gave the same passes. With the final bank's whole run of run
+006, every level of both revisions is now signed off.
+
+``scripts/ir_sum.py`` on this run, with the final bank's and the
+scheduler's runs of run 006, gives at most 2.51% (u_bank1, VSS) and 1.55%
+at the scheduler; every sum passes. ``scripts/flat_timing.tcl`` on it
+gives setup +77.5 ps at the slow corner and hold +4.0 ps at the fast
+corner; the worst hold path lies within the top's own logic (top to top),
+3.8 ps below the top's own sign-off hold (+7.8 ps), and no crossing path is worse
+than +29.7 ps (``runs/excerpts/007-flat-timing-final.txt``).
+
+Reproduction
+============
+
+After the final top's change to the ECO file (1ebaed5), the base top's
+ECO stage was run again by ``make BUILD=build/final-pass
+eco-base-ccsc_top``: its DEF and netlist were bit-identical to those that
+the base top's whole run judged. The GDS carries its write time in its
+header, so its checksum differs.

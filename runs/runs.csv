@@ -21,3 +21,4 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 007,ccsc_top,base,e28ed85,ECO stage,+0.052,0.000,+0.009,246 tracks at grt,6,5332,router's check; pin-entry stacks moved out; sign-off finds none
 007,ccsc_top,final,1ebaed5,ECO stage,+0.114,0.000,+0.008,691 tracks at grt,6,5171,router's check; pin-entry stacks moved out; sign-off finds none (--only routing)
 007,ccsc_top,base,e28ed85,sign-off,+0.072,0.000,+0.009,0,0,5332,SIGNOFF PASS (whole run, recorded)
+007,ccsc_top,final,1ebaed5,sign-off,+0.140,0.000,+0.008,0,0,5171,SIGNOFF PASS (whole run, recorded)

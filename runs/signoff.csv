@@ -66,3 +66,20 @@ ccsc_top-base,setup_slack_ns,0.071862
 ccsc_top-base,synth_cells,18556
 ccsc_top-base,timed_endpoints,37372
 ccsc_top-base,wire_length_um,734024
+ccsc_top-final,bench_dispatches_per_kcycle,1000
+ccsc_top-final,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_top-final,bench_events_per_kcycle,1000
+ccsc_top-final,bench_hit_latency_cycles,10
+ccsc_top-final,cell_area_um2,5171.16
+ccsc_top-final,core_area_um2,84489.4
+ccsc_top-final,die_area_um2,84489.4
+ccsc_top-final,excepted_endpoints,1568
+ccsc_top-final,exceptions,8
+ccsc_top-final,hold_slack_ns,0.007758
+ccsc_top-final,max_delays_ns,1.111
+ccsc_top-final,period_ns,1.111
+ccsc_top-final,power_mw,168.991
+ccsc_top-final,setup_slack_ns,0.139663
+ccsc_top-final,synth_cells,18556
+ccsc_top-final,timed_endpoints,37372
+ccsc_top-final,wire_length_um,737857
