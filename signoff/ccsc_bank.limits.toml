@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_64x28 = 1.0
 fakeram_256x128 = 4.5
+
+[[goal]]                         # outline at RTL freeze: 51% utilisation of the base (55% final), one outline for both
+figure = "die_area_um2"
+max = 10900

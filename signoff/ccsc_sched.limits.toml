@@ -27,3 +27,7 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 2.0
+
+[[goal]]                         # outline at RTL freeze: 46% utilisation, wire-bound
+figure = "die_area_um2"
+max = 5950

@@ -88,3 +88,7 @@ min = 990
 [[goal]]                         # hit latency from event acceptance to dispatch, without contention
 figure = "bench_hit_latency_cycles"
 max = 11
+
+[[goal]]                         # outline at RTL freeze: about 1.4:1, channels of at most 12 um
+figure = "die_area_um2"
+max = 84500
