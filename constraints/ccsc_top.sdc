@@ -92,7 +92,7 @@ if {$mode eq "shift"} {
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Chain 11 is the aclk chain, chains 0 to 10 run on clk. Outside shift the
+# Chain 13 is the aclk chain, chains 0 to 12 run on clk. Outside shift the
 # chains keep the shift mode's share of 30% of their clock.
 if {$mode eq "shift"} {
   set core_scan   3000
@@ -102,11 +102,11 @@ if {$mode eq "shift"} {
   set fabric_scan [expr {round(0.3 * $aclk_period)}]
 }
 
-set core_chains {0 1 2 3 4 5 6 7 8 9 10}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
 input_budget  $core   $core_scan   [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
 output_budget $core   $core_scan   [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
-input_budget  $fabric $fabric_scan [get_ports {scan_in[11]}]
-output_budget $fabric $fabric_scan [get_ports {scan_out[11]}]
+input_budget  $fabric $fabric_scan [get_ports {scan_in[13]}]
+output_budget $fabric $fabric_scan [get_ports {scan_out[13]}]
 
 # scan_en is held in both sign-off modes. In the layout flow it reaches the
 # flops of both clocks and only has to settle within a cycle.

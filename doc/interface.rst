@@ -128,12 +128,12 @@ register.
      - Scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
-     - 12
+     - 14
      - both
      - Scan chain inputs (section 9)
    * - ``scan_out``
      - out
-     - 12
+     - 14
      - both
      - Scan chain outputs (section 9)
 
@@ -685,7 +685,7 @@ Scan
 ====
 
 The scan ports serve the scan shift mode only, with ``scan_en`` high and both
-clocks at 10 ns. In functional operation ``scan_en`` must be 0. The 12 chains
+clocks at 10 ns. In functional operation ``scan_en`` must be 0. The 14 chains
 are assigned as follows.
 
 .. list-table::
@@ -704,9 +704,9 @@ are assigned as follows.
      - Bank 2
    * - 9:8
      - Bank 3
-   * - 10
-     - Top, ``clk`` domain
-   * - 11
+   * - 12:10
+     - Top, ``clk`` domain, split by place into three chains
+   * - 13
      - Top, ``aclk`` domain
 
 The contents of a shift are not defined. A reset after a shift leaves the

@@ -512,11 +512,12 @@ are those of the pipeline above.
      - in
      - 1
      - Clock and reset, ``rst_n`` used without a register
-   * - ``ev_valid``, ``ev_data``
+   * - ``ev_valid``, ``ev_head``, ``ev_rtt``
      - in
-     - 1, 128
+     - 1, 52, 16
      - Congestion event of type 0 to 5 from the ingress register, sent only
-       with a pending-table credit
+       with a pending-table credit: ``ev_head`` holds event bits 127:76
+       (type, flow ID, PSN) and ``ev_rtt`` bits 15:0 (RTT sample)
    * - ``ev_credit``
      - out
      - 2
@@ -1407,15 +1408,18 @@ by 12 ps in the placed final top (run 002, commit 1bd74a2).
 Scan
 ====
 
-The design has 12 scan chains, assigned as in the scan section of the
-interface. Two are for the scheduler, two for each bank, one for the top's
+The design has 14 scan chains, assigned as in the scan section of the
+interface. Two are for the scheduler, two for each bank, three for the top's
 ``clk`` registers and one for its ``aclk`` registers. ``scan_out`` is tied low
 in the RTL and the chains are stitched in the netlist. The flops are swapped
 for scan flops after the floorplan and stitched by location after a first
-global placement, in each partition and in the top. No chain crosses a clock
-domain, and no chain ends on the first stage of a synchroniser. ``scan_en``
-gets a buffer tree, and each clock gate takes it as its test enable, so shift
-clocks every register.
+global placement, in each partition and in the top. The top's ``clk`` flops
+are split by x into three columns of equal count, one chain each, so that no
+top chain is longer than a partition's chain and the longest partition chain
+sets the shift. No chain crosses a clock domain, and no chain ends on the
+first stage of a synchroniser. ``scan_en`` gets a buffer tree, and each clock
+gate takes it as its test enable, so shift clocks every register. The scan
+ports of the top's own chains lie on the west edge with the partitions'.
 
 The planned chain lengths are estimates, to be counted in the stitched
 netlists.
@@ -1433,16 +1437,16 @@ netlists.
    * - Bank, 2 each
      - about 2,900 (final 3,100)
      - line state, buffers, stage registers, dispatch FIFO
-   * - Top ``clk``, 1
-     - about 7,000
-     - input queues, return buffer and AXI4 ``clk`` side (see
+   * - Top ``clk``, 3
+     - about 2,400
+     - 7,200 flops: input queues, return buffer and AXI4 ``clk`` side (see
        `Cell Estimates and Outlines`_)
    * - Top ``aclk``, 1
      - about 800
      - AXI4 registers and R FIFO storage
 
-The top ``clk`` chain is the longest and sets the shift time, about 70 us a
-load at 100 MHz.
+A bank chain is the longest and sets the shift time, about 34 us a load at
+100 MHz.
 
 Revisions
 =========
@@ -1756,9 +1760,6 @@ The following weaknesses are known from this plan and are not yet settled.
   can fill, at the band's west boundary.
 * The top's own placement holds 11,008 buffers (run 002), and the whole
   design places at about 127,000 cells against about 118,000.
-* The top ``clk`` scan chain holds about 7,000 flops against about 1,600 to
-  3,100 in the other chains, so it sets the shift time. Balancing needs more
-  top chains, which is a change of the ``scan_*`` port width.
 * The macros have a typical view only, so the bank's tag to data path and the
   hold buffers on the macro pins are estimates until sign-off at both corners.
 * The AXI4 valid outputs fall at the fourth ``aclk`` edge after ``rst_n``

@@ -2,12 +2,15 @@
 // ccsc_ingress.v
 // Event ingress register and credits
 // ============================================================================
-// Every accepted event is loaded into the ingress register. ev_valid (or
-// cfg_valid) is set at the same edge when the event can proceed (pending-table
-// credit, response room, no drain); otherwise the register holds the event and
-// sets it at a later edge, so the scheduler sees a flop either way. evt_ready
-// is low while an event is held, which needs no further storage because the
-// ready is registered from the state after the same edge.
+// Every accepted event is loaded into the ingress register, which keeps the
+// bits that a unit reads: 127:76 (type, flow ID, PSN) as ev_head and 31:0
+// (RTT sample or configuration write data) as ev_low. Bits 75:32 carry no
+// field and are not registered. ev_valid (or cfg_valid) is set at the same
+// edge when the event can proceed (pending-table credit, response room, no
+// drain); otherwise the register holds the event and sets it at a later
+// edge, so the scheduler sees a flop either way. evt_ready is low while an
+// event is held, which needs no further storage because the ready is
+// registered from the state after the same edge.
 
 module ccsc_ingress (
   input  wire         clk,
@@ -16,10 +19,13 @@ module ccsc_ingress (
 
   input  wire         evt_valid,
   output reg          evt_ready,
+  // verilator lint_off UNUSEDSIGNAL
   input  wire [127:0] evt_data,
+  // verilator lint_on UNUSEDSIGNAL
 
   output reg          ev_valid,
-  output reg  [127:0] ev_data,
+  output reg  [51:0]  ev_head,
+  output reg  [31:0]  ev_low,
   input  wire [1:0]   ev_credit,
 
   output reg          cfg_valid,
@@ -83,7 +89,7 @@ module ccsc_ingress (
   assign pin_commit = accept & ~hold & pin_credit;
 
   // event held in the ingress register
-  assign held_type = ev_data[127:124];
+  assign held_type = ev_head[51:48];
   assign held_cong = ~held_type[3] & ~(held_type[2] & held_type[1]);
   assign held_write = (held_type == 4'h8);
   assign held_read = (held_type == 4'h9);
@@ -153,7 +159,8 @@ module ccsc_ingress (
   );
 
   always @(posedge load_gclk) begin
-    ev_data <= evt_data;
+    ev_head <= evt_data[127:76];
+    ev_low <= evt_data[31:0];
   end
 
   // Checks only: the reset as seen in the last three cycles, and a flag set

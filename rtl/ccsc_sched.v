@@ -10,9 +10,8 @@ module ccsc_sched #(
   input  wire         rst_n,
 
   input  wire         ev_valid,
-  // verilator lint_off UNUSEDSIGNAL
-  input  wire [127:0] ev_data,
-  // verilator lint_on UNUSEDSIGNAL
+  input  wire [51:0]  ev_head,
+  input  wire [15:0]  ev_rtt,
   output reg  [1:0]   ev_credit,
 
   output reg          iss_valid,
@@ -67,10 +66,10 @@ module ccsc_sched #(
   end
 
   always @(posedge clk) begin
-    event_type <= ev_data[127:124];
-    event_flow <= ev_data[123:100];
-    event_psn <= ev_data[99:76];
-    event_rtt <= ev_data[15:0];
+    event_type <= ev_head[51:48];
+    event_flow <= ev_head[47:24];
+    event_psn <= ev_head[23:0];
+    event_rtt <= ev_rtt;
   end
 
   // verilator lint_off UNUSEDSIGNAL

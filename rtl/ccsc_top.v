@@ -58,11 +58,12 @@ module ccsc_top (
   input  wire         m_axi_rlast,
 
   input  wire         scan_en,
-  // scan_in[11:10] is stitched into the top's chains after synthesis
+  // scan_in[9:0] pass through the partitions; scan_in[12:10] (clk) and
+  // scan_in[13] (aclk) are stitched into the top's own chains after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [11:0]  scan_in,
+  input  wire [13:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [11:0]  scan_out
+  output wire [13:0]  scan_out
 );
 
   // resets
@@ -74,7 +75,8 @@ module ccsc_top (
 
   // ingress and scheduler
   wire         ev_valid;
-  wire [127:0] ev_data;
+  wire [51:0]  ev_head;
+  wire [31:0]  ev_low;
   wire [1:0]   ev_credit;
   wire         cfg_valid;
   wire         cfg_write;
@@ -211,7 +213,8 @@ module ccsc_top (
     .evt_ready      (evt_ready),
     .evt_data       (evt_data),
     .ev_valid       (ev_valid),
-    .ev_data        (ev_data),
+    .ev_head        (ev_head),
+    .ev_low         (ev_low),
     .ev_credit      (ev_credit),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
@@ -226,9 +229,9 @@ module ccsc_top (
     .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_write         (cfg_write),
-    .cfg_tag           (ev_data[123:116]),
-    .cfg_addr          (ev_data[115:108]),
-    .cfg_wdata         (ev_data[31:0]),
+    .cfg_tag           (ev_head[47:40]),
+    .cfg_addr          (ev_head[39:32]),
+    .cfg_wdata         (ev_low),
     .flush_start       (flush_start),
     .drain_busy        (drain_busy),
     .apply             (apply),
@@ -275,7 +278,8 @@ module ccsc_top (
     .clk         (clk),
     .rst_n       (rst_clk_n),
     .ev_valid    (ev_valid),
-    .ev_data     (ev_data),
+    .ev_head     (ev_head),
+    .ev_rtt      (ev_low[15:0]),
     .ev_credit   (ev_credit),
     .iss_valid   (sched_iss_valid),
     .iss_bank    (sched_iss_bank),
@@ -783,7 +787,7 @@ module ccsc_top (
   assign m_axi_wstrb = 16'hFFFF;
 
   // top-level chain bits are stitched after synthesis
-  assign scan_out[11:10] = 2'b00;
+  assign scan_out[13:10] = 4'b0000;
 
   // ==========================================================================
   // checks

@@ -46,7 +46,7 @@ SCHED_PIN_SIDES = [("ev_*", "west"), ("rel_*", "west"), ("stat_merge", "west"), 
 
 # Scan chains: {scan_in, scan_out} own chains per level, and the partition
 # chains that the top passes through.
-OWN_CHAINS = {"ccsc_bank": [0, 1], "ccsc_sched": [0, 1], "ccsc_top": [10, 11]}
+OWN_CHAINS = {"ccsc_bank": [0, 1], "ccsc_sched": [0, 1], "ccsc_top": [10, 11, 12, 13]}
 THROUGH_CHAINS = {0: ("u_sched", 0), 1: ("u_sched", 1), 2: ("u_bank0", 0), 3: ("u_bank0", 1),
                   4: ("u_bank1", 0), 5: ("u_bank1", 1), 6: ("u_bank2", 0), 7: ("u_bank2", 1),
                   8: ("u_bank3", 0), 9: ("u_bank3", 1)}
@@ -94,7 +94,7 @@ def read_settings(flow_dir, level):
         if not match:
             cannot_run("%s: no 'set %s Mx-My'" % (path, name))
         settings[name] = (match.group(1), match.group(2))
-    match = re.search(r"^\s*set\s+scan_chains\s+\{(.*)\}\s*$", text, re.M)
+    match = re.search(r"^\s*set\s+scan_chains\s+\{((?:[^{}]|\{[^{}]*\})*)\}\s*$", text, re.M)
     if not match:
         cannot_run("%s: no scan_chains setting" % path)
     settings["scan_chains"] = re.findall(r"\{(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\w+)\}", match.group(1))

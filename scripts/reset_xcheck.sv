@@ -42,7 +42,7 @@ module reset_xcheck;
   reg  [1:0]   m_axi_rresp;
   reg          m_axi_rlast;
   reg          scan_en = 1'b0;
-  reg  [11:0]  scan_in = 12'h000;
+  reg  [13:0]  scan_in = 14'h0000;
 
   // Outputs
   wire         evt_ready;
@@ -70,7 +70,7 @@ module reset_xcheck;
   wire [2:0]   m_axi_arsize;
   wire [1:0]   m_axi_arburst;
   wire         m_axi_rready;
-  wire [11:0]  scan_out;
+  wire [13:0]  scan_out;
 
   ccsc_top dut (.*);
 

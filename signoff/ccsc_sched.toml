@@ -56,19 +56,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement, and again by clock leaf after the tree"
-
-[[allow]]                        # event bits between the RTT sample and the PSN
-what = "unread_input"
-names = [
-  "ev_data[16]", "ev_data[17]", "ev_data[18]", "ev_data[19]", "ev_data[20]", "ev_data[21]",
-  "ev_data[22]", "ev_data[23]", "ev_data[24]", "ev_data[25]", "ev_data[26]", "ev_data[27]",
-  "ev_data[28]", "ev_data[29]", "ev_data[30]", "ev_data[31]", "ev_data[32]", "ev_data[33]",
-  "ev_data[34]", "ev_data[35]", "ev_data[36]", "ev_data[37]", "ev_data[38]", "ev_data[39]",
-  "ev_data[40]", "ev_data[41]", "ev_data[42]", "ev_data[43]", "ev_data[44]", "ev_data[45]",
-  "ev_data[46]", "ev_data[47]", "ev_data[48]", "ev_data[49]", "ev_data[50]", "ev_data[51]",
-  "ev_data[52]", "ev_data[53]", "ev_data[54]", "ev_data[55]", "ev_data[56]", "ev_data[57]",
-  "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]", "ev_data[62]", "ev_data[63]",
-  "ev_data[64]", "ev_data[65]", "ev_data[66]", "ev_data[67]", "ev_data[68]", "ev_data[69]",
-  "ev_data[70]", "ev_data[71]", "ev_data[72]", "ev_data[73]", "ev_data[74]", "ev_data[75]",
-]
-reason = "bits 75:16 of an event carry no field of a congestion event, and the interface ignores them"

@@ -72,11 +72,11 @@ name = "rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 
-[[inserted]]                     # the top's own scan chains, one per clock
+[[inserted]]                     # the top's own scan chains: three on clk, one on aclk
 hold = { scan_en = 0 }
-ports = ["scan_in[10]", "scan_in[11]", "scan_out[10]", "scan_out[11]"]
+ports = ["scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location into one chain per clock after global placement"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location after global placement: its clk flops into three chains, no longer than a partition's chain, and its aclk flops into one"
 
 [[crossing]]                     # Gray pointers and the reset handshake levels, each into a ccsc_sync2
 scheme = "synchroniser"
@@ -98,6 +98,20 @@ reason = "the reset synchronised into aclk reaches the clk side of the crossing 
 scheme = "qualified"
 from = ["u_axi.b_mem", "u_axi.g_w[*].w_entry", "u_axi.g_aw[*].aw_entry", "u_axi.g_ar[*].entry", "u_axi.g_r[*].entry"]
 reason = "words of the asynchronous FIFOs: written in one clock, held steady while the Gray write pointer crosses, and read in the other clock only where the synchronised pointer shows them"
+
+[[allow]]                        # event bits that carry no field
+what = "unread_input"
+names = [
+  "evt_data[32]", "evt_data[33]", "evt_data[34]", "evt_data[35]", "evt_data[36]", "evt_data[37]",
+  "evt_data[38]", "evt_data[39]", "evt_data[40]", "evt_data[41]", "evt_data[42]", "evt_data[43]",
+  "evt_data[44]", "evt_data[45]", "evt_data[46]", "evt_data[47]", "evt_data[48]", "evt_data[49]",
+  "evt_data[50]", "evt_data[51]", "evt_data[52]", "evt_data[53]", "evt_data[54]", "evt_data[55]",
+  "evt_data[56]", "evt_data[57]", "evt_data[58]", "evt_data[59]", "evt_data[60]", "evt_data[61]",
+  "evt_data[62]", "evt_data[63]", "evt_data[64]", "evt_data[65]", "evt_data[66]", "evt_data[67]",
+  "evt_data[68]", "evt_data[69]", "evt_data[70]", "evt_data[71]", "evt_data[72]", "evt_data[73]",
+  "evt_data[74]", "evt_data[75]",
+]
+reason = "bits 75:32 of an event carry no field of any event type: the ingress registers bits 127:76 and 31:0 only"
 
 [[allow]]                        # AXI4 fields that the interface fixes
 what = "constant_output"

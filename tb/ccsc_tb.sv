@@ -90,7 +90,7 @@ module ccsc_tb;
   wire  [127:0]  m_axi_rdata;
   wire  [1:0]    m_axi_rresp;
   wire           m_axi_rlast;
-  wire  [11:0]   scan_out;
+  wire  [13:0]   scan_out;
 
   wire           ar_note;
   wire  [39:0]   ar_note_addr;
@@ -151,7 +151,7 @@ module ccsc_tb;
     .m_axi_rresp   (m_axi_rresp),
     .m_axi_rlast   (m_axi_rlast),
     .scan_en       (1'b0),
-    .scan_in       (12'h000),
+    .scan_in       (14'h0000),
     .scan_out      (scan_out)
   );
 

@@ -7,7 +7,7 @@
 # releases and events from the south end, then reset, scan and status.
 set west_order [concat [bus_ports stat_merge] [bus_ports idle] [bus_ports rst_n] \
   [bus_ports scan_en] [bus_ports {scan_in*}] [bus_ports {scan_out*}] \
-  [bus_ports {ev_credit*}] [bus_ports ev_valid] [bus_ports {ev_data*}] \
+  [bus_ports {ev_credit*}] [bus_ports ev_valid] [bus_ports {ev_head*}] [bus_ports {ev_rtt*}] \
   [bus_ports rel_valid] [bus_ports {rel_engine*}]]
 place_pin_row left 2.0 [expr {$die_height - 2.0}] {M4 M6} [lreverse $west_order]
 
