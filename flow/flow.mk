@@ -17,10 +17,9 @@ REVS         := base final
 
 FLOW_LIB     := $(sort $(wildcard $(FLOW_DIR)/lib/*.tcl))
 
-# Constraints of the functional mode, per level; the files it sources are
-# part of every key.
+# Constraints of the functional mode, per level; the files it sources
+# (synth_sdc in tools/tools.mk) are part of every key.
 sdc_file ?= constraints/$(1).sdc
-SDC_ALL  := $(sort $(wildcard constraints/*.sdc))
 
 # Stage keys
 # A key holds the checksums of everything a stage reads; it is rewritten
@@ -52,13 +51,15 @@ PARTITIONS := ccsc_bank ccsc_sched
 part_dir  = $(BUILD)/$(if $(filter ccsc_sched,$(2)),base,$(1))/$(2)
 top_lefs  = $(foreach part,$(PARTITIONS),$(call part_dir,$(1),$(part))/views/$(part).lef)
 top_libs  = $(foreach part,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(call part_dir,$(1),$(part))/views/$(part)_$(corner).lib))
-extra_fp  = $(if $(filter ccsc_top,$(2)),$(call top_lefs,$(1)))
+# The top's floorplan reads both (setup.tcl loads every timing view), so
+# it waits for both; placement keys the timing views again.
+extra_fp  = $(if $(filter ccsc_top,$(2)),$(call top_lefs,$(1)) $(call top_libs,$(1)))
 extra_pl  = $(if $(filter ccsc_top,$(2)),$(call top_libs,$(1)))
 extra_gds = $(if $(filter ccsc_top,$(2)),$(foreach part,$(PARTITIONS),$(call part_dir,$(1),$(part))/7_eco.gds))
 
 define level_rules
 $(BUILD)/$(1)/$(2)/2_floorplan.key: $(BUILD)/$(1)/$(2)/1_synth.v $(call pin_file,$(1),$(2)) $(call extra_fp,$(1),$(2)) FORCE
-	$$(call write_key,$(BUILD)/$(1)/$(2)/1_synth.v $(call sdc_file,$(2)) $(SDC_ALL) $(FLOW_LIB) \
+	$$(call write_key,$(BUILD)/$(1)/$(2)/1_synth.v $(call synth_sdc,$(2)) $(FLOW_LIB) \
 	  $(FLOW_DIR)/stages/floorplan.tcl $(FLOW_DIR)/$(2)/setup.tcl $(FLOW_DIR)/$(2)/floorplan.tcl \
 	  $(FLOW_DIR)/$(2)/pins.tcl $(call pin_file,$(1),$(2)) $(call extra_fp,$(1),$(2)))
 
@@ -91,6 +92,10 @@ $(BUILD)/$(1)/$(2)/3_place.png: $(BUILD)/$(1)/$(2)/3_place.odb
 
 $(BUILD)/$(1)/$(2)/3_place.congestion.png: $(BUILD)/$(1)/$(2)/3_place.odb
 	$(IMAGE_CONVERT) $(BUILD)/$(1)/$(2)/3_place.congestion.ppm -scale 800x -colors 32 PNG8:$$@
+
+$(foreach dir,h v,$(BUILD)/$(1)/$(2)/5_1_grt.congestion_$(dir).png): \
+  $(BUILD)/$(1)/$(2)/5_1_grt.congestion_%.png: $(BUILD)/$(1)/$(2)/5_1_grt.odb
+	$(IMAGE_CONVERT) $(BUILD)/$(1)/$(2)/5_1_grt.congestion_$$*.ppm -scale 800x -colors 32 PNG8:$$@
 
 $(BUILD)/$(1)/$(2)/4_cts.key: $(BUILD)/$(1)/$(2)/3_place.key FORCE
 	$$(call write_key,$(BUILD)/$(1)/$(2)/3_place.key $(FLOW_LIB) \
@@ -166,7 +171,8 @@ floorplan-$(1)-$(2): $(BUILD)/$(1)/$(2)/2_floorplan.odb
 place-$(1)-$(2): $(BUILD)/$(1)/$(2)/3_place.odb $(BUILD)/$(1)/$(2)/3_place.png \
   $(if $(filter ccsc_top,$(2)),$(BUILD)/$(1)/$(2)/3_place.congestion.png)
 cts-$(1)-$(2): $(BUILD)/$(1)/$(2)/4_cts.odb
-grt-$(1)-$(2): $(BUILD)/$(1)/$(2)/5_1_grt.odb
+grt-$(1)-$(2): $(BUILD)/$(1)/$(2)/5_1_grt.odb \
+  $(if $(filter ccsc_top,$(2)),$(BUILD)/$(1)/$(2)/5_1_grt.congestion_h.png $(BUILD)/$(1)/$(2)/5_1_grt.congestion_v.png)
 route-$(1)-$(2): $(BUILD)/$(1)/$(2)/5_route.odb
 final-$(1)-$(2): $(BUILD)/$(1)/$(2)/6_final.odb $(BUILD)/$(1)/$(2)/6_final.gds
 eco-$(1)-$(2): $(BUILD)/$(1)/$(2)/7_eco.odb $(BUILD)/$(1)/$(2)/7_eco.gds $(BUILD)/$(1)/$(2)/7_eco.png

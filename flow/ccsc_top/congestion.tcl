@@ -65,80 +65,8 @@ foreach layer {M4 M6} {
 close $out
 puts [read [set in [open [results_file 3_place.band.rpt]]]][close $in]
 
-# Congestion picture: the use of M4 and M6, the band's horizontal layers,
-# in each 0.57 um cell of the route guides against their tracks, from dark
-# blue (empty) through green to yellow (full); overflowed gcell edges in
-# red; partitions grey and the keep-out dark blue. Written as a PPM of one
-# pixel a cell; make turns it into a PNG.
-set cell 570
-set tracks_per_cell 0.0
-foreach layer {M4 M6} {
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  lassign [$grid getGridPatternY 0] origin lines pitch
-  set tracks_per_cell [expr {$tracks_per_cell + double($cell) / $pitch}]
-}
-array set use {}
-set guides [open [results_file 3_place.guide]]
-while {[gets $guides line] >= 0} {
-  set words [split $line]
-  if {[llength $words] != 5 || [lindex $words 4] ni {M4 M6}} {
-    continue
-  }
-  lassign $words x1 y1 x2 y2
-  for {set y [expr {$y1 / $cell}]} {$y * $cell < $y2} {incr y} {
-    for {set x [expr {$x1 / $cell}]} {$x * $cell < $x2} {incr x} {
-      incr use($x,$y)
-    }
-  }
-}
-close $guides
-
-set die [$block getDieArea]
-set width  [expr {int(ceil([$die xMax] / double($cell)))}]
-set height [expr {int(ceil([$die yMax] / double($cell)))}]
-set pixels [lrepeat [expr {$width * $height}] {0 0 40}]
-foreach key [array names use] {
-  lassign [split $key ,] x y
-  if {$x >= $width || $y >= $height} {
-    continue
-  }
-  set ratio [expr {min(1.0, $use($key) / $tracks_per_cell)}]
-  set colour [list [expr {int(255 * max(0.0, 2 * $ratio - 1))}] [expr {int(255 * min(1.0, 2 * $ratio))}] \
-    [expr {int(40 * (1 - $ratio))}]]
-  lset pixels [expr {($height - 1 - $y) * $width + $x}] $colour
-}
-
-proc paint {x1 y1 x2 y2 colour} {
-  upvar pixels pixels width width height height cell cell
-  for {set y [expr {int($y1 / $cell)}]} {$y < min($height, int(ceil($y2 / double($cell))))} {incr y} {
-    for {set x [expr {int($x1 / $cell)}]} {$x < min($width, int(ceil($x2 / double($cell))))} {incr x} {
-      lset pixels [expr {($height - 1 - $y) * $width + $x}] $colour
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set box [$inst getBBox]
-    paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] {90 90 90}
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] {40 40 110}
-}
-if {$overflow > 0} {
-  set report [open [results_file 3_place.congestion.rpt]]
-  while {[gets $report line] >= 0} {
-    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
-      paint [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] [expr {$x2 * $dbu}] [expr {$y2 * $dbu}] {255 0 0}
-    }
-  }
-  close $report
-}
-set image [open [results_file 3_place.congestion.ppm] w]
-fconfigure $image -translation binary
-puts -nonewline $image "P6\n$width $height\n255\n"
-foreach pixel $pixels {
-  puts -nonewline $image [binary format ccc {*}$pixel]
-}
-close $image
+# Congestion picture of M4 and M6, the band's horizontal layers
+# (write_congestion_picture in the flow library); make turns it into a PNG.
+write_congestion_picture [results_file 3_place.guide] {M4 M6} \
+  [expr {$overflow > 0 ? [results_file 3_place.congestion.rpt] : ""}] {} \
+  [results_file 3_place.congestion.ppm]

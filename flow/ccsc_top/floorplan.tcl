@@ -135,3 +135,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ccsc_bank ccsc_sched} -halo 0.5
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# The VSS rail on the north edge ends beside the north-west corner of the
+# monitor keep-out's M2 obstruction, within the kit's M2 end-of-line
+# keep-out (31 nm ahead of a line end, 12.5 nm beside it, corners only):
+# the rail's end is cut back out of it (pdn.tcl).
+clear_rail_ends M2 0.031 0.0125

@@ -42,3 +42,17 @@ logic_region east [list \
   [list $se_x2 0 $die_width $keep_out_y] \
   [list $ne_x2 $band_high $se_x2 $keep_out_y]]
 assign_regions $region_modules
+
+# The nets between the west region and the band cross the band's west edge
+# and, from the AXI4 manager, its south edge west of the south-west bank.
+# With a hard region edge the placer packs the cells of both regions
+# against it, three to four times as dense as around them, and the global
+# route overflows in the one gcell column or row along it. Partial
+# placement blockages on both sides of those edges cap the cell density
+# there, so that the crossing wires find tracks and pin access beside them.
+set edge_depth 4.0
+set edge_density 40
+region_edge_blockage [list [expr {$band_west - $edge_depth}] $band_low \
+  [expr {$band_west + $edge_depth}] $band_high] $edge_density
+region_edge_blockage [list $band_west [expr {$band_low - $edge_depth}] \
+  $sw_x1 [expr {$band_low + $edge_depth}]] $edge_density

@@ -52,10 +52,13 @@ set region_modules {
   east {u_rate.* u_disp.*}
 }
 
-# One chain per clock domain; synchronisers' first stages stay out of the
+# Three chains on clk, split by x and stitched by location, so that none is
+# longer than a partition's chain (the longest partition chain sets the
+# shift), and one on aclk. Synchronisers' first stages stay out of the
 # chains, their second stages are scanned.
 set scan_exclude  {*stage1*}
-set scan_chains   {{scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] aclk}}
+set scan_chains   {{scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] clk}
+                   {scan_in[12] scan_out[12] clk} {scan_in[13] scan_out[13] aclk}}
 set scan_band     5.4
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
@@ -64,9 +67,13 @@ set repair_corners {slow fast}
 set setup_margin   10
 set hold_margin    2
 
-# Global route keeps a fifth of each layer's tracks for the detailed
-# router's pin access and vias.
-set routing_adjustment 0.20
+# Global route keeps a fifth of M2's tracks for the detailed router's pin
+# access (the cells' pins are on M1 and are entered from M2) and a tenth of
+# M3 to M7, which carry the band buses and the partitions' pins; a fifth on
+# every layer left overflow at the band's west and south region edges.
+# It draws its congestion by direction.
+set routing_adjustment {{M2 0.20} {M3-M7 0.10}}
+set congestion_pictures 1
 
 # Row fill after routing: plain fillers of each threshold flavour, since a
 # filler takes the implant of the cells beside it.

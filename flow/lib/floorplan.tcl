@@ -217,6 +217,19 @@ proc keep_out {name box layers} {
   puts "keep-out $name $box: rows cut, placement blocked, routing blocked on $layers"
 }
 
+# Partial placement blockage over a rectangle (microns): the global placer
+# fills at most DENSITY percent of it. It is soft, so that the row end caps
+# under it stay legal and legalisation may use it.
+proc region_edge_blockage {box density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  $blockage setMaxDensity $density
+  puts "partial placement blockage $box: at most $density% filled by global placement"
+}
+
 # Logic region of the top: rectangles (microns) and an empty group of the
 # same name. The placement stage fills the group (assign_regions).
 proc logic_region {name boxes} {

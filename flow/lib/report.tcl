@@ -1,6 +1,6 @@
 # ============================================================================
 # report.tcl
-# Utilisation, placed timing and band crossing reports
+# Utilisation, placed timing, band crossing reports and congestion pictures
 # ============================================================================
 
 # Utilisation as the specification defines it: standard-cell area (taps
@@ -151,4 +151,99 @@ proc count_crossing_nets {x y_low y_high} {
     }
   }
   return $count
+}
+
+# Congestion picture: the use of LAYERS in each 0.57 um cell of the route
+# guides against their tracks, from dark blue (empty) through green to
+# yellow (full); overflowed gcell edges of the global route's report in red
+# (only those of DIRECTION, Horizontal or Vertical, where one is given);
+# partitions grey and placement blockages dark blue. Written as a PPM of one
+# pixel a cell. The use counts the guides that cover a cell, and the
+# capacity the layers' tracks across it, with no reserve taken off.
+proc write_congestion_picture {guide_file layers overflow_report direction out_ppm} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [expr {round(0.57 * $dbu)}]
+  set tracks_per_cell 0.0
+  foreach layer $layers {
+    set tech_layer [$tech findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin lines pitch
+    } else {
+      lassign [$grid getGridPatternX 0] origin lines pitch
+    }
+    set tracks_per_cell [expr {$tracks_per_cell + double($cell) / $pitch}]
+  }
+  array set use {}
+  set guides [open $guide_file]
+  while {[gets $guides line] >= 0} {
+    set words [split $line]
+    if {[llength $words] != 5 || [lindex $words 4] ni $layers} {
+      continue
+    }
+    lassign $words x1 y1 x2 y2
+    for {set y [expr {$y1 / $cell}]} {$y * $cell < $y2} {incr y} {
+      for {set x [expr {$x1 / $cell}]} {$x * $cell < $x2} {incr x} {
+        incr use($x,$y)
+      }
+    }
+  }
+  close $guides
+
+  set die [$block getDieArea]
+  set width  [expr {int(ceil([$die xMax] / double($cell)))}]
+  set height [expr {int(ceil([$die yMax] / double($cell)))}]
+  set pixels [lrepeat [expr {$width * $height}] {0 0 40}]
+  foreach key [array names use] {
+    lassign [split $key ,] x y
+    if {$x >= $width || $y >= $height} {
+      continue
+    }
+    set ratio [expr {min(1.0, $use($key) / $tracks_per_cell)}]
+    set colour [list [expr {int(255 * max(0.0, 2 * $ratio - 1))}] [expr {int(255 * min(1.0, 2 * $ratio))}] \
+      [expr {int(40 * (1 - $ratio))}]]
+    lset pixels [expr {($height - 1 - $y) * $width + $x}] $colour
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {90 90 90}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {40 40 110}]
+  }
+  if {$overflow_report ne ""} {
+    set report [open $overflow_report]
+    set type ""
+    while {[gets $report line] >= 0} {
+      regexp {violation type: (\w+)} $line -> type
+      if {$direction ne "" && ![string match -nocase $direction* $type]} {
+        continue
+      }
+      if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] [expr {$x2 * $dbu}] [expr {$y2 * $dbu}] {255 0 0}]
+      }
+    }
+    close $report
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 colour
+    for {set y [expr {int($y1 / $cell)}]} {$y < min($height, int(ceil($y2 / double($cell))))} {incr y} {
+      for {set x [expr {int($x1 / $cell)}]} {$x < min($width, int(ceil($x2 / double($cell))))} {incr x} {
+        lset pixels [expr {($height - 1 - $y) * $width + $x}] $colour
+      }
+    }
+  }
+  set image [open $out_ppm w]
+  fconfigure $image -translation binary
+  puts -nonewline $image "P6\n$width $height\n255\n"
+  foreach pixel $pixels {
+    puts -nonewline $image [binary format ccc {*}$pixel]
+  }
+  close $image
 }

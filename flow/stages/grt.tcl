@@ -16,7 +16,16 @@ read_db [check_file [results_file 4_cts.odb]]
 read_constraints_after_tree $::env(SDC)
 set_analysis
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# routing_adjustment is one share for every signal layer, or a list of
+# {layers share} pairs (the top).
+if {[llength $routing_adjustment] == 1} {
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+} else {
+  foreach pair $routing_adjustment {
+    lassign $pair layers share
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
 
 global_route -congestion_report_file [results_file 5_1_grt.congestion.rpt] -verbose
 
@@ -48,6 +57,21 @@ estimate_parasitics -global_routing
 report_clock_tree [results_file 5_1_grt.clock.rpt]
 report_utilisation [results_file 5_1_grt.util.rpt]
 report_timing_summary [results_file 5_1_grt.timing.rpt]
+
+# Congestion pictures by direction at a level whose setup.tcl asks for
+# them: horizontal layers with the horizontal overflow, vertical layers
+# with the vertical overflow, from the guides of the last route.
+if {[info exists congestion_pictures] && $congestion_pictures} {
+  write_guides [results_file 5_1_grt.guide]
+  set overflow_report [results_file 5_1_grt.congestion.rpt]
+  if {![file exists $overflow_report]} {
+    set overflow_report ""
+  }
+  write_congestion_picture [results_file 5_1_grt.guide] {M2 M4 M6} $overflow_report Horizontal \
+    [results_file 5_1_grt.congestion_h.ppm]
+  write_congestion_picture [results_file 5_1_grt.guide] {M3 M5 M7} $overflow_report Vertical \
+    [results_file 5_1_grt.congestion_v.ppm]
+}
 
 write_db [results_file 5_1_grt.odb]
 write_def [results_file 5_1_grt.def]

@@ -303,12 +303,193 @@ proc trim_pin_zones {path layers zone_um} {
   puts "edge pins on $layers: [llength $zones], zones without metal cut out: [llength $empty], obstructions cut: $cut"
 }
 
+# In the router's check of the routed tops, an obstruction of a layer reads
+# as the largest rectangles that fit in it, and the spacing from the top's
+# wire in a pin is checked to each of those rectangles that does not touch
+# the pin. Where a corner of the obstruction, however far along the pin's
+# column (a pin on the north or south edge) or row (east or west), puts
+# the side of such a rectangle beside the pin, closer to it than the
+# layer's widest spacing, every wire that enters the pin reads as a
+# spacing violation, although the partition has no metal there. The
+# bank's M3 pin in_data[244] stood 2 nm from the side of a rectangle that
+# a corner of the M3 obstruction 89.8 um further north made (moving that
+# corner moved or cleared the marker), and the scheduler's M6 pin
+# iss_payload[52] 32 nm below a wide obstruction grown from the
+# scheduler's own clock wire, which ends 1.3 um from the edge. The
+# partition's metal of other nets keeps its spacing to the pin, so such a
+# side is moved onto the pin's side: the obstruction grows over the gap,
+# and the rectangle then touches the pin. Only obstruction sides that
+# reach the pin through the obstruction are moved, and only signal pins
+# on the edge are read.
+
+# Widest spacing of a routing layer, in nm: its spacing table's largest
+# entry, or its single spacing.
+proc widest_spacing_nm {layer_name} {
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  set spacing [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set large [expr {1000 * [$tech getDbUnitsPerMicron]}]
+    set spacing [expr {max($spacing, [$layer findV55Spacing $large $large])}]
+  }
+  return [expr {round($spacing * 1000.0 / [$tech getDbUnitsPerMicron])}]
+}
+
+# Whether the obstruction rectangles RECTS ({x0 y0 x1 y1}, nm) cover the
+# line across the layer at position AT (x for a column, y for a row)
+# without a gap from the interval TO into the interval FROM. A column at x
+# is the strip x to x + 1 nm, a row at y the strip y to y + 1 nm.
+proc obstruction_joins {rects axis at from to} {
+  set spans {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$axis eq "column" && $x0 <= $at && $x1 >= $at + 1} {
+      lappend spans [list $y0 $y1]
+    } elseif {$axis eq "row" && $y0 <= $at && $y1 >= $at + 1} {
+      lappend spans [list $x0 $x1]
+    }
+  }
+  # The spans merged in order; the merged span that holds TO must reach
+  # into FROM.
+  lassign $from f0 f1
+  lassign $to t0 t1
+  set merged {}
+  foreach span [concat [lsort -integer -index 0 $spans] {{end end}}] {
+    lassign $span s0 s1
+    if {$s0 ne "end" && [llength $merged] && $s0 <= [lindex $merged 1]} {
+      lset merged 1 [expr {max([lindex $merged 1], $s1)}]
+      continue
+    }
+    if {[llength $merged]} {
+      lassign $merged m0 m1
+      if {$m0 <= $t0 && $m1 >= $t1} {
+        return [expr {$m0 < $f1 && $m1 > $f0}]
+      }
+    }
+    set merged [list $s0 $s1]
+  }
+  return 0
+}
+
+# Moves, in the abstract at PATH, the obstruction sides that stand beside
+# an edge pin within the layer's widest spacing onto the pin's side.
+proc close_gaps_beside_pins {path} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set in [open $path r]
+  set lines [split [read $in] \n]
+  close $in
+  # Signal pins on the edge as {layer side x0 y0 x1 y1}, and obstruction
+  # rectangles by line index, in nm.
+  set pins {}
+  set rects [dict create]
+  set section none
+  set use SIGNAL
+  set layer ""
+  set index 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN   { set section pin; set use SIGNAL }
+      OBS   { set section obs }
+      USE   { set use [string trimright [lindex $words 1] ";"] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        set box [lmap value [lrange $words 1 4] { lef_nm $value }]
+        lassign $box x0 y0 x1 y1
+        if {$section eq "obs"} {
+          dict set rects $index [concat [list $layer] $box]
+        } elseif {$section eq "pin" && $use in {SIGNAL CLOCK}} {
+          set side [expr {$y0 == [$die yMin] ? "south" : $y1 == [$die yMax] ? "north" : \
+                          $x0 == [$die xMin] ? "west" : $x1 == [$die xMax] ? "east" : ""}]
+          if {$side ne ""} {
+            lappend pins [concat [list $layer $side] $box]
+          }
+        }
+      }
+    }
+    incr index
+  }
+  set spacings [dict create]
+  foreach layer [lsort -unique [lmap pin $pins { lindex $pin 0 }]] {
+    dict set spacings $layer [widest_spacing_nm $layer]
+  }
+  # Each pass moves the sides found beside any pin; a moved side lies on a
+  # pin's side, so the passes end.
+  set original $rects
+  set moved 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set changed 0
+    set by_layer [dict create]
+    dict for {key rect} $rects {
+      dict lappend by_layer [lindex $rect 0] $key
+    }
+    foreach pin $pins {
+      lassign $pin layer side px0 py0 px1 py1
+      set spacing [dict get $spacings $layer]
+      set keys [expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : {}}]
+      set boxes [lmap key $keys { lrange [dict get $rects $key] 1 4 }]
+      foreach key $keys {
+        lassign [dict get $rects $key] - x0 y0 x1 y1
+        set new ""
+        if {$side in {south north}} {
+          # A west side east of the pin, or an east side west of it.
+          if {$x0 > $px1 && $x0 < $px1 + $spacing && \
+              [obstruction_joins $boxes column $x0 [list $py0 $py1] [list $y0 $y1]]} {
+            set new [list $px1 $y0 $x1 $y1]
+          } elseif {$x1 < $px0 && $x1 > $px0 - $spacing && \
+                    [obstruction_joins $boxes column [expr {$x1 - 1}] [list $py0 $py1] [list $y0 $y1]]} {
+            set new [list $x0 $y0 $px0 $y1]
+          }
+        } else {
+          # A south side north of the pin, or a north side south of it.
+          if {$y0 > $py1 && $y0 < $py1 + $spacing && \
+              [obstruction_joins $boxes row $y0 [list $px0 $px1] [list $x0 $x1]]} {
+            set new [list $x0 $py1 $x1 $y1]
+          } elseif {$y1 < $py0 && $y1 > $py0 - $spacing && \
+                    [obstruction_joins $boxes row [expr {$y1 - 1}] [list $px0 $px1] [list $x0 $x1]]} {
+            set new [list $x0 $y0 $x1 $py0]
+          }
+        }
+        if {$new ne ""} {
+          puts "obstruction side moved onto the side of a $layer pin at [join [lmap v [list $px0 $py0 $px1 $py1] { expr {$v / 1000.0} }] { }]:\
+                [join [lmap v [list $x0 $y0 $x1 $y1] { expr {$v / 1000.0} }] { }] to [join [lmap v $new { expr {$v / 1000.0} }] { }] (um)"
+          dict set rects $key [concat [list $layer] $new]
+          incr moved
+          incr changed
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  if {$changed} {
+    error "obstruction sides beside pins still moving after 10 passes"
+  }
+  set kept {}
+  set index 0
+  foreach line $lines {
+    if {[dict exists $rects $index] && [dict get $rects $index] ne [dict get $original $index]} {
+      set box [lrange [dict get $rects $index] 1 4]
+      set line "     RECT  [join [lmap value $box { expr {$value / 1000.0} }] { }] ;"
+    }
+    lappend kept $line
+    incr index
+  }
+  set out [open $path w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  puts "edge signal pins: [llength $pins], obstruction sides moved onto a pin's side: $moved"
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
   read_kit_lib $macros
   read_db [check_file [results_file $source.odb]]
   write_abstract_lef -bloat_factor 10 -edge_detail $edge_detail_um $::env(VIEW_LEF)
   drop_pin_copies $::env(VIEW_LEF)
   trim_pin_zones $::env(VIEW_LEF) $pin_zone_layers $pin_zone_um
+  close_gaps_beside_pins $::env(VIEW_LEF)
   exit
 }
 
