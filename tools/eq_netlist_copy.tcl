@@ -4,8 +4,17 @@
 # ============================================================================
 # Usage: tclsh tools/eq_netlist_copy.tcl IN.v OUT.v [PORT...]
 #
-# Two edits, each reported, on the first module of IN.v, which is expected
-# to be flat:
+# One refusal and two edits, each reported, on the first module of IN.v,
+# which is expected to be flat:
+#   - A continuous assignment ('assign A = B;') is refused. The placed and
+#     routed netlists of this flow have none; the layout writer prints one
+#     where a port sits on a net of another name, and then renames any net
+#     that bears the port's own name. In the discarded ECO-stage layout of
+#     the bank, scan_out[0] sat on the output net of a functional flop and
+#     the tie-low buffer of synthesis drove a net named scan_out[0]: a
+#     reader of the layout by names joins the two. With the port taken off,
+#     the assignment would only set an internal wire, and the check would
+#     pass.
 #   - Instances without a single connection, 'CELL NAME ();', are left out.
 #     These are the tap cells (and later filler and decap cells), which have
 #     only supply pins and no Liberty view; an instance that connects nothing
@@ -15,7 +24,8 @@
 #     low) leaves the port list, and its 'output' declaration becomes a
 #     'wire' of the same range, so that the chain's last net stays driven and
 #     unread. The reference loses the same ports.
-# Exits 2 when a port is not in the port list or has no output declaration.
+# Exits 2 on an assignment, and when a port is not in the port list or has
+# no output declaration.
 
 proc fail {message} {
   puts stderr "eq_netlist_copy: $message"
@@ -31,6 +41,21 @@ set ports [lrange $argv 2 end]
 set channel [open $in_file]
 set text [read $channel]
 close $channel
+
+# Continuous assignments
+set assigns [regexp -all -inline {(?:^|\n)[ \t]*assign[ \t]+([^=;]+?)[ \t]*=[ \t]*([^;]+?)[ \t]*;} $text]
+if {[llength $assigns] > 0} {
+  foreach {all left right} $assigns {
+    set what ""
+    foreach port $ports {
+      if {$left eq $port || [string match "$port\\\[*" $left]} {
+        set what " (a port to take off)"
+      }
+    }
+    puts stderr "eq_netlist_copy: assign $left = $right$what"
+  }
+  fail "[expr {[llength $assigns] / 3}] continuous assignments in $in_file, refused (a placed netlist of this flow has none)"
+}
 
 # Unconnected instances
 set dropped [dict create]

@@ -13,6 +13,13 @@
 #   eq-fault-<rev>-<level>  1_synth.v with one gate changed
 #                           (tests/faults/netlist_gate_fault.py): passes only
 #                           if eq-synth fails on it with "not equivalent"
+#   eq-state-fault-<rev>-<level>
+#                           1_synth.v and 3_place.v, each with the D pin of
+#                           one register moved to the D net of another
+#                           (tests/faults/netlist_state_fault.py), so that
+#                           the difference reaches an output only cycles
+#                           later: passes only if the synthesised and the
+#                           placed check each fail with "not equivalent"
 #
 # Each eq-synth and eq-place target exits with eqcheck's own status (only 0
 # passes); see tools/eqcheck_run.sh. The targets are phony, so that a failed
@@ -25,6 +32,12 @@ EQ_THREADS  ?= 4
 EQ_SCAN_OUT ?= scan_out
 EQ_SCAN_EN  ?= scan_en
 EQ_NETLIST  ?=
+# Register of the state fault of each level; empty: the script's own choice.
+# Bit 29 of the high half of a miss-buffer record is record bit 157, which
+# reaches out_data through the data SRAM and the dispatch queue.
+EQ_STATE_REGISTER_ccsc_bank  ?= u_miss.g_entry[0].record_high_q[29]
+EQ_STATE_REGISTER_ccsc_sched ?=
+EQ_STATE_REGISTER_ccsc_top   ?=
 
 # Environment of one check: revision, level, netlist, stage
 define eq_env
@@ -65,6 +78,28 @@ eq-fault-$(1)-$(2): $(BUILD)/$(1)/$(2)/1_synth.v FORCE
 	else \
 	  echo "eq-fault $(1) $(2): MISSED: the check failed, but not with 'not equivalent' (exit $$$${status:-none})"; exit 1; \
 	fi
+
+# The checks run one after the other through eqcheck_run.sh, each in its own
+# folder; the fault copies lie in $(EQ_DIR)/state-faults/<rev>/<level>/.
+eq-state-fault-$(1)-$(2): $(BUILD)/$(1)/$(2)/1_synth.v $(BUILD)/$(1)/$(2)/3_place.odb FORCE
+	@python3 tests/faults/netlist_state_fault.py $(BUILD)/$(1)/$(2)/1_synth.v \
+	  $(EQ_DIR)/state-faults/$(1)/$(2)/1_synth.v $(if $(EQ_STATE_REGISTER_$(2)),'$(EQ_STATE_REGISTER_$(2))')
+	@python3 tests/faults/netlist_state_fault.py $(BUILD)/$(1)/$(2)/3_place.v \
+	  $(EQ_DIR)/state-faults/$(1)/$(2)/3_place.v $(if $(EQ_STATE_REGISTER_$(2)),'$(EQ_STATE_REGISTER_$(2))')
+	@$$(call eq_env,$(1),$(2),,state-fault-synth) \
+	  EQ_NETLIST=$(EQ_DIR)/state-faults/$(1)/$(2)/1_synth.v \
+	  bash tools/eqcheck_run.sh; \
+	synth_status=$$$$?; \
+	$$(call eq_env,$(1),$(2),,state-fault-place) \
+	  EQ_NETLIST=$(EQ_DIR)/state-faults/$(1)/$(2)/3_place.v \
+	  EQ_SCAN_OUT="$(EQ_SCAN_OUT)" EQ_SCAN_EN=$(EQ_SCAN_EN) \
+	  bash tools/eqcheck_run.sh; \
+	place_status=$$$$?; \
+	if [ $$$$synth_status = 1 ] && [ $$$$place_status = 1 ]; then \
+	  echo "eq-state-fault $(1) $(2): caught: both checks failed with 'not equivalent' (exit 1)"; \
+	else \
+	  echo "eq-state-fault $(1) $(2): MISSED: exit $$$$synth_status on 1_synth.v and $$$$place_status on 3_place.v, where only 1 ('not equivalent') counts"; exit 1; \
+	fi
 endef
 
 EQ_REVS   := base final
@@ -73,7 +108,7 @@ EQ_LEVELS := ccsc_sched ccsc_bank ccsc_top
 $(foreach rev,$(EQ_REVS),$(foreach level,$(EQ_LEVELS),$(eval $(call eq_rules,$(rev),$(level)))))
 
 .PHONY: FORCE eq-synth-all eq-place-all \
-  $(foreach rev,$(EQ_REVS),$(foreach level,$(EQ_LEVELS),eq-synth-$(rev)-$(level) eq-place-$(rev)-$(level) eq-fault-$(rev)-$(level)))
+  $(foreach rev,$(EQ_REVS),$(foreach level,$(EQ_LEVELS),eq-synth-$(rev)-$(level) eq-place-$(rev)-$(level) eq-fault-$(rev)-$(level) eq-state-fault-$(rev)-$(level)))
 
 eq-synth-all: $(foreach rev,$(EQ_REVS),$(foreach level,$(EQ_LEVELS),eq-synth-$(rev)-$(level)))
 eq-place-all: $(foreach rev,$(EQ_REVS),$(foreach level,$(EQ_LEVELS),eq-place-$(rev)-$(level)))

@@ -22,10 +22,11 @@
 # folder, so it runs in the real path of EQ_WORK with its inputs in in/.
 # The exit status is eqcheck's own: 0 equivalent, 1 not equivalent, 2 no
 # answer, 3 candidate refused, 4 job, library or reference refused, 5 tool
-# could not run. A step before eqcheck that fails exits 5 too, a run past
-# the wall budget by 300 s is stopped and exits 124, and a pass without
-# no_guess whose report counts anything dropped or let off exits 7. Only 0
-# passes.
+# could not run. A step before eqcheck that fails exits 5 too (the netlist
+# copy of a stitched netlist among them, which refuses an assignment), a
+# run past the wall budget by 300 s is stopped and exits 124, and a pass
+# exits 7 where its report is missing or does not say EQUIVALENT, or where,
+# without no_guess, it counts anything dropped or let off. Only 0 passes.
 
 set -u
 
@@ -172,6 +173,22 @@ clean = (counted["instances_dropped"] == [0, 0] and counted["sinks_let_off"] == 
          and counted["ports_for_bits"] == 0 and counted["no_source_let_off"] == [False, False])
 print("eq: without no_guess: %s" % ("nothing dropped or let off" if clean else "FAIL: %s" % counted))
 sys.exit(0 if clean else 1)
+EOF
+fi
+# A pass has to be written down: a report whose verdict is EQUIVALENT
+if [ "$status" = 0 ]; then
+  python3 - "$work/report.json" <<'EOF' || status=7
+import json
+import sys
+
+try:
+    report = json.load(open(sys.argv[1]))
+except (OSError, ValueError) as error:
+    print("eq: FAIL: exit 0 without a readable report: %s" % error)
+    sys.exit(1)
+if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
+    print("eq: FAIL: exit 0, but the report says %s (exit %s)" % (report.get("verdict"), report.get("exit_code")))
+    sys.exit(1)
 EOF
 fi
 echo "$status" > "$work/status"
