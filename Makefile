@@ -11,7 +11,9 @@ LEVEL ?= ccsc_bank
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 include tools/eqcheck.mk
 include tools/checks.mk
 include tests/ci.mk
+include signoff/signoff.mk

@@ -108,8 +108,8 @@ def read_settings(flow_dir, level):
 # Utilisation
 # ----------------------------------------------------------------------------
 
-def check_utilisation(report, design, lef, level, rev):
-    report.section("Utilisation")
+def utilisation_of(design, lef):
+    """Standard cells with taps over the core less macros, in percent."""
     x1, y1, x2, y2 = design.die_microns()
     core = (x2 - x1) * (y2 - y1)
     cells = macros = 0.0
@@ -122,15 +122,28 @@ def check_utilisation(report, design, lef, level, rev):
             continue
         else:
             cells += area
-    free = core - macros
-    value = 100.0 * cells / free
-    report.info("core %.1f um2, macros %.1f um2, standard cells with taps %.1f um2" % (core, macros, cells))
+    return core, macros, cells, 100.0 * cells / (core - macros)
+
+
+def check_utilisation(report, design, lef, level, rev, placed=None):
+    """The target holds at placement (the specification's figure at the RTL
+    freeze): a routed DEF is judged by its level's placed DEF, and its own
+    figure, with the clock tree, hold buffers and sizing, is reported."""
+    report.section("Utilisation")
+    judged = placed or design
+    core, macros, cells, value = utilisation_of(judged, lef)
+    report.info("%score %.1f um2, macros %.1f um2, standard cells with taps %.1f um2"
+                % ("placed DEF %s: " % judged.path if placed else "", core, macros, cells))
+    if placed:
+        report.info("routed utilisation %.1f %% (not judged: the target holds at placement)"
+                    % utilisation_of(design, lef)[3])
     target = UTILISATION.get((level, rev))
     if target is None:
         report.info("utilisation %.1f %% (the specification sets no target at this level)" % value)
         return
     ok = abs(value - target) <= UTILISATION_BAND
-    report.item(ok, "utilisation %.1f %%, target %.0f %% +-%.0f points" % (value, target, UTILISATION_BAND))
+    report.item(ok, "utilisation%s %.1f %%, target %.0f %% +-%.0f points"
+                % (" at placement" if placed else "", value, target, UTILISATION_BAND))
 
 
 # Macros
@@ -353,8 +366,14 @@ REPEATER = re.compile(r"^(BUF|INV|HB|TAPCELL|FILL|DECAP)")
 TILE = 0.54
 
 
-def check_channels(report, design, lef):
+def check_channels(report, design, lef, placed=None):
     report.section("Channels and empty rectangles")
+    regions = design.regions
+    if not regions and placed is not None:
+        # The top's clock.tcl removes the logic regions before the tree, so
+        # a routed DEF holds none; they are the placed DEF's.
+        regions = placed.regions
+        report.info("logic regions from the placed DEF %s (the routed DEF holds none)" % placed.path)
     die = design.die_microns()
     columns = int(round((die[2] - die[0]) / TILE))
     rows = int(round((die[3] - die[1]) / TILE))
@@ -383,13 +402,13 @@ def check_channels(report, design, lef):
     placement = [b for b in design.blockages if b[0] == "PLACEMENT"]
     for blockage in placement:
         mark(tuple(design.microns(v) for v in blockage[2:]))
-    for name, rects in design.regions:
+    for name, rects in regions:
         for rect in rects:
             mark(tuple(design.microns(v) for v in rect))
     report.info("covered: %d partitions, %d placement blockages, %d regions, tiles of %d top logic cells "
                 "(%.2f um tiles; repeaters, taps and fill do not cover)"
-                % (blocks, len(placement), len(design.regions), logic, TILE))
-    if not design.regions:
+                % (blocks, len(placement), len(regions), logic, TILE))
+    if not regions:
         report.info("the DEF has no regions: the top's own logic regions are taken as the tiles that its cells occupy")
 
     # Largest empty square ending at each tile
@@ -729,6 +748,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--guide")
     parser.add_argument("--routed", action="store_true", help="the DEF must hold routed wires")
+    parser.add_argument("--placed", help="with --routed: the level's placed DEF, which the utilisation target "
+                        "and the top's logic regions are read from (default 3_place.def beside the DEF)")
     args = parser.parse_args()
 
     print("check_floorplan: %s" % args.def_file)
@@ -774,14 +795,26 @@ def main():
         beside = os.path.splitext(args.def_file)[0] + ".guide"
         guide = beside if os.path.isfile(beside) else None
 
+    placed = None
+    if args.routed:
+        placed_file = args.placed or os.path.join(os.path.dirname(args.def_file), "3_place.def")
+        if not os.path.isfile(placed_file):
+            cannot_run("--routed needs the level's placed DEF: no %s (give --placed)" % placed_file)
+        try:
+            placed = ldb.Def(placed_file)
+        except (ldb.ParseError, ValueError, IndexError) as error:
+            cannot_run(str(error))
+        if placed.design != design.design or placed.die_microns() != design.die_microns():
+            cannot_run("%s is not a placed DEF of the same level and outline" % placed_file)
+
     report = Report()
     try:
-        check_utilisation(report, design, lef, level, rev)
+        check_utilisation(report, design, lef, level, rev, placed)
         check_macros(report, design, lef, level)
         signal_pins = check_pins(report, design, level)
         if level == "ccsc_top":
             check_keep_out(report, design, lef, signal_pins)
-            check_channels(report, design, lef)
+            check_channels(report, design, lef, placed)
         check_layers(report, design, settings, settings_path, level, lef, guide, args.routed)
         check_scan(report, design, lef, level, settings)
     except (ldb.ParseError, KeyError, ValueError, IndexError) as error:

@@ -12,8 +12,23 @@ inverted by its parity. Length and parity come from a trace of the netlist;
 SDFH has only QN, so each stage inverts. Cell models are generated from the
 kit's Liberty functions; macros take their models from tb/models.
 
-Exit 0 when every chain shifts, 1 when one doesn't, 2 when the simulation
-can't be built or run, or a chain can't be traced.
+Each chain is traced twice. The trace from scan_in[N] must reach scan_out[N]
+through one scan input after another, without a branch into a second scan
+input; the trace back from scan_out[N], through the one driver of each net,
+gives the chain's source, length and parity, which the simulation expects.
+Where both traces complete they must agree.
+
+With --block, the top is checked with its partitions, and the scan balance
+is checked as well: no chain that passes through no partition instance may
+be longer than the longest chain that passes through one (Specification,
+Scan), so that the longest partition chain sets the shift length. The
+balance verdict is printed after the shift verdict.
+
+Exit 0 when every chain shifts and, with --block, the balance is met; 1 when
+a chain is broken in the netlist, a chain doesn't shift or the balance is not
+met; 2 when a netlist can't be read, the simulation can't be built or run,
+the two traces disagree, or the balance can't be judged because no chain
+passes through a partition or none through the top alone.
 """
 
 import argparse
@@ -307,20 +322,48 @@ def main():
     work = os.path.abspath(args.work or os.path.join(REPO, "build", "checks", "scan_flush", top))
     os.makedirs(work, exist_ok=True)
 
-    # Expected length and parity of every chain, from the netlist
+    # Expected source, length and parity of every chain, from the netlist.
+    # The forward trace holds each chain to its own ports without a branch;
+    # the trace back from scan_out gives what the simulation expects, even
+    # where the forward trace finds a branch.
+    forward = {}
+    broken = []
+    for index in range(width):
+        try:
+            forward[index] = follow_through(modules, path, top, index)
+        except ChainError as error:
+            print("FAIL chain trace: %s" % error)
+            broken.append(index)
     expected = {}
-    try:
-        for index in range(width):
-            expected[index] = follow_through(modules, path, top, index)
-    except ChainError as error:
-        print("FAIL chain trace: %s" % error)
-        expected = None
-    if expected is None:
+    cache = {}
+    unreadable = False
+    for index in range(width):
+        try:
+            expected[index] = trace_back(modules, path, top, index, cache)
+        except ChainError as error:
+            print("FAIL chain trace back from scan_out[%d]: %s" % (index, error))
+            unreadable = True
+    if unreadable:
+        print("scan balance: not judged, a chain cannot be traced back from its scan_out")
         print("FAIL: a chain is broken in the netlist")
         sys.exit(1)
     for index in range(width):
-        length, parity, owners = expected[index]
-        print("chain %2d: %5d flops, output %s, through %s" % (index, length, "inverted" if parity else "true", owners))
+        source, length, parity, owners = expected[index]
+        print("chain %2d: %5d flops, output %s, through %s%s" % (
+            index, length, "inverted" if parity else "true", owner_text(owners, top),
+            "" if source == index else ", from scan_in[%d]" % source))
+    for index, (length, parity, owners) in forward.items():
+        source, back_length, back_parity, back_owners = expected[index]
+        if (source, back_length, back_parity, owner_text(back_owners, top)) != (index, length, parity, owners):
+            cannot_run("chain %d: the trace from scan_in (%d flops, parity %d, through %s) and the trace back from "
+                       "scan_out (from scan_in[%d], %d flops, parity %d, through %s) disagree" % (
+                           index, length, parity, owners, source, back_length, back_parity,
+                           owner_text(back_owners, top)))
+
+    # Scan balance, judged before the simulation and printed after it
+    balance = None
+    if args.block:
+        balance = scan_balance(expected, top)
 
     # Simulation
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -328,7 +371,7 @@ def main():
         macro_models = write_models(modules, platform, os.path.join(work, "cells.v"))
     except ChainError as error:
         cannot_run(str(error))
-    longest = max(length for length, parity, owners in expected.values())
+    longest = max(length for source, length, parity, owners in expected.values())
     cycles = longest + 256
     generator = random.Random(args.seed)
     pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
@@ -356,15 +399,16 @@ def main():
         cannot_run("%s holds %d lines or unknown values, expected %d lines of %d bits" % (result_file, len(rows), cycles, width))
     observed = [[int(row[width - 1 - index]) for index in range(width)] for row in rows]
 
-    # Output sampled before edge j carries the input of edge j - length.
+    # Output sampled before edge j carries the input of edge j - length, taken
+    # at the scan_in bit that the trace back reached.
     failures = 0
     for index in range(width):
-        length, parity, owners = expected[index]
+        source, length, parity, owners = expected[index]
         checked = 0
         wrong = 0
         first_wrong = None
         for cycle in range(length, cycles):
-            want = pattern[cycle - length][index] ^ parity
+            want = pattern[cycle - length][source] ^ parity
             got = observed[cycle][index]
             checked += 1
             if got != want:
@@ -377,10 +421,142 @@ def main():
         print("%-4s chain %2d: %d of %d shifted bits wrong%s" % (
             "ok" if ok else "FAIL", index, wrong, checked,
             "" if first_wrong is None else " (first at cycle %d)" % first_wrong))
+
+    # Verdicts: the passes first, the failures last
+    passed = []
+    failed = []
     if failures:
-        print("FAIL: %d chain(s) do not shift" % failures)
+        failed.append("FAIL: %d chain(s) do not shift" % failures)
+    else:
+        passed.append("PASS: %d chains shift %d cycles each" % (width, cycles))
+    if broken:
+        failed.append("FAIL: %d chain(s) broken in the netlist: %s do not run from their scan_in to their "
+                      "scan_out without a branch" % (len(broken), ", ".join(str(i) for i in broken)))
+    if balance is None:
+        print("scan balance: not checked, no partition netlist given (--block)")
+    else:
+        summary, verdict = balance
+        print(summary)
+        (failed if verdict.startswith("FAIL") else passed).append(verdict)
+    for line in passed + failed:
+        print(line)
+    if failed:
         sys.exit(1)
-    print("PASS: %d chains shift %d cycles each" % (width, cycles))
+
+
+def owner_text(owners, top):
+    return " ".join("%s (%d)" % owner for owner in owners) or top
+
+
+def scan_balance(expected, top):
+    """Summary line and verdict of the balance between the top's own chains and the partition chains."""
+    partition = sorted(((length, index, owners) for index, (source, length, parity, owners) in expected.items()
+                        if owners), key=lambda item: (-item[0], item[1]))
+    own = sorted(((length, index) for index, (source, length, parity, owners) in expected.items() if not owners),
+                 key=lambda item: (-item[0], item[1]))
+    if not partition:
+        cannot_run("scan balance: no chain passes through a partition instance")
+    if not own:
+        cannot_run("scan balance: every chain passes through a partition instance, none through %s alone" % top)
+    limit, limit_index, limit_owners = partition[0]
+    shift = max(length for source, length, parity, owners in expected.values())
+    summary = ("scan balance: longest top chain %d with %d flops, longest partition chain %d with %d flops, "
+               "through %s; shift length %d cycles" % (own[0][1], own[0][0], limit_index, limit,
+                                                       " ".join(name for name, length in limit_owners), shift))
+    over = [(length, index) for length, index in own if length > limit]
+    if over:
+        verdict = ("FAIL: scan balance: %s through no partition longer than the longest partition chain "
+                   "(chain %d, %d flops)" % (", ".join("chain %d (%d flops)" % (index, length) for length, index in
+                                                      sorted(over, key=lambda item: item[1])), limit_index, limit))
+    else:
+        verdict = ("PASS: scan balance: no chain through %s alone longer than the longest partition chain "
+                   "(chain %d, %d flops)" % (top, limit_index, limit))
+    return summary, verdict
+
+
+def trace_back(modules, path, top, index, cache):
+    """Source bit, length, parity and partition owners of the chain that ends at scan_out[INDEX] of TOP.
+
+    Walks from the output port through the one driver of each net: a buffer
+    or inverter to its input, a scan flop to its scan input, a partition
+    instance's scan_out to the scan_in that the partition's own chain comes
+    from. It ends at a scan_in bit of TOP.
+    """
+    key = (top, index)
+    if key in cache:
+        return cache[key]
+    module = modules[top]
+    if ("drivers", top) not in cache:
+        alias = assigns(path[top])
+        drivers = {}
+        for cell, name, pins in module.instances:
+            if cell.startswith("SDF") and pins.get("QN"):
+                drivers[resolve(alias, pins["QN"])] = ("flop", cell, name, pins, None)
+            elif re.match(r"^(BUF|HB|INV)", cell) and pins.get("Y"):
+                drivers[resolve(alias, pins["Y"])] = ("buffer", cell, name, pins, None)
+            elif cell in modules:
+                for direction, port_width, port in modules[cell].ports:
+                    if direction == "output" and pins.get(port):
+                        for bit, net in split_bus(pins[port]):
+                            drivers[resolve(alias, net)] = ("block", cell, name, pins, (port, bit))
+        inputs = {}
+        for direction, port_width, port in module.ports:
+            if direction == "input":
+                for bit in range(port_width):
+                    inputs[port if port_width == 1 else "%s[%d]" % (port, bit)] = (port, bit)
+        cache[("drivers", top)] = (alias, drivers, inputs)
+    alias, drivers, inputs = cache[("drivers", top)]
+    end = "scan_out[%d]" % index
+    net = resolve(alias, end)
+    length = 0
+    parity = 0
+    owners = []
+    seen = set()
+    while True:
+        if net in inputs:
+            port, bit = inputs[net]
+            if port != "scan_in":
+                raise ChainError("%s: the chain to %s comes from input %s" % (top, end, net))
+            result = (bit, length, parity, list(reversed(owners)))
+            cache[key] = result
+            return result
+        if net in seen:
+            raise ChainError("%s: the chain to %s runs in a loop at %s" % (top, end, net))
+        seen.add(net)
+        if net not in drivers:
+            raise ChainError("%s: on the chain to %s, net %s is driven by no scan flop, buffer, inverter, "
+                             "partition or input" % (top, end, net))
+        kind, cell, name, pins, block_pin = drivers[net]
+        if kind == "flop":
+            length += 1
+            parity ^= 1
+            following = pins.get("SI")
+        elif kind == "buffer":
+            parity ^= 1 if cell.startswith("INV") else 0
+            following = pins.get("A")
+        else:
+            port, bit = block_pin
+            if port != "scan_out":
+                raise ChainError("%s: the chain to %s comes from %s pin %s[%d]" % (top, end, name, port, bit))
+            inner_source, inner_length, inner_parity, inner_owners = trace_back(modules, path, cell, bit, cache)
+            length += inner_length
+            parity ^= inner_parity
+            owners.append((name, inner_length))
+            match = [n for b, n in split_bus(pins.get("scan_in", "")) if b == inner_source]
+            following = match[0] if match else None
+        if not following:
+            raise ChainError("%s: on the chain to %s, %s has no input connected" % (top, end, name))
+        net = resolve(alias, following)
+
+
+def resolve(alias, net):
+    """The net that NET is assigned from, through plain assigns."""
+    net = net.strip()
+    for _ in range(len(alias) + 1):
+        if net not in alias:
+            return net
+        net = alias[net]
+    raise ChainError("assign loop at %s" % net)
 
 
 def follow_through(modules, path, top, index):

@@ -52,7 +52,10 @@ assign_regions $region_modules
 # there, so that the crossing wires find tracks and pin access beside them.
 set edge_depth 4.0
 set edge_density 40
-region_edge_blockage [list [expr {$band_west - $edge_depth}] $band_low \
-  [expr {$band_west + $edge_depth}] $band_high] $edge_density
-region_edge_blockage [list $band_west [expr {$band_low - $edge_depth}] \
-  $sw_x1 [expr {$band_low + $edge_depth}]] $edge_density
+# They guide the second global placement pass only (place.tcl destroys
+# them after it).
+set placement_guides {}
+lappend placement_guides [region_edge_blockage [list [expr {$band_west - $edge_depth}] $band_low \
+  [expr {$band_west + $edge_depth}] $band_high] $edge_density]
+lappend placement_guides [region_edge_blockage [list $band_west [expr {$band_low - $edge_depth}] \
+  $sw_x1 [expr {$band_low + $edge_depth}]] $edge_density]

@@ -218,16 +218,19 @@ proc keep_out {name box layers} {
 }
 
 # Partial placement blockage over a rectangle (microns): the global placer
-# fills at most DENSITY percent of it. It is soft, so that the row end caps
-# under it stay legal and legalisation may use it.
+# fills at most DENSITY percent of it. Returns the blockage. It guides the
+# global placement alone: the placement stage destroys it before detailed
+# placement, since fixed row end caps lie under it (a hard blockage over
+# them fails the placement check) and DEF allows only one of SOFT and
+# PARTIAL on a placement blockage.
 proc region_edge_blockage {box density} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
   $blockage setMaxDensity $density
   puts "partial placement blockage $box: at most $density% filled by global placement"
+  return $blockage
 }
 
 # Logic region of the top: rectangles (microns) and an empty group of the

@@ -25,6 +25,13 @@ set regions [file exists $flow_dir/$level/regions.tcl]
 if {$regions} {
   source $flow_dir/$level/regions.tcl
   global_placement -incremental -timing_driven -density $place_density
+  # Blockages that guided that pass alone (regions.tcl) go now.
+  if {[info exists placement_guides]} {
+    foreach blockage $placement_guides {
+      odb::dbBlockage_destroy $blockage
+    }
+    puts "[llength $placement_guides] placement guide blockages removed after global placement"
+  }
 }
 
 # Chains follow the placement. Every port then gets a buffer of its own,

@@ -84,7 +84,9 @@ def payload_to_west(text):
 def cell_in_keep_out(text):
     die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M)
     x, y = int(die.group(1)) - 10000, int(die.group(2)) - 10000
-    return sub_once(r"^(\s+- rt132 \S+ \+ PLACED \( )(-?\d+) (-?\d+)", lambda m: "%s%d %d" % (m.group(1), x, y), text)
+    # The first placed standard cell of the COMPONENTS section moves in.
+    return sub_once(r"^(\s+- \S+ \w+_ASAP7_75t_\w+ \+ PLACED \( )(-?\d+) (-?\d+)",
+                    lambda m: "%s%d %d" % (m.group(1), x, y), text)
 
 
 def drop_placement_blockage(text):
@@ -101,7 +103,7 @@ def wire_in_keep_out(text):
     die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M)
     x, y = int(die.group(1)) - 20000, int(die.group(2)) - 12000
     route = "+ ROUTED M3 ( %d %d ) ( %d * ) VIA34 NEW M8 ( %d %d ) ( * %d ) + USE SIGNAL ;" % (x, y, x + 15000, 2000, 2000, 30000)
-    return sub_once(r"^(    - scan_in\[10\] \( PIN scan_in\[10\] \) \( \S+ SI \) )\+ USE SIGNAL ;", lambda m: m.group(1) + route, text)
+    return sub_once(r"^(    - scan_in\[10\] \( PIN scan_in\[10\] \) \( \S+ (?:SI|A) \) )\+ USE SIGNAL ;", lambda m: m.group(1) + route, text)
 
 
 def break_through_chain(text):
@@ -132,11 +134,13 @@ def cover_with_regions(text, gap):
     die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M)
     width, height = int(die.group(1)), int(die.group(2))
     if gap:
-        # The west edge north of y = 152 um is left out, 20 um wide.
-        rects = "( 20000 0 ) ( %d %d ) ( 0 0 ) ( 20000 152000 )" % (width, height)
+        # A 40 um square at the south-west corner is left out.
+        rects = "( 40000 0 ) ( %d %d ) ( 0 40000 ) ( 40000 %d )" % (width, height, height)
     else:
         rects = "( 0 0 ) ( %d %d )" % (width, height)
     section = "REGIONS 1 ;\n    - top_logic %s + TYPE FENCE ;\nEND REGIONS\n" % rects
+    # The placed top's own regions give way to this one.
+    text = re.sub(r"^REGIONS \d+ ;\n.*?^END REGIONS\n", "", text, count=1, flags=re.M | re.S)
     return sub_once(r"^(COMPONENTS \d+ ;)", lambda m: section + m.group(1), text)
 
 
@@ -158,7 +162,7 @@ FAULTS = [
     ("sched_payload_west", "ccsc_sched", payload_to_west, None, "payload u_payload.u_payload_low.u_macro nearest the west"),
     ("top_cell_in_keep_out", "ccsc_top", cell_in_keep_out, None, "1 instances overlap the keep-out"),
     ("top_no_placement_blockage", "ccsc_top", drop_placement_blockage, None, "placement blockage over the keep-out"),
-    ("top_aspect", "ccsc_top", widen_die, None, "aspect 1.657"),
+    ("top_aspect", "ccsc_top", widen_die, None, "(1.3 to 1.5)"),
     ("top_wire_in_keep_out", "ccsc_top", wire_in_keep_out, None, "below M5 inside the keep-out"),
     ("top_wire_on_m8", "ccsc_top", wire_in_keep_out, None, "routed signal wires and vias on"),
     ("top_layers", "ccsc_top", None, ("ccsc_top", "M2-M8"), "signal_layers M2-M8"),
