@@ -41,6 +41,10 @@ Records
 * ``007-top-signoff.rst``: the pin-entry shorts at the mirrored banks
   mended in the top's ECO, the base top's whole sign-off run, the summed
   drop, flat timing and the scan flush on the new layouts.
+* ``008-closure.rst``: the global-route overflow in the band (cause and
+  three attempts, congestion pictures before and after), router markers,
+  the split of the top's scan chains, the equivalence rule's state fault
+  and the floorplan check on routed layouts.
 
 Pictures of the placed levels, the routed top and the band's congestion
 are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off

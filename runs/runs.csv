@@ -13,12 +13,22 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 004,ccsc_top,base,9b7acca,sign-off groups,+0.098,0.000,+0.003,0,36,5186,routing open: end-of-line markers at partition pins
 005,ccsc_bank,final,309cf11,sign-off,+0.017,0.000,+0.004,0,0,4365,failed a stale pending row (mutants pass) and record only
 005,ccsc_top,base,309cf11,sign-off groups,+0.107,0.000,+0.009,279 tracks at grt,15,5270,routing open: 9 end-of-line markers at scheduler pins and 6 M6 markers at bank edges
-006,ccsc_bank,base,f0485fd,sign-off,+0.014,0.000,+0.002,0,0,4088,SIGNOFF PASS (whole run, recorded)
-006,ccsc_bank,final,5165715,sign-off,+0.017,0.000,+0.004,0,0,4365,SIGNOFF PASS (whole run, recorded)
-006,ccsc_sched,both,ce02b09,sign-off,+0.028,0.000,+0.004,0,0,2529,SIGNOFF PASS (whole run, recorded)
+006,ccsc_bank,base,f0485fd,sign-off,+0.014,0.000,+0.002,0,0,4088,SIGNOFF PASS (whole run; recorded)
+006,ccsc_bank,final,5165715,sign-off,+0.017,0.000,+0.004,0,0,4365,SIGNOFF PASS (whole run; recorded)
+006,ccsc_sched,both,ce02b09,sign-off,+0.028,0.000,+0.004,0,0,2529,SIGNOFF PASS (whole run; recorded)
 006,ccsc_top,base,9993e69,ECO stage,+0.052,0.000,+0.009,246 tracks at grt,8,5332,router's check; sign-off finds 2 (Short/M6 at mirrored bank pins)
 006,ccsc_top,final,9993e69,ECO stage,+0.114,0.000,+0.008,691 tracks at grt,8,5171,router's check; sign-off finds 2 (Short/M6 at mirrored bank pins)
 007,ccsc_top,base,e28ed85,ECO stage,+0.052,0.000,+0.009,246 tracks at grt,6,5332,router's check; pin-entry stacks moved out; sign-off finds none
 007,ccsc_top,final,1ebaed5,ECO stage,+0.114,0.000,+0.008,691 tracks at grt,6,5171,router's check; pin-entry stacks moved out; sign-off finds none (--only routing)
-007,ccsc_top,base,e28ed85,sign-off,+0.072,0.000,+0.009,0,0,5332,SIGNOFF PASS (whole run, recorded)
-007,ccsc_top,final,1ebaed5,sign-off,+0.140,0.000,+0.008,0,0,5171,SIGNOFF PASS (whole run, recorded)
+007,ccsc_top,base,e28ed85,sign-off,+0.072,0.000,+0.009,0,0,5332,SIGNOFF PASS (whole run; recorded)
+007,ccsc_top,final,1ebaed5,sign-off,+0.140,0.000,+0.008,0,0,5171,SIGNOFF PASS (whole run; recorded)
+008,ccsc_top,base,d7837ae,global route,,,,221 edges,,,before: run 007's layout to global route again on this machine (first route 242 edges)
+008,ccsc_top,final,d7837ae,global route,,,,683 edges,,,before (first route 665 edges)
+008,ccsc_top,base,trial,global route,,,,102 edges,,,attempt 1: ingress bits 75:32 unregistered and three clk chains (first route 41)
+008,ccsc_top,final,trial,global route,,,,71 edges,,,attempt 1 (first route 46)
+008,ccsc_top,base,trial,global route,,,,96 edges,,,attempt 2: edge blockages (first route 76)
+008,ccsc_top,final,trial,global route,,,,69 edges,,,attempt 2 (first route 42)
+008,ccsc_top,base,7878db2,global route,+0.015,0.000,+0.007,3 edges,,5038,attempt 3: per-layer reserve and guiding blockages (first route 5)
+008,ccsc_top,final,7878db2,global route,+0.077,0.000,+0.004,55 edges,,5330,attempt 3 (first route 15)
+008,ccsc_top,base,7878db2,ECO stage,+0.040,0.000,+0.003,,0,5050,router's check: no marker
+008,ccsc_top,final,7878db2,ECO stage,+0.072,0.000,+0.010,,0,5335,router's check: no marker
