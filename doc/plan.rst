@@ -1421,8 +1421,8 @@ first stage of a synchroniser. ``scan_en`` gets a buffer tree, and each clock
 gate takes it as its test enable, so shift clocks every register. The scan
 ports of the top's own chains lie on the west edge with the partitions'.
 
-The planned chain lengths are estimates, to be counted in the stitched
-netlists.
+The chain lengths below were counted in the stitched and routed netlists by
+``scripts/scan_flush.py`` (run 008, development build of commit 7878db2).
 
 .. list-table::
    :header-rows: 1
@@ -1430,23 +1430,23 @@ netlists.
 
    * - Chains
      - Flops a chain
-     - Source of the estimate
+     - Content
    * - Scheduler, 2
-     - about 1,600
-     - 3,200 flops, table and locks most
+     - 1,614
+     - pending table, locks, issue and rate registers
    * - Bank, 2 each
-     - about 2,900 (final 3,100)
+     - 3,336 and 3,335 (final 3,564 each)
      - line state, buffers, stage registers, dispatch FIFO
    * - Top ``clk``, 3
-     - about 2,400
-     - 7,200 flops: input queues, return buffer and AXI4 ``clk`` side (see
+     - 2,410
+     - input queues, return buffer and AXI4 ``clk`` side (see
        `Cell Estimates and Outlines`_)
    * - Top ``aclk``, 1
-     - about 800
+     - 792
      - AXI4 registers and R FIFO storage
 
-A bank chain is the longest and sets the shift time, about 34 us a load at
-100 MHz.
+A bank chain is the longest and sets the shift: 3,336 cycles a load in the
+base revision and 3,564 in the final, 33.4 us and 35.6 us at 100 MHz.
 
 Revisions
 =========
