@@ -297,3 +297,32 @@ proc assign_regions {modules} {
     puts "region $region: $count cells added"
   }
 }
+
+# Holds the net of every signal port but the clocks and the ports named in
+# FREE, once the ports have their buffers, so that later repairs can
+# neither take a port buffer out nor rebuffer a port net onto logic.
+# buffer_ports skips a port that synthesis already left on a single buffer
+# (RSZ-0213); setup repair then took such a buffer out and put the
+# scheduler's rel_valid straight onto a gate and a flop, which sign-off's
+# port_buffers check failed. The scan ports stay free (FREE), because the
+# clock tree stage stitches the chains again. Returns the number of nets
+# held.
+proc hold_port_nets {free} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $name in $free} {
+      continue
+    }
+    [$bterm getNet] setDoNotTouch 1
+    incr held
+  }
+  puts "port nets held against repair: $held (left free: the clock ports $clock_ports and [llength $free] scan ports)"
+  return $held
+}
