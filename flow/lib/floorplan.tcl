@@ -298,31 +298,51 @@ proc assign_regions {modules} {
   }
 }
 
-# Holds the net of every signal port but the clocks and the ports named in
-# FREE, once the ports have their buffers, so that later repairs can
-# neither take a port buffer out nor rebuffer a port net onto logic.
-# buffer_ports skips a port that synthesis already left on a single buffer
-# (RSZ-0213); setup repair then took such a buffer out and put the
-# scheduler's rel_valid straight onto a gate and a flop, which sign-off's
-# port_buffers check failed. The scan ports stay free (FREE), because the
-# clock tree stage stitches the chains again. Returns the number of nets
-# held.
-proc hold_port_nets {free} {
+# Holds the net of each port that buffer_ports left without a buffer of
+# its own, so that later repairs cannot rebuffer it onto logic. buffer_ports
+# skips a port that synthesis already left on a single buffer (RSZ-0213):
+# setup repair then took that buffer out and put the scheduler's rel_valid
+# straight onto a gate and a flop, which sign-off's port_buffers check
+# failed. A port counts as buffered by buffer_ports when its net's one load
+# (input) or driver (output) is an instance that buffer_ports named
+# input<N> or output<N>; the clock ports and the ports named in FREE (the
+# scan ports, which the clock tree stage stitches again) are left free.
+# Only the skipped ports are held, since holding every port net moved the
+# routes at the partitions' pins. Returns the names of the ports held.
+proc hold_unbuffered_port_nets {free} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]
     }
   }
-  set held 0
+  set held {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $name in $free} {
       continue
     }
-    [$bterm getNet] setDoNotTouch 1
-    incr held
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set own [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+    set buffered 0
+    foreach iterm $iterms {
+      set inst [[$iterm getInst] getName]
+      if {[llength $iterms] == 1 && [regexp "^${own}\[0-9\]+\$" $inst]} {
+        set buffered 1
+      }
+      if {$own eq "output" && [$iterm isOutputSignal] && [regexp {^output[0-9]+$} $inst]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      $net setDoNotTouch 1
+      lappend held $name
+    }
   }
-  puts "port nets held against repair: $held (left free: the clock ports $clock_ports and [llength $free] scan ports)"
+  puts "port nets that buffer_ports left, held against repair: [llength $held] ([lrange $held 0 9])"
   return $held
 }

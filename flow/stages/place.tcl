@@ -35,8 +35,9 @@ if {$regions} {
 }
 
 # Chains follow the placement. Every port then gets a buffer of its own,
-# so that the wire outside sees one known load and driver, and the port
-# nets are held so that no later repair takes those buffers out; then scan_en
+# so that the wire outside sees one known load and driver, and the nets of
+# ports that it skipped are held so that no later repair puts them onto
+# logic; then scan_en
 # and long nets are buffered, and setup is repaired with the placement's
 # wire estimates.
 scan_stitch $scan_chains $scan_band
@@ -46,7 +47,7 @@ set scan_ports {}
 foreach chain $scan_chains {
   lappend scan_ports [lindex $chain 0] [lindex $chain 1]
 }
-hold_port_nets $scan_ports
+hold_unbuffered_port_nets $scan_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

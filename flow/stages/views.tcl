@@ -483,6 +483,80 @@ proc close_gaps_beside_pins {path} {
   puts "edge signal pins: [llength $pins], obstruction sides moved onto a pin's side: $moved"
 }
 
+# A partition's own wire can run a little past the inner end of its edge
+# pin on the pin's layer, over the pin's full width: the abstract then
+# holds an obstruction that covers the pin and that stub, and the pin's
+# inner end abuts the stub, which sign-off's routing check reads as foreign
+# metal within the end-of-line keep-out of the pin's end (the scheduler's
+# M6 pins on its west edge: pin 70 nm deep, stub to 83 nm). Such a stub is
+# the pin's own net, since no other net's metal can overlap the pin, so the
+# pin is drawn over it, up to STUB_UM past its end; an obstruction that then
+# copies the pin goes with drop_pin_copies.
+set pin_stub_um 0.1
+
+proc extend_pins_over_own_stubs {path stub_um} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set stub [lef_nm $stub_um]
+  set in [open $path r]
+  set lines [split [read $in] \n]
+  close $in
+  set pins {}
+  set obstructions {}
+  set section none
+  set use SIGNAL
+  set layer ""
+  set index 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN   { set section pin; set use SIGNAL }
+      OBS   { set section obs }
+      USE   { set use [string trimright [lindex $words 1] ";"] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        set box [lmap value [lrange $words 1 4] { lef_nm $value }]
+        if {$section eq "obs"} {
+          lappend obstructions [concat [list $layer] $box]
+        } elseif {$section eq "pin" && $use in {SIGNAL CLOCK}} {
+          lappend pins [concat [list $index $layer] $box]
+        }
+      }
+    }
+    incr index
+  }
+  set extended 0
+  foreach pin $pins {
+    lassign $pin index layer px0 py0 px1 py1
+    set new [list $px0 $py0 $px1 $py1]
+    foreach obstruction $obstructions {
+      lassign $obstruction olayer x0 y0 x1 y1
+      if {$olayer ne $layer} {
+        continue
+      }
+      if {$px0 == [$die xMin] && $y0 == $py0 && $y1 == $py1 && $x0 <= $px0 && $x1 > $px1 && $x1 - $px1 <= $stub} {
+        lset new 2 [expr {max([lindex $new 2], $x1)}]
+      } elseif {$px1 == [$die xMax] && $y0 == $py0 && $y1 == $py1 && $x1 >= $px1 && $x0 < $px0 && $px0 - $x0 <= $stub} {
+        lset new 0 [expr {min([lindex $new 0], $x0)}]
+      } elseif {$py0 == [$die yMin] && $x0 == $px0 && $x1 == $px1 && $y0 <= $py0 && $y1 > $py1 && $y1 - $py1 <= $stub} {
+        lset new 3 [expr {max([lindex $new 3], $y1)}]
+      } elseif {$py1 == [$die yMax] && $x0 == $px0 && $x1 == $px1 && $y1 >= $py1 && $y0 < $py0 && $py0 - $y0 <= $stub} {
+        lset new 1 [expr {min([lindex $new 1], $y0)}]
+      }
+    }
+    if {$new ne [list $px0 $py0 $px1 $py1]} {
+      puts "$layer pin at [join [lmap v [list $px0 $py0 $px1 $py1] { expr {$v / 1000.0} }] { }] drawn over its own stub to\
+            [join [lmap v $new { expr {$v / 1000.0} }] { }] (um)"
+      lset lines $index "        RECT  [join [lmap value $new { expr {$value / 1000.0} }] { }] ;"
+      incr extended
+    }
+  }
+  set out [open $path w]
+  puts -nonewline $out [join $lines \n]
+  close $out
+  puts "edge pins drawn over their own stubs: $extended"
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
   read_kit_lib $macros
   read_db [check_file [results_file $source.odb]]
@@ -490,6 +564,8 @@ if {[info exists ::env(VIEW_LEF)]} {
   drop_pin_copies $::env(VIEW_LEF)
   trim_pin_zones $::env(VIEW_LEF) $pin_zone_layers $pin_zone_um
   close_gaps_beside_pins $::env(VIEW_LEF)
+  extend_pins_over_own_stubs $::env(VIEW_LEF) $pin_stub_um
+  drop_pin_copies $::env(VIEW_LEF)
   exit
 }
 
