@@ -45,6 +45,10 @@ Records
   three attempts, congestion pictures before and after), router markers,
   the split of the top's scan chains, the equivalence rule's state fault
   and the floorplan check on routed layouts.
+* ``009-make-signoff.rst``: ``make signoff`` from a clean checkout at
+  7878db2, its item verdicts, the scheduler's and the tops' failures, their
+  causes and the fixes tried on development layouts. ``excerpts/`` holds
+  its runs' check lines and the base revision's flat timing.
 
 Pictures of the placed levels, the routed top and the band's congestion
 are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off

@@ -32,3 +32,11 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 008,ccsc_top,final,7878db2,global route,+0.077,0.000,+0.004,55 edges,,5330,attempt 3 (first route 15)
 008,ccsc_top,base,7878db2,ECO stage,+0.040,0.000,+0.003,,0,5050,router's check: no marker
 008,ccsc_top,final,7878db2,ECO stage,+0.072,0.000,+0.010,,0,5335,router's check: no marker
+009,ccsc_bank,base,7878db2,sign-off,+0.014,0.000,+0.002,,0,4088,make signoff: SIGNOFF PASS (27 checks)
+009,ccsc_bank,final,7878db2,sign-off,+0.017,0.000,+0.004,,0,4365,make signoff: SIGNOFF PASS (27 checks)
+009,ccsc_sched,both,7878db2,sign-off,+0.043,0.000,+0.006,,0,2517,make signoff: SIGNOFF FAIL (electrical: port_buffers rel_valid)
+009,ccsc_top,base,7878db2,sign-off,+0.080,0.000,+0.003,3 edges,0,5050,make signoff: SIGNOFF FAIL (routing: 20 M6 end-of-line markers at the scheduler; levels)
+009,ccsc_top,final,7878db2,sign-off,,,,55 edges,,5335,make signoff: routing FAIL (same 20 markers); stopped during DRC; 24 checks passed
+009,ccsc_top,base,e89a431,ECO stage,+0.032,0.000,+0.011,5 edges,0,,development layout of the fixed flow: sign-off routing PASS (--only)
+009,ccsc_top,final,e89a431,ECO stage,+0.104,0.000,+0.010,47 edges,0,,development layout of the fixed flow: sign-off routing PASS (--only)
+009,ccsc_sched,both,e89a431,ECO stage,+0.033,0.000,+0.010,,0,,development layout of the fixed flow: sign-off electrical and routing PASS (--only)

@@ -37,35 +37,35 @@ ccsc_sched,bench_dispatches_per_kcycle,1000
 ccsc_sched,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_sched,bench_events_per_kcycle,1000
 ccsc_sched,bench_hit_latency_cycles,9
-ccsc_sched,cell_area_um2,2528.92
+ccsc_sched,cell_area_um2,2517.44
 ccsc_sched,core_area_um2,5869.32
 ccsc_sched,die_area_um2,5869.32
 ccsc_sched,excepted_endpoints,0
 ccsc_sched,exceptions,2
-ccsc_sched,hold_slack_ns,0.004489
+ccsc_sched,hold_slack_ns,0.005769
 ccsc_sched,period_ns,1.111
-ccsc_sched,power_mw,20.3506
-ccsc_sched,setup_slack_ns,0.027531
-ccsc_sched,synth_cells,15368
+ccsc_sched,power_mw,20.288
+ccsc_sched,setup_slack_ns,0.042836
+ccsc_sched,synth_cells,15310
 ccsc_sched,timed_endpoints,13554
-ccsc_sched,wire_length_um,96074.5
+ccsc_sched,wire_length_um,94538.3
 ccsc_top-base,bench_dispatches_per_kcycle,1000
 ccsc_top-base,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_top-base,bench_events_per_kcycle,1000
 ccsc_top-base,bench_hit_latency_cycles,9
-ccsc_top-base,cell_area_um2,5332.37
+ccsc_top-base,cell_area_um2,5049.51
 ccsc_top-base,core_area_um2,84489.4
 ccsc_top-base,die_area_um2,84489.4
 ccsc_top-base,excepted_endpoints,1568
 ccsc_top-base,exceptions,8
-ccsc_top-base,hold_slack_ns,0.009279
+ccsc_top-base,hold_slack_ns,0.003393
 ccsc_top-base,max_delays_ns,1.111
 ccsc_top-base,period_ns,1.111
-ccsc_top-base,power_mw,164.895
-ccsc_top-base,setup_slack_ns,0.071862
-ccsc_top-base,synth_cells,18556
-ccsc_top-base,timed_endpoints,37372
-ccsc_top-base,wire_length_um,734024
+ccsc_top-base,power_mw,164.323
+ccsc_top-base,setup_slack_ns,0.080283
+ccsc_top-base,synth_cells,18333
+ccsc_top-base,timed_endpoints,37200
+ccsc_top-base,wire_length_um,727905
 ccsc_top-final,bench_dispatches_per_kcycle,1000
 ccsc_top-final,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_top-final,bench_events_per_kcycle,1000
