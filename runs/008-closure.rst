@@ -92,8 +92,8 @@ The three attempts, each on the one before, and the overflow after each
     pass only (commits e7fce0f and 7878db2)
 ==  ==========================================================  ==============  ==============
 
-The figures of attempts 1 and 2 come from development builds of an
-earlier session whose pictures were not kept. The two changes of attempt 1
+The figures of attempts 1 and 2 come from earlier development builds,
+whose pictures were not kept. The two changes of attempt 1
 were not separated.
 
 Attempt 2 first set the blockages soft and partial at once. Its DEF then

@@ -111,8 +111,8 @@ Open:
   The flow after it mends both causes on development layouts
   (run 009); a whole run at one commit is the next work.
 - Release 1.0 (`signoff run --release` on every level) is not made; the
-  hand-off views (`make handoff`) were built and compared in an earlier
-  session on layouts of run 007, not on the present ones, since
+  hand-off views (`make handoff`) were last built and compared on the
+  layouts of run 007, not on the present ones, since
   `make handoff` stops on a sign-off verdict that is not PASS.
 - The integration notes (`doc/integration.rst`) give the figures of the
   run at 7878db2 where they were measured; the clock insertion figures come
