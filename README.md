@@ -141,6 +141,17 @@ Known weaknesses:
   (`flow/README.rst`, Hand-off).
 - CI's time was measured at 8 threads while a sign-off run held 6 to 8
   cores (2,426 s); on a free machine it was not measured.
+- The clock insertion check (`scripts/clock_insertion.tcl`) and its fault
+  test are not items of `make signoff`; they were run on run 009's output
+  and their figures are in the integration notes.
+- The top's supply pins reach 9 nm outside its outline: a short M7 pair
+  between the south banks starts at y -0.009 um, and M1 and M2 `VSS` stubs
+  sit at the corners, in the DEF and in the abstract; the chip's tools may
+  flag them.
+- Two texts disagree with the design files and were not reconciled: a
+  comment in `rtl/ccsc_reset_ctrl.v` says the clock side waits four cycles
+  where the specification says three, and the specification gives a
+  0.34 um M6-M7 via cut pitch where the top's `floorplan.tcl` sets 0.078.
 - The lock comparison is N/A in a checkout without the locked copies
   beside it, as in run 009; `signoff lock` in the working checkout passed
   at 537aa2e.
