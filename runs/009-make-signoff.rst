@@ -203,4 +203,8 @@ about 15 minutes after the last one.
 
 CI at 537aa2e, from a fresh clone with an empty ``HOME``, ran its 19 steps
 in 2,426 s with ``CI_THREADS=8`` while this run's whole runs held 6 to 8
-cores; all passed. Its time on a free machine was not measured.
+cores; all passed. At 8d2fd36, again from a fresh clone with an empty
+``HOME``, on the free machine (budget 15 threads), the 19 steps passed in
+1,650 s: the bench steps with coverage and mutants took 773 s (base top, 8
+threads), 823 and 834 s (bank base and final) and 692 s (scheduler), and
+the last three started at 773 s, once the first left cores free.

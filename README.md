@@ -139,8 +139,9 @@ Known weaknesses:
   exceptions and are written in the layout flow's mode, and a GDS streamed
   again differs from the signed-off one in its date stamp
   (`flow/README.rst`, Hand-off).
-- CI's time was measured at 8 threads while a sign-off run held 6 to 8
-  cores (2,426 s); on a free machine it was not measured.
+- CI takes 27.5 minutes on a free machine of 15 cores, above the aim of
+  20: its bench steps with coverage and mutants hold 4 to 8 threads each
+  for 11 to 14 minutes, and they do not all fit at once.
 - The clock insertion check (`scripts/clock_insertion.tcl`) and its fault
   test are not items of `make signoff`; they were run on run 009's output
   and their figures are in the integration notes.
@@ -167,9 +168,12 @@ equivalence rule, `signoff run --early` on every level, and a four-state reset
 check. It first checks that the tools are installed (`tools/check_tools.sh`),
 then runs independent steps side by side within the machine's cores and
 memory. `.ci/run` installs what it uses and calls it. It ends with a line that
-counts the passed and failed steps and the wall time. Measured at 537aa2e from a fresh clone with an empty `HOME`: 19 steps
-passed in 2,426 s with `CI_THREADS=8`, while a sign-off run held 6 to 8 of
-the 15 cores; its time on a free machine was not measured.
+counts the passed and failed steps and the wall time. Measured at 8d2fd36 from a fresh clone with an empty `HOME` on a free
+machine of 15 cores and 48 GB: 19 steps passed in 1,650 s (27.5 min), against
+the aim of 20 minutes; the three longest steps are the benches with coverage
+and mutants of the base top (773 s), the bank (823 and 834 s) and the
+scheduler (692 s), and the last two banks' and the scheduler's could start
+only once the first ones left cores free.
 
 `make signoff` is the closure: from a clean checkout it lays out every level
 of both revisions to GDS (ECOs included), runs `signoff run` whole with
