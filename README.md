@@ -170,7 +170,7 @@ then runs independent steps side by side within the machine's cores and
 memory. `.ci/run` installs what it uses and calls it. It ends with a line that
 counts the passed and failed steps and the wall time. Measured at 8d2fd36 from a fresh clone with an empty `HOME` on a free
 machine of 15 cores and 48 GB: 19 steps passed in 1,650 s (27.5 min), against
-the aim of 20 minutes; the three longest steps are the benches with coverage
+the aim of 20 minutes; the longest steps are the benches with coverage
 and mutants of the base top (773 s), the bank (823 and 834 s) and the
 scheduler (692 s), and the last two banks' and the scheduler's could start
 only once the first ones left cores free.
