@@ -99,6 +99,7 @@ signoff_check_items := \
   scan-flush-base scan-flush-final \
   flat-timing-base flat-timing-final \
   ir-sum-base ir-sum-final \
+  clock-insertion-base clock-insertion-final \
   $(addprefix floorplan-,$(signoff_handoff)) \
   $(addprefix slvt-,$(signoff_handoff)) \
   reset-xcheck-base reset-xcheck-final
@@ -118,10 +119,14 @@ signoff_check_items := \
 #   fault-scan-balance-base        tests/faults/scan_balance_fault.py: the
 #                                  base top with chains 10 and 11 joined,
 #                                  which the scan balance check must fail
+#   fault-clock-insertion          tests/faults/clock_insertion_fault.py: the
+#                                  base top's sign-off netlist with one
+#                                  register's clock pin left open
 signoff_added_faults := \
   $(addprefix fault-eq-state-,$(signoff_handoff)) \
   fault-scan-balance-base \
-  fault-eq-assign
+  fault-eq-assign \
+  fault-clock-insertion
 
 define signoff_added_fault_rules
 signoff-fault-eq-state-$(1): $(call signoff_wait,$(call signoff_layout,$(call signoff_level,$(1))))
@@ -143,6 +148,15 @@ signoff-fault-eq-assign: $(call signoff_wait,layout-partitions)
 	@$(signoff_item) fault-eq-assign check $(call signoff_after,layout-partitions) -- \
 	  python3 tests/faults/netlist_assign_fault.py $(BUILD)/base/ccsc_bank/7_eco.v \
 	  $(signoff_work)/faults/eq_assign
+
+# Clock insertion: one register's clock pin left open in a copy of the base
+# top's sign-off netlist; the check must fail and name that pin alone.
+signoff-fault-clock-insertion: $(call signoff_wait,run-ccsc_top-base)
+	@$(signoff_item) fault-clock-insertion check \
+	  $(call signoff_ran,run-ccsc_bank-base run-ccsc_sched run-ccsc_top-base) -- \
+	  env INSERTION_THREADS=$(SIGNOFF_CHECK_THREADS) \
+	  python3 tests/faults/clock_insertion_fault.py $(SIGNOFF_DIR)/ccsc_top-base \
+	  $(SIGNOFF_DIR)/ccsc_bank-base $(SIGNOFF_DIR)/ccsc_sched $(signoff_work)/faults/clock_insertion
 # ----------------------------------------------------------------------------
 # End of the added fault tests
 # ----------------------------------------------------------------------------
@@ -247,6 +261,13 @@ signoff-ir-sum-$(1): $(call signoff_wait,run-ccsc_top-$(1))
 	  python3 scripts/ir_sum.py $(SIGNOFF_DIR)/ccsc_top-$(1) --def $(BUILD)/$(1)/ccsc_top/7_eco.def \
 	  --lef $(BUILD)/$(1)/ccsc_bank/ccsc_bank.lef --lef $(BUILD)/base/ccsc_sched/ccsc_sched.lef \
 	  --part ccsc_bank=$(SIGNOFF_DIR)/ccsc_bank-$(1) --part ccsc_sched=$(SIGNOFF_DIR)/ccsc_sched
+
+signoff-clock-insertion-$(1): $(call signoff_wait,run-ccsc_top-$(1))
+	@$(signoff_item) clock-insertion-$(1) check \
+	  $(call signoff_ran,run-ccsc_bank-$(1) run-ccsc_sched run-ccsc_top-$(1)) -- \
+	  env INSERTION_TOP=$(SIGNOFF_DIR)/ccsc_top-$(1) INSERTION_BANK=$(SIGNOFF_DIR)/ccsc_bank-$(1) \
+	  INSERTION_SCHED=$(SIGNOFF_DIR)/ccsc_sched INSERTION_OUT=$(signoff_work)/clock_insertion/$(1) \
+	  INSERTION_THREADS=$(SIGNOFF_CHECK_THREADS) sta -no_splash -exit scripts/clock_insertion.tcl
 
 signoff-reset-xcheck-$(1): $(call signoff_wait,layout-partitions)
 	@$(signoff_item) reset-xcheck-$(1) make -- \

@@ -142,9 +142,6 @@ Known weaknesses:
 - CI takes 27.5 minutes on a free machine of 15 cores, above the aim of
   20: its bench steps with coverage and mutants hold 4 to 8 threads each
   for 11 to 14 minutes, and they do not all fit at once.
-- The clock insertion check (`scripts/clock_insertion.tcl`) and its fault
-  test are not items of `make signoff`; they were run on run 009's output
-  and their figures are in the integration notes.
 - The top's supply pins reach 9 nm outside its outline: a short M7 pair
   between the south banks starts at y -0.009 um, and M1 and M2 `VSS` stubs
   sit at the corners, in the DEF and in the abstract; the chip's tools may
