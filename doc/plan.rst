@@ -1229,7 +1229,7 @@ VDD and VSS pair every 5.4 um) and M6 straps (0.288 um, a pair every 5.4 um),
 with its supply pins on M6. A macro grid connects each macro's M4 supply pins
 to M5 over the macro. The top has the same grid in its regions and adds M7
 straps (a VDD and VSS pair every 10.8 um) over the whole die, joined to the
-partitions' M6 straps. The M6 to M7 vias use a cut pitch of 0.34 um. The
+partitions' M6 straps. The M6 to M7 vias use a cut pitch of 0.078 um. The
 keep-out has no rails and no metal below M5.
 
 The static drop limit of 3% per rail is shared between the levels, since their

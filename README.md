@@ -146,10 +146,11 @@ Known weaknesses:
   between the south banks starts at y -0.009 um, and M1 and M2 `VSS` stubs
   sit at the corners, in the DEF and in the abstract; the chip's tools may
   flag them.
-- Two texts disagree with the design files and were not reconciled: a
-  comment in `rtl/ccsc_reset_ctrl.v` says the clock side waits four cycles
-  where the specification says three, and the specification gives a
-  0.34 um M6-M7 via cut pitch where the top's `floorplan.tcl` sets 0.078.
+- A comment in `rtl/ccsc_reset_ctrl.v` says the clock side waits until the
+  `aclk` side has been seen in reset for four cycles; the logic counts
+  three cycles and leaves reset on the fourth clock edge, as the
+  specification says (three consecutive `clk` cycles). The comment is left
+  as it is, since the RTL is frozen.
 - The lock comparison is N/A in a checkout without the locked copies
   beside it, as in run 009; `signoff lock` in the working checkout passed
   at 537aa2e.
