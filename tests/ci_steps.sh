@@ -4,9 +4,10 @@
 # Runs the integration steps side by side and counts passes and failures
 # ============================================================================
 # Every step runs in the background with its log in build/ci/<step>.log. A
-# step starts once the steps that it needs have passed and its threads fit
-# into the machine's cores; among the steps that are ready, the one higher
-# in the list below starts first, so the longest go first. A step whose
+# step starts once the steps that it needs have passed and its share of the
+# cores fits; among the steps that are ready, the one higher in the list
+# below starts first: synthesis, which most short steps wait for, and then
+# the longest. A step whose
 # prerequisite failed fails without running, a step that fails does not
 # stop the others, and a step past CI_STEP_LIMIT_S seconds is stopped and
 # fails. Each step ends in a PASS or FAIL line with its wall time, its start
@@ -14,11 +15,19 @@
 # non-zero on any failure.
 #
 # Threads: every tool runs at a pinned thread count (signoff -j 4 or -j 8,
-# and 4 threads in synthesis, layout and equivalence), which is the step's
-# share of the cores. The steps together use at most CI_THREADS threads,
-# by default the cores that nproc gives, and fewer when the memory is short
-# of step_mem_gb for each four threads.
-#
+# and 4 threads in synthesis, layout and equivalence). A step is counted
+# for its share of the cores, the second field of its entry: the cores that
+# it used on average in the CI run at 8d2fd36 on a free machine of 15 cores
+# (processor time over wall time), rounded to the nearest core for the five
+# bench steps with coverage and mutants, which run for 4 to 14 minutes, and
+# up for the short steps. Those bench steps keep their threads busy only
+# part of the time: base top 3,325 s of processor time over 773 s at -j 8,
+# banks 1,880 and 1,916 s over 823 and 834 s at -j 4, scheduler 1,313 s
+# over 692 s, final top 354 s over 226 s. The shares of the steps that run
+# together add up to at most CI_THREADS, by default the cores that nproc
+# gives, and fewer when the memory is short of step_mem_gb for each four
+# cores of share.
+
 # Folders: no two steps write the same folder. Each signoff run has its own
 # --out folder. Synthesis of every level is one make call (synth-and-vt)
 # before any step that reads a netlist; the make calls after it name the
@@ -49,8 +58,9 @@ budget=${CI_THREADS:-$budget}
 # ----------------------------------------------------------------------------
 # Step list
 # ----------------------------------------------------------------------------
-# step NAME THREADS "PREREQUISITES" COMMAND...
-# The command is plain words, run by bash from the repository root.
+# step NAME SHARE "PREREQUISITES" COMMAND...
+# SHARE is the cores the step is counted for (see Threads above). The
+# command is plain words, run by bash from the repository root.
 
 names=()
 declare -A threads_of needs_of command_of state_of start_of cpu_of
@@ -73,42 +83,43 @@ for rev in base final; do
   done
 done
 
-# Bench on the RTL at every level and revision, with coverage and mutants;
-# misses listed in signoff/pending leave a run open, not failed. The base
-# top's run is the longest of all steps and takes eight threads.
-step function-top-base    8 "" signoff run signoff/ccsc_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out $log_dir/function-top-base
+# Synthesis of every level, and the SLVT share: first, since most short
+# steps read its netlists
+step synth-and-vt         2 "" make vt-all
 
-# Synthesis of every level, and the SLVT share
-step synth-and-vt         4 "" make vt-all
+# Bench on the RTL at every level and revision, with coverage and mutants;
+# misses listed in signoff/pending leave a run open, not failed. These five
+# steps are the longest and start at once; the base top's run takes eight
+# threads.
+step function-top-base    4 "" signoff run signoff/ccsc_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out $log_dir/function-top-base
+step function-bank-base   2 "" signoff run signoff/ccsc_bank.toml  -j 4 --only lock,design,bench,coverage,mutants --out $log_dir/function-bank-base
+step function-bank-final  2 "" signoff run signoff/ccsc_bank.toml  -j 4 --only lock,design,bench,coverage,mutants -D rev=final --out $log_dir/function-bank-final
+step function-sched       2 "" signoff run signoff/ccsc_sched.toml -j 4 --only lock,design,bench,coverage,mutants --out $log_dir/function-sched
+step function-top-final   2 "" signoff run signoff/ccsc_top.toml   -j 4 --only lock,design,bench -D rev=final --out $log_dir/function-top-final
 
 # Main partition through global placement
-step place-bank-base      4 "synth-and-vt" make place-base-ccsc_bank
-
-step function-bank-base   4 "" signoff run signoff/ccsc_bank.toml  -j 4 --only lock,design,bench,coverage,mutants --out $log_dir/function-bank-base
-step function-bank-final  4 "" signoff run signoff/ccsc_bank.toml  -j 4 --only lock,design,bench,coverage,mutants -D rev=final --out $log_dir/function-bank-final
-step function-sched       4 "" signoff run signoff/ccsc_sched.toml -j 4 --only lock,design,bench,coverage,mutants --out $log_dir/function-sched
-step function-top-final   4 "" signoff run signoff/ccsc_top.toml   -j 4 --only lock,design,bench -D rev=final --out $log_dir/function-top-final
+step place-bank-base      2 "synth-and-vt" make place-base-ccsc_bank
 
 # Equivalence of the netlists to the RTL, and the bank's floorplan and scan
 # targets
-step eq-synth-all                 4 "synth-and-vt"    make $synth_netlists eq-synth-all
-step eq-place-bank-base           4 "place-bank-base" make -o build/base/ccsc_bank/3_place.odb eq-place-base-ccsc_bank
-step eq-fault-bank-base           4 "place-bank-base" make $synth_netlists eq-fault-base-ccsc_bank
+step eq-synth-all                 3 "synth-and-vt"    make $synth_netlists eq-synth-all
+step eq-place-bank-base           3 "place-bank-base" make -o build/base/ccsc_bank/3_place.odb eq-place-base-ccsc_bank
+step eq-fault-bank-base           3 "place-bank-base" make $synth_netlists eq-fault-base-ccsc_bank
 # The state fault of the bank's equivalence check calls make again as
 # eq-fault does, so it follows eq-fault-bank-base.
-step eq-state-fault-bank-base     4 "eq-fault-bank-base" make $synth_netlists -o build/base/ccsc_bank/3_place.odb eq-state-fault-base-ccsc_bank
+step eq-state-fault-bank-base     3 "eq-fault-bank-base" make $synth_netlists -o build/base/ccsc_bank/3_place.odb eq-state-fault-base-ccsc_bank
 step eq-assign-fault-bank-base    1 "place-bank-base" python3 tests/faults/netlist_assign_fault.py build/base/ccsc_bank/3_place.v $log_dir/eq-assign-fault
 step floorplan-targets-bank-base  1 "place-bank-base" python3 scripts/check_floorplan.py build/base/ccsc_bank/3_place.def --rev base
 
 # Constraints and taps of every level, before routing
-step early-bank-base   4 "place-bank-base" signoff run signoff/ccsc_bank.toml  -j 4 --early build/base/ccsc_bank/3_place.def --out $log_dir/early-bank-base
-step early-bank-final  4 "synth-and-vt"    signoff run signoff/ccsc_bank.toml  -j 4 --early build/final/ccsc_bank/1_synth.v -D rev=final --out $log_dir/early-bank-final
-step early-sched       4 "synth-and-vt"    signoff run signoff/ccsc_sched.toml -j 4 --early build/base/ccsc_sched/1_synth.v --out $log_dir/early-sched
-step early-top-base    4 "synth-and-vt"    signoff run signoff/ccsc_top.toml   -j 4 --early build/base/ccsc_top/1_synth.v --out $log_dir/early-top-base
-step early-top-final   4 "synth-and-vt"    signoff run signoff/ccsc_top.toml   -j 4 --early build/final/ccsc_top/1_synth.v -D rev=final --out $log_dir/early-top-final
+step early-bank-base   3 "place-bank-base" signoff run signoff/ccsc_bank.toml  -j 4 --early build/base/ccsc_bank/3_place.def --out $log_dir/early-bank-base
+step early-bank-final  3 "synth-and-vt"    signoff run signoff/ccsc_bank.toml  -j 4 --early build/final/ccsc_bank/1_synth.v -D rev=final --out $log_dir/early-bank-final
+step early-sched       3 "synth-and-vt"    signoff run signoff/ccsc_sched.toml -j 4 --early build/base/ccsc_sched/1_synth.v --out $log_dir/early-sched
+step early-top-base    2 "synth-and-vt"    signoff run signoff/ccsc_top.toml   -j 4 --early build/base/ccsc_top/1_synth.v --out $log_dir/early-top-base
+step early-top-final   2 "synth-and-vt"    signoff run signoff/ccsc_top.toml   -j 4 --early build/final/ccsc_top/1_synth.v -D rev=final --out $log_dir/early-top-final
 
 # Four-state reset check of the RTL
-step reset-xcheck      4 "" make reset-xcheck
+step reset-xcheck      2 "" make reset-xcheck
 
 # ----------------------------------------------------------------------------
 # Scheduler
@@ -210,7 +221,7 @@ mkdir -p "$log_dir"
 for name in "${names[@]}"; do
   rm -f "$log_dir/$name.log" "$log_dir/$name.time"
 done
-echo "ci: ${#names[@]} steps, at most $budget threads at once ($cores cores, $mem_gb GB), limit $step_limit_s s a step"
+echo "ci: ${#names[@]} steps, shares of at most $budget cores at once ($cores cores, $mem_gb GB), limit $step_limit_s s a step"
 
 while :; do
   schedule
