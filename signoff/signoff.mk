@@ -7,7 +7,8 @@
 # tools/checks.mk, whose targets it calls.
 #
 #   make signoff          layouts, the five whole sign-off runs (with
-#                         --record), then the own checks and the fault test
+#                         --record, or $(SIGNOFF_RUN_MODE)), then the own
+#                         checks and the fault test
 #                         of each own check
 #   make signoff-checks   the own checks and fault tests alone, on the
 #                         layouts in $(BUILD) and the run folders in
@@ -51,7 +52,14 @@ SIGNOFF_PART_JOBS     ?= 6
 SIGNOFF_TOP_JOBS      ?= 8
 SIGNOFF_CHECK_THREADS ?= 4
 SIGNOFF_CHECKS_ONLY   ?=
+SIGNOFF_RUN_MODE      ?= --record
 
+# SIGNOFF_RUN_MODE
+#               flag of each whole run: --record writes the run's main
+#               figures to runs/signoff.csv; --release runs the release
+#               bars instead, and its record check compares the figures
+#               with the committed runs/signoff.csv (make signoff
+#               SIGNOFF_RUN_MODE=--release at a release commit)
 # SIGNOFF_DIR   whole-run folders (--out), one per configuration; the top's
 #               levels check finds the partitions' runs under build/signoff
 # SIGNOFF_OUT   folder of the logs, the checks' outputs and the summary
@@ -211,31 +219,31 @@ signoff-run-ccsc_bank-base: | signoff-layout-partitions
 	@$(signoff_item) run-ccsc_bank-base signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_bank-base/report.json -- \
 	  signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=base \
-	  -j $(SIGNOFF_PART_JOBS) --record --out $(SIGNOFF_DIR)/ccsc_bank-base
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-base
 
 signoff-run-ccsc_bank-final: | signoff-run-ccsc_bank-base
 	@$(signoff_item) run-ccsc_bank-final signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_bank-final/report.json -- \
 	  signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=final \
-	  -j $(SIGNOFF_PART_JOBS) --record --out $(SIGNOFF_DIR)/ccsc_bank-final
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-final
 
 signoff-run-ccsc_sched: | signoff-run-ccsc_bank-final
 	@$(signoff_item) run-ccsc_sched signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_sched/report.json -- \
 	  signoff run signoff/ccsc_sched.toml -D build=$(BUILD) \
-	  -j $(SIGNOFF_PART_JOBS) --record --out $(SIGNOFF_DIR)/ccsc_sched
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_sched
 
 signoff-run-ccsc_top-base: | signoff-run-ccsc_sched signoff-layout-tops
 	@$(signoff_item) run-ccsc_top-base signoff --after layout-tops \
 	  --report $(SIGNOFF_DIR)/ccsc_top-base/report.json -- \
 	  signoff run signoff/ccsc_top.toml -D build=$(BUILD) -D rev=base \
-	  -j $(SIGNOFF_TOP_JOBS) --record --out $(SIGNOFF_DIR)/ccsc_top-base
+	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-base
 
 signoff-run-ccsc_top-final: | signoff-run-ccsc_top-base
 	@$(signoff_item) run-ccsc_top-final signoff --after layout-tops \
 	  --report $(SIGNOFF_DIR)/ccsc_top-final/report.json -- \
 	  signoff run signoff/ccsc_top.toml -D build=$(BUILD) -D rev=final \
-	  -j $(SIGNOFF_TOP_JOBS) --record --out $(SIGNOFF_DIR)/ccsc_top-final
+	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-final
 
 # ----------------------------------------------------------------------------
 # 3. Own checks on the hand-off of each revision
