@@ -141,3 +141,8 @@ pdngen
 # keep-out (31 nm ahead of a line end, 12.5 nm beside it, corners only):
 # the rail's end is cut back out of it (pdn.tcl).
 clear_rail_ends M2 0.031 0.0125
+
+# The M7 pair in the channel between the south banks starts 9 nm below the
+# die; the wires and the supply pins drawn on them are cut back to the
+# die's edge (pdn.tcl).
+clip_supply_to_die {M7}

@@ -202,3 +202,104 @@ proc shorten_via_arrays {net layer horizontal b0 b1 from to keep0 keep1} {
     }
   }
 }
+
+# Supply wires and pins past the outline
+# pdngen's straps in a channel between two partitions (the top's M7 pair
+# between the south banks) can start a few nanometres outside the die, and
+# the supply pins that it draws on them then reach past the outline too.
+# Each supply wire and pin shape on one of LAYERS that crosses the die's
+# edge is cut back to the edge; a via on one of LAYERS that stands past the
+# edge is an error, since cutting the wire would leave it without metal.
+# The rails and straps of the other layers are left as drawn: the M1 and M2
+# rails of the edge rows lie on the die's edge, half of their width outside
+# it, and cutting them would halve their width. Their pin shapes that cross
+# the edge (the rails' ends at the die's corners, 18 x 18 nm) are left out
+# of the pins, which keep their other shapes. Returns the number of pin
+# and wire shapes cut or left out.
+proc clip_supply_to_die {layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx0 dy0 dx1 dy1
+  set cut 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        set x0 [$wire xMin]; set y0 [$wire yMin]; set x1 [$wire xMax]; set y1 [$wire yMax]
+        if {$x0 >= $dx0 && $y0 >= $dy0 && $x1 <= $dx1 && $y1 <= $dy1} {
+          continue
+        }
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          set shape [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+          foreach via_box [$shape getBoxes] {
+            set via_layer [$via_box getTechLayer]
+            if {$via_layer ne "NULL" && [$via_layer getName] in $layers} {
+              error "[$net getName]: supply via at $x0 $y0 on [$via_layer getName] stands past the die's edge"
+            }
+          }
+          continue
+        }
+        if {[[$wire getTechLayer] getName] ni $layers} {
+          continue
+        }
+        set kept [list [expr {max($x0, $dx0)}] [expr {max($y0, $dy0)}] [expr {min($x1, $dx1)}] [expr {min($y1, $dy1)}]]
+        set layer [$wire getTechLayer]
+        set type [$wire getWireShapeType]
+        odb::dbSBox_destroy $wire
+        odb::dbSBox_create $swire $layer {*}$kept $type
+        puts [format "supply wire cut back to the die: %s %s %.3f %.3f %.3f %.3f to %.3f %.3f %.3f %.3f um" \
+          [$net getName] [$layer getName] {*}[lmap v [list $x0 $y0 $x1 $y1] { expr {$v / double($dbu)} }] \
+          {*}[lmap v $kept { expr {$v / double($dbu)} }]]
+        incr cut
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set crossing 0
+        foreach box [$bpin getBoxes] {
+          set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+          set layer [$box getTechLayer]
+          set past [expr {$x0 < $dx0 || $y0 < $dy0 || $x1 > $dx1 || $y1 > $dy1}]
+          if {[$layer getName] ni $layers} {
+            # A rail's pin stub on the die's corner: left out of the pin.
+            if {$past} {
+              incr crossing
+            } else {
+              lappend boxes [list $layer $x0 $y0 $x1 $y1]
+            }
+            continue
+          }
+          if {$past} {
+            incr crossing
+          }
+          lappend boxes [list $layer [expr {max($x0, $dx0)}] [expr {max($y0, $dy0)}] \
+                              [expr {min($x1, $dx1)}] [expr {min($y1, $dy1)}]]
+        }
+        if {!$crossing} {
+          continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        if {[llength $boxes] > 0} {
+          set new [odb::dbBPin_create $bterm]
+          foreach box $boxes {
+            odb::dbBox_create $new {*}$box
+          }
+          $new setPlacementStatus $status
+        }
+        if {[llength [$bterm getBPins]] == 0} {
+          error "supply pin [$bterm getName]: no shape left inside the die"
+        }
+        puts "supply pin [$bterm getName]: $crossing shapes cut back to the die or left out"
+        incr cut $crossing
+      }
+    }
+  }
+  puts "supply shapes cut back to the die: $cut"
+  return $cut
+}
