@@ -116,6 +116,18 @@ if {$mode eq "flow"} {
   set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 }
 
+# Hold at the clk inputs: the layout flow sees the partitions through their
+# timing views, so its mean clock arrival counts the top's own registers
+# alone; the whole block's mean, which counts the partitions' registers as
+# well, lies earlier, and the input ports' data with it (8.9 ps at the fast
+# corner in the flat timing of the base revision at commit 67a01f9, where
+# ret_data[159] then missed hold by 0.3 ps). The flow repairs hold at these
+# inputs against a minimum delay 15 ps below the budget's.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -min -15 [ports_in {evt_* ret_*}]
+  set_input_delay {*}$core -min -15 [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
+}
+
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
