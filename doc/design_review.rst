@@ -90,8 +90,9 @@ all of its twelve runs, in both revisions at 9626c7e.
        tag word holds tag and state only.
      - cold, config, scan shift simulation, four-state reset check
      - bench passes (368144e, 9626c7e); scan shift simulation of every
-       chain of both routed tops passes (run 008, 7878db2); the four-state
-       reset check passes with its fault seen failing (run 008)
+       chain of both routed tops passes (run 010, 67a01f9); the four-state
+       reset check of both revisions passes with its fault seen failing
+       (run 010)
    * - DR-08
      - After a reset in traffic, one side of a FIFO left reset before the
        other, and a read outstanding at the reset returned into a new miss

@@ -49,7 +49,13 @@ Records
   7878db2, its item verdicts, the scheduler's and the tops' failures, their
   causes and the fixes tried on development layouts. ``excerpts/`` holds
   its runs' check lines and the base revision's flat timing.
+* ``010-make-signoff.rst``: ``make signoff`` from a clean checkout at
+  67a01f9: SIGNOFF PASS at every level of both revisions, the base
+  revision's flat timing hold miss and its cause, the hand-off, and the two
+  changes after it tried on development layouts. ``excerpts/010-*`` holds
+  its runs' check lines and both revisions' flat timing.
 
-Pictures of the placed levels, the routed top and the band's congestion
-are under ``pictures/``. ``signoff.csv`` holds the figures that sign-off
-recorded, against which its ``record`` check compares later runs.
+Pictures of the placed levels, the routed levels (run 010) and the band's
+congestion are under ``pictures/``. ``signoff.csv`` holds the figures that
+sign-off recorded in run 010, against which its ``record`` check compares
+later runs.

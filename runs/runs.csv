@@ -40,3 +40,10 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 009,ccsc_top,base,e89a431,ECO stage,+0.032,0.000,+0.011,5 edges,0,,development layout of the fixed flow: sign-off routing PASS (--only)
 009,ccsc_top,final,e89a431,ECO stage,+0.104,0.000,+0.010,47 edges,0,,development layout of the fixed flow: sign-off routing PASS (--only)
 009,ccsc_sched,both,e89a431,ECO stage,+0.033,0.000,+0.010,,0,,development layout of the fixed flow: sign-off electrical and routing PASS (--only)
+010,ccsc_bank,base,67a01f9,sign-off,+0.014,0.000,+0.002,,0,4088,make signoff: SIGNOFF PASS (27 checks)
+010,ccsc_bank,final,67a01f9,sign-off,+0.017,0.000,+0.004,,0,4365,make signoff: SIGNOFF PASS (27 checks)
+010,ccsc_sched,both,67a01f9,sign-off,+0.039,0.000,+0.007,,0,2522,make signoff: SIGNOFF PASS (27 checks)
+010,ccsc_top,base,67a01f9,sign-off,+0.031,0.000,+0.009,5 edges,0,5229,make signoff: SIGNOFF PASS (28 checks); flat timing hold -0.3 ps at the fast corner (own check FAIL)
+010,ccsc_top,final,67a01f9,sign-off,+0.122,0.000,+0.009,47 edges,0,5057,make signoff: SIGNOFF PASS (28 checks); flat timing +110.6/+3.4 ps PASS
+010,ccsc_top,base,f5811fc,ECO stage,+0.080,0.000,+0.008,1 edge,0,,development layout with the input hold margin and supply pins cut to the die: flat timing at the fast corner hold +7.7 ps PASS
+010,ccsc_top,final,f5811fc,ECO stage,+0.079,0.000,+0.006,34 edges,0,,development layout with the input hold margin and supply pins cut to the die: flat timing at the fast corner hold +5.6 ps PASS

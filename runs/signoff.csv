@@ -37,49 +37,49 @@ ccsc_sched,bench_dispatches_per_kcycle,1000
 ccsc_sched,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_sched,bench_events_per_kcycle,1000
 ccsc_sched,bench_hit_latency_cycles,9
-ccsc_sched,cell_area_um2,2517.44
+ccsc_sched,cell_area_um2,2521.8
 ccsc_sched,core_area_um2,5869.32
 ccsc_sched,die_area_um2,5869.32
 ccsc_sched,excepted_endpoints,0
 ccsc_sched,exceptions,2
-ccsc_sched,hold_slack_ns,0.005769
+ccsc_sched,hold_slack_ns,0.006711
 ccsc_sched,period_ns,1.111
-ccsc_sched,power_mw,20.288
-ccsc_sched,setup_slack_ns,0.042836
+ccsc_sched,power_mw,20.2994
+ccsc_sched,setup_slack_ns,0.038784
 ccsc_sched,synth_cells,15310
 ccsc_sched,timed_endpoints,13554
-ccsc_sched,wire_length_um,94538.3
+ccsc_sched,wire_length_um,94744.6
 ccsc_top-base,bench_dispatches_per_kcycle,1000
 ccsc_top-base,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_top-base,bench_events_per_kcycle,1000
 ccsc_top-base,bench_hit_latency_cycles,9
-ccsc_top-base,cell_area_um2,5049.51
+ccsc_top-base,cell_area_um2,5228.81
 ccsc_top-base,core_area_um2,84489.4
 ccsc_top-base,die_area_um2,84489.4
 ccsc_top-base,excepted_endpoints,1568
 ccsc_top-base,exceptions,8
-ccsc_top-base,hold_slack_ns,0.003393
+ccsc_top-base,hold_slack_ns,0.008579
 ccsc_top-base,max_delays_ns,1.111
 ccsc_top-base,period_ns,1.111
-ccsc_top-base,power_mw,164.323
-ccsc_top-base,setup_slack_ns,0.080283
+ccsc_top-base,power_mw,164.501
+ccsc_top-base,setup_slack_ns,0.031451
 ccsc_top-base,synth_cells,18333
 ccsc_top-base,timed_endpoints,37200
-ccsc_top-base,wire_length_um,727905
+ccsc_top-base,wire_length_um,719619
 ccsc_top-final,bench_dispatches_per_kcycle,1000
 ccsc_top-final,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_top-final,bench_events_per_kcycle,1000
 ccsc_top-final,bench_hit_latency_cycles,10
-ccsc_top-final,cell_area_um2,5171.16
+ccsc_top-final,cell_area_um2,5056.96
 ccsc_top-final,core_area_um2,84489.4
 ccsc_top-final,die_area_um2,84489.4
 ccsc_top-final,excepted_endpoints,1568
 ccsc_top-final,exceptions,8
-ccsc_top-final,hold_slack_ns,0.007758
+ccsc_top-final,hold_slack_ns,0.009433
 ccsc_top-final,max_delays_ns,1.111
 ccsc_top-final,period_ns,1.111
-ccsc_top-final,power_mw,168.991
-ccsc_top-final,setup_slack_ns,0.139663
-ccsc_top-final,synth_cells,18556
-ccsc_top-final,timed_endpoints,37372
-ccsc_top-final,wire_length_um,737857
+ccsc_top-final,power_mw,168.78
+ccsc_top-final,setup_slack_ns,0.121857
+ccsc_top-final,synth_cells,18333
+ccsc_top-final,timed_endpoints,37200
+ccsc_top-final,wire_length_um,741131
