@@ -220,7 +220,10 @@ extraction, and the flat timing check at the fast corner on it with run
 010's partition runs passed: hold +7.7 ps (top), +9.7 ps inside the
 banks, +25.8 ps across partition edges; setup +342.4 ps. The flow's ECO
 stage ended at +0.080 / +0.008 ns with no router marker and 1 gcell edge
-of overflow at global route. The final top laid out again with both changes (``build/dev7``) gave,
+of overflow at global route. The hand-off's timing model of the top is
+written in the flow's mode: written from that layout at the fast corner
+with the constraints of f5811fc and of 67a01f9, the two Liberty files were
+the same byte for byte, so the margin does not reach the model. The final top laid out again with both changes (``build/dev7``) gave,
 in the same way, flat hold +5.6 ps and setup +345.4 ps at the fast corner
 (PASS), ECO +0.079 / +0.006 ns, no router marker, and 34 gcell edges of
 overflow at the end of global route (47 in run 010).

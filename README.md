@@ -120,10 +120,6 @@ Open:
 - So the present commit is not the signed-off one: `make signoff` with
   `SIGNOFF_RUN_MODE=--release` at one commit, for release 1.0, is the next
   run (about 5 hours). `signoff run --release` has not been run.
-- The top's timing models in the hand-off are written in the layout
-  flow's mode, which since f5811fc holds the 15 ps input hold margin;
-  whether `write_timing_model` folds input delays into its arcs was not
-  checked.
 - The integration notes (`doc/integration.rst`) give the figures of run
   009 (7878db2) where they were measured; run 010's figures of the same
   checks are in its record.
@@ -143,7 +139,9 @@ Known weaknesses:
   chain trace itself, so it does not show the balance check alone.
 - The hand-off views hold one SPEF per level (the kit's extraction rules
   have one model), the top's timing models leave out -to and -through
-  exceptions and are written in the layout flow's mode, and a GDS streamed
+  exceptions and are written in the layout flow's mode (the fast-corner
+  model of the development base top written with and without the 15 ps
+  input hold margin of f5811fc came out byte for byte the same), and a GDS streamed
   again differs from the signed-off one in its date stamp
   (`flow/README.rst`, Hand-off).
 - CI took 27.5 minutes on a free machine of 15 cores at 8d2fd36, above
