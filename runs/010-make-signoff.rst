@@ -242,3 +242,17 @@ rows still lie half outside the die's edge, as the kit's rails are drawn
 on the row boundary; cutting them would halve their width. On the base top
 laid out again (``build/dev5``), no pin shape lies past the outline, and
 the ECO stage ended at +0.045 / +0.010 ns with no router marker.
+
+CI
+==
+
+CI at f5811fc, from a fresh clone with an empty ``HOME`` on the free
+machine (15 cores, budget 15), with each step counted for the cores it
+used on average in the CI run at 8d2fd36 (commit 1ef182e): all 19 steps
+passed in 832 s, and ``.ci/run`` with its installation took 839 s. The
+five benches with coverage and mutants started at once and took 792 s
+(base top, 3,199 s of processor time), 825 and 832 s (banks), 727 s
+(scheduler) and 214 s (final top); synthesis, placement, equivalence, the
+early runs and the reset check ran beside them and ended by 604 s. At
+8d2fd36 the same steps had taken 1,650 s, since the benches could not all
+start at once.

@@ -144,11 +144,9 @@ Known weaknesses:
   input hold margin of f5811fc came out byte for byte the same), and a GDS streamed
   again differs from the signed-off one in its date stamp
   (`flow/README.rst`, Hand-off).
-- CI took 27.5 minutes on a free machine of 15 cores at 8d2fd36, above
-  the aim of 20: its bench steps with coverage and mutants held 4 to 8
-  threads each for 11 to 14 minutes and did not all fit at once. Since
-  1ef182e each step is counted for the cores it used on average, so that
-  all five start at once; that CI has not been timed yet.
+- CI's time rests on each step's measured share of the cores: on a machine
+  with fewer than 15 cores the five benches no longer start at once, and on
+  one shared with other work its 14 minutes (f5811fc) will not hold.
 - The M1 and M2 rails of the edge rows lie on the die's edge, half their
   width (9 nm) outside it, and the M5 straps' via landings at the south
   and north edges reach 23 nm past it, as pdngen draws them; only pins
@@ -175,12 +173,13 @@ equivalence rule, `signoff run --early` on every level, and a four-state reset
 check. It first checks that the tools are installed (`tools/check_tools.sh`),
 then runs independent steps side by side within the machine's cores and
 memory. `.ci/run` installs what it uses and calls it. It ends with a line that
-counts the passed and failed steps and the wall time. Measured at 8d2fd36 from a fresh clone with an empty `HOME` on a free
-machine of 15 cores and 48 GB: 19 steps passed in 1,650 s (27.5 min), against
-the aim of 20 minutes; the longest steps are the benches with coverage
-and mutants of the base top (773 s), the bank (823 and 834 s) and the
-scheduler (692 s), and the last two banks' and the scheduler's could start
-only once the first ones left cores free.
+counts the passed and failed steps and the wall time. Measured at f5811fc
+from a fresh clone with an empty `HOME` on a free machine of 15 cores and
+48 GB: 19 steps passed in 832 s (`.ci/run` whole, installation included,
+839 s: 14 minutes), within the aim of 20 minutes. The five benches with
+coverage and mutants start at once and set the time: the base top 792 s,
+the banks 825 and 832 s, the scheduler 727 s; each step is counted for the
+cores it used on average, at its pinned thread count (`tests/ci_steps.sh`).
 
 `make signoff` is the closure: from a clean checkout it lays out every level
 of both revisions to GDS (ECOs included), runs `signoff run` whole with
