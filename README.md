@@ -20,7 +20,7 @@ commit 67a01f9 (run 010, `runs/010-make-signoff.rst`). All five whole
 sign-off runs ended in SIGNOFF PASS: the bank in both revisions and the
 scheduler (27 checks each), and the base and final tops (28 checks each,
 the levels check included). Of the project's own checks and their fault
-tests, 41 of 42 passed; the flat timing of the base revision missed hold
+tests, 39 of 40 passed; the flat timing of the base revision missed hold
 by 0.3 ps at the fast corner on one input port path (`ret_data[159]`),
 since the whole block's mean clock arrival, from which the port budgets
 count, lies 8.9 ps earlier than the top's own (47 items: 46 PASS, 1 FAIL,
