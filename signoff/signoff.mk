@@ -53,13 +53,21 @@ SIGNOFF_TOP_JOBS      ?= 8
 SIGNOFF_CHECK_THREADS ?= 4
 SIGNOFF_CHECKS_ONLY   ?=
 SIGNOFF_RUN_MODE      ?= --record
+SIGNOFF_PART_RUN_MODE ?= $(SIGNOFF_RUN_MODE)
+SIGNOFF_TOP_RUN_MODE  ?= $(SIGNOFF_RUN_MODE)
 
 # SIGNOFF_RUN_MODE
 #               flag of each whole run: --record writes the run's main
 #               figures to runs/signoff.csv; --release runs the release
 #               bars instead, and its record check compares the figures
 #               with the committed runs/signoff.csv (make signoff
-#               SIGNOFF_RUN_MODE=--release at a release commit)
+#               SIGNOFF_RUN_MODE=--release at a release commit). Both
+#               flags may be given together: the release bars apply, and
+#               the figures are written instead of compared
+# SIGNOFF_PART_RUN_MODE, SIGNOFF_TOP_RUN_MODE
+#               the same flag for the partitions' runs and for the tops'
+#               runs apart, e.g. the tops recorded anew after a change to
+#               the top alone while the partitions' figures are compared
 # SIGNOFF_DIR   whole-run folders (--out), one per configuration; the top's
 #               levels check finds the partitions' runs under build/signoff
 # SIGNOFF_OUT   folder of the logs, the checks' outputs and the summary
@@ -219,31 +227,31 @@ signoff-run-ccsc_bank-base: | signoff-layout-partitions
 	@$(signoff_item) run-ccsc_bank-base signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_bank-base/report.json -- \
 	  signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=base \
-	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-base
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_PART_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-base
 
 signoff-run-ccsc_bank-final: | signoff-run-ccsc_bank-base
 	@$(signoff_item) run-ccsc_bank-final signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_bank-final/report.json -- \
 	  signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=final \
-	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-final
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_PART_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-final
 
 signoff-run-ccsc_sched: | signoff-run-ccsc_bank-final
 	@$(signoff_item) run-ccsc_sched signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_sched/report.json -- \
 	  signoff run signoff/ccsc_sched.toml -D build=$(BUILD) \
-	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_sched
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_PART_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_sched
 
 signoff-run-ccsc_top-base: | signoff-run-ccsc_sched signoff-layout-tops
 	@$(signoff_item) run-ccsc_top-base signoff --after layout-tops \
 	  --report $(SIGNOFF_DIR)/ccsc_top-base/report.json -- \
 	  signoff run signoff/ccsc_top.toml -D build=$(BUILD) -D rev=base \
-	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-base
+	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-base
 
 signoff-run-ccsc_top-final: | signoff-run-ccsc_top-base
 	@$(signoff_item) run-ccsc_top-final signoff --after layout-tops \
 	  --report $(SIGNOFF_DIR)/ccsc_top-final/report.json -- \
 	  signoff run signoff/ccsc_top.toml -D build=$(BUILD) -D rev=final \
-	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-final
+	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-final
 
 # ----------------------------------------------------------------------------
 # 3. Own checks on the hand-off of each revision
