@@ -61,13 +61,15 @@ SIGNOFF_TOP_RUN_MODE  ?= $(SIGNOFF_RUN_MODE)
 #               figures to runs/signoff.csv; --release runs the release
 #               bars instead, and its record check compares the figures
 #               with the committed runs/signoff.csv (make signoff
-#               SIGNOFF_RUN_MODE=--release at a release commit). Both
-#               flags may be given together: the release bars apply, and
-#               the figures are written instead of compared
+#               SIGNOFF_RUN_MODE=--release at a release commit).
+#               sign-off refuses the two flags together (SIGNOFF ERROR: a
+#               release compares with the record, which is written in a
+#               run of its own)
 # SIGNOFF_PART_RUN_MODE, SIGNOFF_TOP_RUN_MODE
 #               the same flag for the partitions' runs and for the tops'
-#               runs apart, e.g. the tops recorded anew after a change to
-#               the top alone while the partitions' figures are compared
+#               runs apart, e.g. the tops recorded anew (--record) after a
+#               change to the top alone, without running the partitions'
+#               runs in record mode
 # SIGNOFF_DIR   whole-run folders (--out), one per configuration; the top's
 #               levels check finds the partitions' runs under build/signoff
 # SIGNOFF_OUT   folder of the logs, the checks' outputs and the summary
