@@ -54,8 +54,15 @@ Records
   revision's flat timing hold miss and its cause, the hand-off, and the two
   changes after it tried on development layouts. ``excerpts/010-*`` holds
   its runs' check lines and both revisions' flat timing.
+* ``011-release.rst``: release 1.0, ``make signoff`` with the release
+  bars from a clean checkout at 1646457, the first start that sign-off
+  refused for the tops, each item's verdict, the whole runs with their
+  record checks, the own checks, and ``make handoff`` from its layouts.
+  ``excerpts/011-*`` holds its runs' check lines and both revisions' flat
+  timing.
 
-Pictures of the placed levels, the routed levels (run 010) and the band's
+Pictures of the placed levels, the routed levels (run 011; the partitions'
+are the same as run 010's) and the band's
 congestion are under ``pictures/``. ``signoff.csv`` holds the figures that
-sign-off recorded in run 010, against which its ``record`` check compares
-later runs.
+sign-off recorded in run 010, against which the release runs of run 011
+compared their figures.

@@ -47,3 +47,8 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 010,ccsc_top,final,67a01f9,sign-off,+0.122,0.000,+0.009,47 edges,0,5057,make signoff: SIGNOFF PASS (28 checks); flat timing +110.6/+3.4 ps PASS
 010,ccsc_top,base,f5811fc,ECO stage,+0.080,0.000,+0.008,1 edge,0,,development layout with the input hold margin and supply pins cut to the die: flat timing at the fast corner hold +7.7 ps PASS
 010,ccsc_top,final,f5811fc,ECO stage,+0.079,0.000,+0.006,34 edges,0,,development layout with the input hold margin and supply pins cut to the die: flat timing at the fast corner hold +5.6 ps PASS
+011,ccsc_bank,base,1646457,sign-off,+0.014,0.000,+0.002,,0,4088,make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+011,ccsc_bank,final,1646457,sign-off,+0.017,0.000,+0.004,,0,4365,make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+011,ccsc_sched,both,1646457,sign-off,+0.039,0.000,+0.007,,0,2522,make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+011,ccsc_top,base,1646457,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +43.6/+8.7 ps PASS
+011,ccsc_top,final,1646457,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +109.2/+8.3 ps PASS
