@@ -13,21 +13,23 @@ These notes give the chip team what it needs to place, supply, clock, reset,
 time and test ``ccsc_top``. The ports and their protocols are specified in the
 interface document, and the floorplan and clock structure in the
 specification. Every figure below that was measured names its run: the
-measured figures come from the make signoff run at commit 7878db2, which
+measured figures come from the make signoff run at commit 1646457, which
 rebuilt every level of both revisions from a clean checkout and ran the
 whole sign-off of each, and from the project's own checks on that run's
 layouts and sign-off output. Figures that are settings of the flow name the
 script that sets them.
 
-That run does not sign the block off. The bank of each revision passed
-(SIGNOFF PASS). The scheduler failed one electrical item: its input
-``rel_valid`` meets logic with no buffer between. The base top failed the
-routing check, with 20 end-of-line keep-out markers on M6 at the scheduler's
-pins, and the levels check, which needs the scheduler's pass. The final
-top's run was stopped before its verdict, after its bench, coverage,
-mutants, equivalence, timing, LVS and IR drop checks had passed; its levels
-check could not have passed. The figures below are those of the layouts of
-that run.
+That run signs the block off at every level of both revisions. Each of its
+five whole sign-off runs, made with sign-off's release bars, ended in SIGNOFF
+PASS: the bank of each revision and the scheduler with 28 checks passed
+each, and the base and final tops with 29 each, the levels check included;
+the checks that had nothing to judge (lock, frozen, antenna, rebuilt,
+faults, and levels at the partitions) were not applicable. Every other item
+of the run passed as well, the layouts and the project's own checks with the
+fault test of each (47 items in all), among them the flat timing of both
+revisions: setup +43.6 ps (base) and +109.2 ps (final) at the slow corner,
+hold +8.7 ps and +8.3 ps at the fast corner. The figures below are those of
+the layouts of that run.
 
 Block
 =====
@@ -52,7 +54,7 @@ Every signal pin lies on the west, east or south edge, and the north edge has
 none. The pins were placed by ``flow/ccsc_top/pins.tcl`` in the base revision,
 and the final revision reads the base's placement unchanged. The positions
 below are the pins' centres along their edge, read from the outline and pin
-file of the base top of the make signoff run at commit 7878db2; the final
+file of the base top of the make signoff run at commit 1646457; the final
 top's file is the same.
 
 .. list-table::
@@ -120,11 +122,11 @@ The pin file of the block is ``pins/ccsc_top.pins.def`` in each revision's
 hand-off (see `Hand-off Views`_). It holds the die area and every pin with
 its direction, use, layer, shape and place, as the routed layout has them,
 and nothing else. The two revisions' files are compared by ``make
-handoff-compare`` and must be the same. The files written by the hand-off's
-pin file writer (``flow/stages/handoff_pins.py``) from the two routed tops of
-the make signoff run at commit 7878db2 hold 1,290 pins each (1,288 signal
-pins, ``VDD`` and ``VSS``), and ``scripts/compare_pins.py`` found them, and
-the two revisions' bank pin files, the same.
+handoff-compare`` and must be the same. The files that ``make handoff``
+wrote from the two routed tops of the make signoff run at commit 1646457
+hold 1,290 pins each (1,288 signal pins, ``VDD`` and ``VSS``), and its
+comparison found them, the two revisions' bank pin files (1,010 pins each)
+and the bank abstracts the same.
 
 Clocks
 ======
@@ -170,7 +172,7 @@ south-west of the block.
 
 The insertion delay of each clock was measured by
 ``scripts/clock_insertion.tcl`` on the sign-off output of the make signoff
-run at commit 7878db2 (the base top's, bank's and scheduler's run
+run at commit 1646457 (the base top's, bank's and scheduler's run
 folders, and the final's likewise). The script links the routed netlist of
 the top with those of the partitions flat, reads each level's parasitics as
 sign-off extracted them (the kit has one extraction model, so the SS and FF
@@ -207,101 +209,103 @@ The base revision's figures are given below (ps).
    * - ``clk``
      - top
      - 7,245
-     - 390.1
-     - 400.3
-     - 411.8
-     - 21.7
-     - 225.6
-     - 234.6
-     - 241.4
-     - 15.8
+     - 410.3
+     - 420.1
+     - 431.5
+     - 21.2
+     - 240.5
+     - 247.7
+     - 255.6
+     - 15.1
    * - ``clk``
      - ``u_bank0``
      - 6,677
-     - 376.6
-     - 396.2
-     - 410.2
+     - 373.3
+     - 393.0
+     - 407.0
      - 33.6
-     - 219.8
-     - 231.3
-     - 238.7
+     - 217.7
+     - 229.3
+     - 236.6
      - 18.9
    * - ``clk``
      - ``u_bank1``
      - 6,677
-     - 370.1
-     - 389.7
-     - 403.7
+     - 395.4
+     - 415.0
+     - 429.1
      - 33.6
-     - 220.0
-     - 231.6
-     - 238.9
+     - 233.9
+     - 245.4
+     - 252.8
      - 18.9
    * - ``clk``
      - ``u_bank2``
      - 6,677
-     - 363.6
-     - 383.2
-     - 397.3
+     - 387.7
+     - 407.3
+     - 421.3
      - 33.6
-     - 213.2
-     - 224.7
-     - 232.1
+     - 226.4
+     - 238.0
+     - 245.3
      - 18.9
    * - ``clk``
      - ``u_bank3``
      - 6,677
-     - 370.8
-     - 390.4
-     - 404.5
+     - 395.9
+     - 415.5
+     - 429.6
      - 33.6
-     - 221.0
-     - 232.5
-     - 239.8
+     - 234.5
+     - 246.0
+     - 253.4
      - 18.9
    * - ``clk``
      - ``u_sched``
      - 3,230
-     - 365.7
-     - 374.8
-     - 382.2
-     - 16.5
-     - 216.8
-     - 223.9
-     - 230.9
-     - 14.1
+     - 387.0
+     - 395.9
+     - 402.4
+     - 15.4
+     - 227.5
+     - 234.5
+     - 240.6
+     - 13.0
    * - ``clk``
      - all
      - 37,183
-     - 363.6
-     - 390.6
-     - 411.8
-     - 48.2
-     - 213.2
-     - 230.4
-     - 241.4
-     - 28.2
+     - 373.3
+     - 409.1
+     - 431.5
+     - 58.2
+     - 217.7
+     - 240.8
+     - 255.6
+     - 37.9
    * - ``aclk``
      - top
      - 806
-     - 180.1
-     - 182.6
-     - 184.1
-     - 4.0
-     - 102.3
-     - 104.7
-     - 109.1
-     - 6.8
+     - 182.9
+     - 186.5
+     - 188.5
+     - 5.6
+     - 102.2
+     - 106.0
+     - 110.3
+     - 8.1
 
 In the base revision the clock reaches the partitions' clock pins (the
-first cell inside each) at 204.9 ps (``u_bank2``) to 244.3 ps (``u_sched``)
-at the slow corner and 124.1 to 147.7 ps at the fast corner, and the macro
-clock pins at 363.6 to 378.8 ps (slow) and 216.7 to 226.8 ps (fast).
+first cell inside each) at 214.6 ps (``u_bank0``) to 264.8 ps (``u_sched``)
+at the slow corner and 128.7 to 157.9 ps at the fast corner, and the macro
+clock pins at 373.3 to 398.1 ps (slow) and 221.3 to 240.4 ps (fast).
 
-The final revision's figures are given below (ps). Each revision's top was
-placed and its tree built on its own, so the two differ; the final's top
-registers sit about 42 ps later at the slow corner, at a lower skew in each
-bank.
+The final revision's figures are given below (ps). Each revision's top and
+bank were placed and their trees built on their own, so the two differ; the
+final's top registers sit about 3 ps later than the base's at the slow corner
+and 1 ps later at the fast corner, and the skew within each bank is lower at
+the slow corner (21.0 against 33.6 ps) and 0.8 ps higher at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -321,106 +325,108 @@ bank.
    * - ``clk``
      - top
      - 7,245
-     - 430.0
-     - 442.5
-     - 450.9
-     - 20.9
-     - 256.8
-     - 267.7
-     - 279.2
-     - 22.4
+     - 413.1
+     - 423.3
+     - 434.1
+     - 21.0
+     - 239.7
+     - 248.9
+     - 257.7
+     - 18.0
    * - ``clk``
      - ``u_bank0``
      - 7,134
-     - 417.5
-     - 428.1
-     - 438.5
+     - 395.7
+     - 406.3
+     - 416.7
      - 21.0
-     - 238.5
-     - 248.7
-     - 258.2
+     - 225.9
+     - 236.1
+     - 245.5
      - 19.7
    * - ``clk``
      - ``u_bank1``
      - 7,134
-     - 411.3
-     - 421.8
-     - 432.3
+     - 385.6
+     - 396.2
+     - 406.6
      - 21.0
-     - 238.3
-     - 248.5
-     - 258.0
+     - 223.1
+     - 233.3
+     - 242.8
      - 19.7
    * - ``clk``
      - ``u_bank2``
      - 7,134
-     - 404.3
-     - 414.9
-     - 425.3
+     - 409.9
+     - 420.5
+     - 430.9
      - 21.0
-     - 231.7
-     - 241.9
-     - 251.4
+     - 235.1
+     - 245.3
+     - 254.8
      - 19.7
    * - ``clk``
      - ``u_bank3``
      - 7,134
-     - 412.0
-     - 422.6
-     - 433.0
+     - 387.2
+     - 397.8
+     - 408.2
      - 21.0
-     - 239.1
-     - 249.3
-     - 258.8
+     - 224.7
+     - 234.9
+     - 244.4
      - 19.7
    * - ``clk``
      - ``u_sched``
      - 3,230
-     - 412.0
-     - 421.1
-     - 428.5
-     - 16.5
-     - 242.6
-     - 249.6
-     - 256.6
-     - 14.1
+     - 391.1
+     - 400.0
+     - 406.5
+     - 15.4
+     - 231.0
+     - 238.0
+     - 244.1
+     - 13.0
    * - ``clk``
      - all
      - 39,011
-     - 404.3
-     - 425.6
-     - 450.9
-     - 46.6
-     - 231.7
-     - 251.2
-     - 279.2
-     - 47.5
+     - 385.6
+     - 408.1
+     - 434.1
+     - 48.5
+     - 223.1
+     - 239.6
+     - 257.7
+     - 34.6
    * - ``aclk``
      - top
      - 806
-     - 196.4
-     - 202.3
-     - 205.1
-     - 8.7
-     - 112.4
-     - 116.4
-     - 119.7
-     - 7.3
+     - 190.7
+     - 192.4
+     - 194.2
+     - 3.5
+     - 109.4
+     - 111.3
+     - 115.9
+     - 6.5
 
-In the final revision the clock reaches the partitions' clock pins at 227.2
-ps (``u_bank2``) to 290.6 ps (``u_sched``) at the slow corner and 136.9 to
-173.4 ps at the fast corner, and the macro clock pins at 407.2 to 425.9 ps
-(slow) and 240.6 to 251.8 ps (fast).
+In the final revision the clock reaches the partitions' clock pins at 208.2
+ps (``u_bank1``) to 268.8 ps (``u_sched``) at the slow corner and 128.2 to
+161.4 ps at the fast corner, and the macro clock pins at 388.5 to 418.3 ps
+(slow) and 232.0 to 247.8 ps (fast).
 
 The script's fault test, ``tests/faults/clock_insertion_fault.py``, copies
 the top's sign-off netlist with the clock pin of one register left open or
 tied low, runs the script on the copy at the slow corner, and passes only
 when the script exits 1 and names that clock pin alone. On the base
-revision of the make signoff run at commit 7878db2, on which the
+revision of the make signoff run at commit 1646457, on which the
 unedited design passes at both corners, it was run twice: with the clock pin
-of ``fill_stage_data[0]`` (the first scan flop of the netlist) left open,
-and with that of ``u_disp.disp_data[0]`` tied low. In both the script
-exited 1 with one clock pin without a clock, the one that was cut.
+of ``fill_stage_data[0]`` (the first scan flop of the netlist) left open, as
+the run's own item, and, run once more outside ``make signoff`` on the same
+sign-off output, with that of ``u_disp.disp_data[0]`` tied low. In
+both the script exited 1 with one clock pin without a clock, the one that
+was cut.
 
 Reset
 =====
@@ -436,7 +442,7 @@ the wire from the ``rst_n`` pin to the synchronisers to one ``clk`` period
 Minimum Low Time
 ----------------
 
-``rst_n`` must stay low for at least two cycles of ``aclk`` (3.4 ns) with
+``rst_n`` must stay low for at least two cycles of ``aclk`` (3.33 ns) with
 both clocks running, so that the synchroniser of each domain samples it low
 at one clean edge. A shorter pulse may be sampled by the ``aclk``
 synchroniser alone, which resets the clock crossing but not the ``clk``
@@ -570,12 +576,12 @@ delays of 0.
 ``scan_en`` is held constant in each mode of sign-off, so no budget applies to
 it (see `Scan`_). ``rst_n`` is covered in `Reset`_.
 
-In the base top's sign-off of the make signoff run at commit 7878db2,
+In the base top's sign-off of the make signoff run at commit 1646457,
 the mean clock arrival that the budgets count from (midway between early and
-late, over the top's own registers) was 371.1 ps for ``clk`` and 166.4 ps for
-``aclk`` at the slow corner, 273.9 and 121.7 ps at the typical corner, and
-219.0 and 96.5 ps at the fast corner. Its clock check found the port
-registers within 11.6 ps of that mean on ``clk`` and within 5.0 ps on
+late, over the top's own registers) was 390.1 ps for ``clk`` and 170.2 ps for
+``aclk`` at the slow corner, 288.8 and 123.9 ps at the typical corner, and
+231.4 and 97.8 ps at the fast corner. Its clock check found the port
+registers within 7.9 ps of that mean on ``clk`` and within 4.9 ps on
 ``aclk``, against bounds of 55.6 ps and 83.3 ps.
 
 Registers behind Each Port
@@ -586,7 +592,7 @@ clock. Every output except the AXI4 constants above is driven by a register.
 The registers that each port group reaches through logic alone (inputs), or
 that reach it (outputs), are listed below with their count and their mean
 late clock arrival, measured by ``scripts/clock_insertion.tcl`` on both
-revisions of the make signoff run at commit 7878db2; the counts are the
+revisions of the make signoff run at commit 1646457; the counts are the
 same in both. All of them are the top's own registers, in the modules named;
 no port reaches a partition's register without one of the top's in between.
 
@@ -607,69 +613,69 @@ no port reaches a partition's register without one of the top's in between.
        (``u_ingress``)
      - 101
      - clk
-     - 397.7
-     - 232.9
-     - 440.1
-     - 269.7
+     - 415.4
+     - 244.2
+     - 416.4
+     - 245.3
    * - ``evt_ready``
      - Ready register (``u_ingress``)
      - 1
      - clk
-     - 394.4
-     - 235.4
-     - 440.3
-     - 275.9
+     - 417.9
+     - 248.0
+     - 418.1
+     - 249.9
    * - ``ret_*`` in
      - The 4 return buffer slots (E14) and the return path behind them, in
        the west region (``u_ret``)
      - 1,096
      - clk
-     - 400.4
-     - 233.1
-     - 445.6
-     - 269.3
+     - 423.3
+     - 244.9
+     - 422.5
+     - 248.3
    * - ``ret_credit``
      - Credit register (``u_ret``)
      - 1
      - clk
-     - 398.2
-     - 236.3
-     - 444.5
-     - 275.9
+     - 424.5
+     - 249.2
+     - 420.6
+     - 249.9
    * - ``disp_*``
      - ``disp_`` register of the dispatch mux, in the east region
        (``u_disp``)
      - 389
      - clk
-     - 392.3
-     - 236.1
-     - 433.1
-     - 265.6
+     - 417.3
+     - 252.9
+     - 420.2
+     - 255.1
    * - ``rate_*``
      - ``rate_`` register of the rate unit, in the east region (``u_rate``)
      - 65
      - clk
-     - 392.0
-     - 235.4
-     - 433.4
-     - 266.1
+     - 418.3
+     - 253.4
+     - 420.0
+     - 254.9
    * - ``m_axi_*`` in
      - ``aclk`` registers of the AXI4 manager that the inputs reach: FIFO
        writes and handshake state (``u_axi``)
      - 571
      - aclk
-     - 182.7
-     - 104.6
-     - 202.0
-     - 115.9
+     - 186.5
+     - 105.6
+     - 192.2
+     - 111.0
    * - ``m_axi_*`` out
      - AXI4 output registers (``u_axi``)
      - 210
      - aclk
-     - 182.5
-     - 104.4
-     - 203.2
-     - 117.4
+     - 186.6
+     - 106.5
+     - 192.8
+     - 111.5
 
 The sign-off clock check holds the port registers near the mean arrival that
 the budgets count from.
@@ -696,7 +702,7 @@ and routing obstructions on M1 to M4 over the whole square, so that the
 square holds no cells, no rows and no tap cells, no supply rails, and no
 signal or supply metal or vias on M1 to M4. The block keeps M5 to M7 over
 the square. In the routed base and final tops of the make signoff run at
-commit 7878db2, the square holds the block's M5, M6 and M7 supply straps
+commit 1646457, the square holds the block's M5, M6 and M7 supply straps
 (5, 4 and 2 of each net) with their V5 and V6 vias, and no instance and no
 signal wire on any layer; the router may still take M5 to M7 there for the
 block's own signal wires in a later layout.
@@ -722,11 +728,11 @@ The abstract of the block (``lef/ccsc_top.lef``) states this as follows.
      - Open: the block has no metal there
 
 Comment lines at the head of the abstract's ``OBS`` section state these
-shares. The figures above are from the abstracts that the hand-off's two
-steps (``flow/stages/views.tcl``, then ``flow/stages/handoff_views.tcl``
-with the view ``keepout``) wrote from the routed base and final tops of the
-make signoff run at commit 7878db2; both revisions give the same
-shares.
+shares. The figures above are from the abstracts ``lef/ccsc_top.lef`` that
+``make handoff`` wrote (``flow/stages/views.tcl``, then
+``flow/stages/handoff_views.tcl`` with the view ``keepout``) from the
+routed base and final tops of the make signoff run at commit 1646457; both
+revisions give the same shares.
 
 The chip places the monitor in the square, where the block has no metal below
 M5. The chip may route over the whole block, the square included, on M8 and
@@ -745,7 +751,7 @@ M7 straps, which run north to south over the whole height of the die, the
 monitor keep-out included. They are set by the top's grid in
 ``flow/ccsc_top/floorplan.tcl``. They are listed below; the figures of the
 routed layout are from the pin file of the base top of the make signoff run
-at commit 7878db2, and the final's are the same.
+at commit 1646457, and the final's are the same.
 
 .. list-table::
    :header-rows: 1
@@ -771,7 +777,7 @@ at commit 7878db2, and the final's are the same.
    * - Further M7 pin shapes
      - One shorter pair in the channel between the two south banks,
        ``VDD`` at x 212.48 to 213.024 and ``VSS`` at x 214.656 to 215.2,
-       from 9 nm below the south edge to y 95.604
+       from the south edge to y 95.604
 
 Below M7 the top's own rows have M1 and M2 rails, M5 straps (0.12 um, a
 pair every 5.4 um) and M6 straps (0.288 um, a pair every 5.4 um), and the M7
@@ -793,7 +799,7 @@ judged (design review DR-11). The chip budgets its own drop, from its supply
 to the block's M7 pins, apart from these 3%.
 
 The summed drop of each revision was computed by ``scripts/ir_sum.py`` on the
-sign-off output of the make signoff run at commit 7878db2: the top's drop
+sign-off output of the make signoff run at commit 1646457: the top's drop
 at each partition's supply pins plus that partition's own worst drop, with
 1.0 mW per 64x28 macro, 4.5 mW per 256x128 macro and 2.0 mW per 64x64 macro,
 against a supply of 0.700 V (3% is 21.0 mV). The worst partition of each
@@ -826,26 +832,25 @@ rail is given below.
      - 2.48%
    * - final
      - VDD
-     - not measured
-     -
-     -
-     -
-     -
+     - ``u_bank1``
+     - 3.27
+     - 11.31
+     - 14.58
+     - 2.08%
    * - final
      - VSS
-     - not measured
-     -
-     -
-     -
-     -
+     - ``u_bank1``
+     - 6.80
+     - 10.75
+     - 17.55
+     - 2.51%
 
-In the base revision every partition's sum is within 3% on both rails; the
+In both revisions every partition's sum is within 3% on both rails; the
 top's own worst drop, from its M7 pins, is 0.45% on ``VDD`` and 0.94% on
-``VSS``, both at ``u_bank1``, within its 1% share. The base top's total
-power in sign-off's power check, at the typical corner with the activity of
-the ``workload`` run, is 164.3 mW. The final revision's sums were not
-measured: ``scripts/ir_sum.py`` reads the supply from the top's sign-off
-report, which the stopped run did not write.
+``VSS`` in the base and 0.47% and 0.97% in the final, all at ``u_bank1``,
+within its 1% share. The base top's total power in sign-off's power check,
+at the typical corner with the activity of the ``workload`` run, is
+164.5 mW, and the final top's 168.8 mW.
 
 Scan
 ====
@@ -910,7 +915,7 @@ whether ``scan_out`` gives the bits as shifted in (true) or inverted.
 
 The lengths were traced
 by ``scripts/scan_flush.py`` in the routed netlists of the make signoff run
-at commit 7878db2, which then shifted a random pattern through every
+at commit 1646457, which then shifted a random pattern through every
 chain of the whole block in a gate-level simulation, with both clocks at
 the shift period: 3,592 shift cycles in the base and 3,820 in the final, and
 no bit wrong on any chain in either revision. The kit's
@@ -923,10 +928,11 @@ Shift
 Shift runs at 100 MHz: both clocks at 10 ns with ``scan_en`` high. The
 block's shift timing is checked in sign-off's mode ``shift``, with a budget
 of 3.0 ns on every scan input and output as on every other port; in the base
-top's run at commit 7878db2 the slack check passed in both modes (shift
-setup +487 ps, hold +3 ps at the worst corner). A load or unload
-takes as many cycles as the longest chain, a bank chain: 3,336 cycles in the
-base revision and 3,564 in the final, 33.4 and 35.6 us at 100 MHz. No chain
+top's sign-off of the make signoff run at commit 1646457 the slack check
+passed in both modes (shift setup +523 ps, hold +9 ps at the worst corner).
+A load or unload takes as many cycles as the longest chain, a bank chain:
+3,336 cycles in the base revision and 3,564 in the final, 33.4 and 35.6 us at
+100 MHz. No chain
 of the top's own registers is longer than the longest partition chain, which
 ``scripts/scan_flush.py`` checks. The procedure is the following.
 
@@ -958,8 +964,9 @@ differ in one unit of the bank, ``ccsc_bank_rtt``: the base dispatches the
 newest raw RTT sample, and the final computes the minimum and a smoothed
 gradient of the record's eight RTT samples (interface, Dispatch Content). The
 final's unit adds one pipeline stage, so its hit latency is 10 cycles against
-the base's 9 and its lock loop 14 cycles against 13, and it adds about 8% to
-each bank's cells in the same bank outline.
+the base's 9 and its lock loop 14 cycles against 13, and it adds 6.7% to
+each bank's synthesized cells (20,570 against 19,276 in the make signoff run
+at commit 1646457) in the same bank outline.
 
 What is common to both revisions:
 
@@ -969,7 +976,7 @@ What is common to both revisions:
   placement file that the base wrote (``build/base/<level>/pins.tcl``), and
   ``make handoff-compare`` fails on any difference between the two
   revisions' pin files of the top and the bank, or between the bank's
-  abstracts (in the make signoff run at commit 7878db2 the pin files
+  abstracts (in the make signoff run at commit 1646457 the pin files
   compared the same, see `Pin File`_);
 * the supply pins, the keep-out and what its abstract leaves open;
 * the scheduler, which is laid out once and held by both tops;
@@ -1050,10 +1057,12 @@ file that the run read differs from the one handed over. A GDS is the only
 exception: each stream carries its date, so a GDS streamed again differs and
 is listed, and the DEF that it was streamed from is compared instead.
 
-``make handoff`` was not run on the layouts of the make signoff run at
-commit 7878db2, whose verdicts would stop it. The abstracts and pin files
-quoted in these notes were written from that run's layouts by the
-hand-off's own steps, one by one, as stated where they are quoted.
+``make handoff`` ran once in the clean checkout of the make signoff run at
+commit 1646457, after that run, with an empty ``HOME``: it wrote 63 files
+for each revision and the two manifests, found every level's sign-off
+verdict PASS and the files that each run read the same as those handed
+over, and compared the two revisions' outlines and pins the same, in 74 s
+for both revisions.
 
 Pin Comparison
 --------------
@@ -1065,4 +1074,6 @@ in a pin's name, direction, use, layer, shape or place, and names each
 difference; it exits 0 when the files are the same, 1 on a difference and 2
 when it cannot run. ``tests/faults/pin_file_fault.py`` moves one pin in a
 copy of the final's pin file and passes only when the comparison exits 1
-naming that pin.
+naming that pin. On the views of the make signoff run at commit 1646457 it
+moved ``evt_valid`` by 2.16 um, and the comparison failed with that one
+difference.
