@@ -36,3 +36,7 @@ The documents are the following.
    * - `model.rst <model.rst>`_
      - Protocol models of the bank's misses, victims and write-backs, their
        results and the rules they decided
+   * - `release.rst <release.rst>`_
+     - Release 1.0: the sign-off verdicts of each revision, the hand-off
+       views and the command that makes them, what was run outside sign-off
+       and not run, and the known weaknesses

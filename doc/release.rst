@@ -1,0 +1,214 @@
+.. ============================================================================
+.. release.rst
+.. Release 1.0 of the enid-ccsc block: what is handed over for each revision,
+.. how it is rebuilt, the sign-off verdicts and the known weaknesses
+.. ============================================================================
+
+=====================
+Release 1.0
+=====================
+
+Release 1.0 is the design and flow of commit 1646457, with the records of
+its sign-off in the commits after it. At that commit ``make signoff`` ran once
+from a fresh clone with ``build/`` a link to an empty folder and an empty
+``HOME`` (run 011, ``runs/011-release.rst``), in release mode:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_RUN_MODE=--release
+
+Every whole sign-off run applied the release bars, under which an open item
+fails, and its record check compared the run's main figures with the
+committed record (``runs/signoff.csv``, written by run 010 at 67a01f9):
+each must lie within 2% of the recorded value, a slack within 2% of the
+period. Two changes to the top alone landed after run 010 (the hold margin
+at its clk inputs in the layout flow, and its supply pins cut back to the
+die's edge) and moved the tops' figures; the record check judged whether
+they stayed within those bounds. A first start at the same commit, which
+asked sign-off to write the tops' figures to the record in the release runs
+themselves, was refused by sign-off (a release compares with the record,
+which is written in a run of its own); ``runs/011-release.rst`` gives both.
+The commits after 1646457 change only ``runs/``, ``README.md``,
+``doc/`` and a comment in ``signoff/signoff.mk``.
+
+Both revisions are released from the one tree: ``base``, and ``final``, the
+delay-based variant whose banks compute the minimum and a smoothed gradient
+of each record's RTT samples. Their outline and pins are the same.
+
+Sign-off verdicts
+=================
+
+Every whole run ended in SIGNOFF PASS with the release bars, and every
+item of ``make signoff`` passed (47 of 47, 2 h 40 min). The figures are run
+011's (``runs/011-release.rst``, with excerpts of each run's check lines in
+``runs/excerpts/011-*``).
+
+===============  ========  =============  ======  ================  ===============
+Level            Revision  Verdict        Checks  Setup, slow (ns)  Hold, fast (ns)
+===============  ========  =============  ======  ================  ===============
+``ccsc_bank``    base      SIGNOFF PASS   28      +0.0144           +0.0019
+``ccsc_bank``    final     SIGNOFF PASS   28      +0.0174           +0.0040
+``ccsc_sched``   both      SIGNOFF PASS   28      +0.0388           +0.0067
+``ccsc_top``     base      SIGNOFF PASS   29      +0.0436           +0.0087
+``ccsc_top``     final     SIGNOFF PASS   29      +0.1092           +0.0083
+===============  ========  =============  ======  ================  ===============
+
+Checks counts the checks passed. Setup and hold are the worst slacks at
+those corners, over both modes. Each run's record check found its main figures within 2% of
+the committed record. The checks with nothing to judge were N/A in each
+run: lock (the clean clone holds no copy of the locked files; ``signoff
+lock`` in the working checkout passed), frozen, antenna (the kit has no
+antenna rules), rebuilt, faults, and at the partitions levels. The
+scheduler is laid out once and held by both tops.
+
+The project's own checks of each revision passed in the same run: flat
+timing across the hierarchy (base setup +43.6 ps, hold +8.7 ps; final
++109.2 and +8.3 ps), the summed static drop (worst 2.48% and 2.51%,
+against 3%), clock insertion (every register clocked), the scan flush of all
+14 chains with the balance check, the floorplan targets, the SLVT share and
+the reset check, each beside its fault test.
+
+Hand-off views
+==============
+
+The views of each revision are made from the ECO-stage databases of that
+run and its sign-off run folders, in the same checkout, with
+
+.. code-block:: sh
+
+   make handoff          # both revisions, then the outline and pin comparison
+   make handoff-base     # build/handoff/base/
+   make handoff-final    # build/handoff/final/
+
+``make handoff`` needs every level's sign-off verdict to be PASS, and stops
+when a layout or constraint file differs from the one that the sign-off run
+read. It writes, for each revision, into ``build/handoff/<rev>/``:
+
+=====================================  =========================================
+Files                                  Contents
+=====================================  =========================================
+``gds/ccsc_top.gds``                   The top with the partitions and the
+                                       macros merged in
+``gds/ccsc_bank.gds``,                 Each partition's own GDS
+``gds/ccsc_sched.gds``
+``lef/ccsc_top.lef``                   Abstract of the top, with obstructions on
+                                       M1 to M4 over the monitor keep-out
+``lef/ccsc_bank.lef``,                 The partitions' abstracts
+``lef/ccsc_sched.lef``
+``lib/<level>_<corner>.lib``           Timing models at the slow, typical and
+                                       fast corners, of the top and of each
+                                       partition
+``netlist/<level>.v``,                 Routed netlist of each level, without
+``netlist/<level>.phys.v``             and with the physical-only cells
+``spef/<level>.spef``                  Parasitics of each level (one extracted
+                                       set; see the weaknesses)
+``sdc/<level>.func.sdc``,              Constraints of the functional and the
+``sdc/<level>.shift.sdc``              scan shift mode, as the routed design is
+                                       timed
+``pins/<level>.pins.def``              Outline and pins: die area and every pin
+                                       with its layer, shape, place and
+                                       direction
+``signoff/<level>/``                   The sign-off run's ``report.json``, its
+                                       worst setup and hold paths at the slow
+                                       and fast corners in each mode, and the
+                                       checksums of the files it read
+``MANIFEST.tsv``                       Every file with its size and sha256
+=====================================  =========================================
+
+``make handoff`` ran in the same clean checkout after run 011, with an
+empty ``HOME``, in 74 s for both revisions: 63 files for each, every
+level's verdict PASS and the files that each run read the same as those
+handed over, and the outline and pin comparison the same in both revisions
+(top 1,290 pins, bank 1,010 pins and its abstract). The comparison's fault
+test, ``tests/faults/pin_file_fault.py``, moved ``evt_valid`` by 2.16 um in
+a copy of the final's pin file, and the comparison failed naming it.
+
+``doc/integration.rst`` tells the chip team how to place, power, clock,
+reset and scan the block; ``flow/README.rst`` (Hand-off) says how each view
+is written.
+
+What was signed off, run outside sign-off, and not run
+======================================================
+
+Signed off by ``signoff run`` with SIGNOFF PASS, at every level of both
+revisions: the design description against the sources; the bench against
+the reference model on the RTL, with its throughput, latency, coverage and
+mutants; the same bench on the synthesized and the routed netlist without
+delays; the synthesized size; equivalence of the
+routed netlist with the synthesized one and with the RTL; structure and
+clock domain crossings; placement, macros and power grid; routing; power
+and static drop from the level's own supply pins; DRC; the layout traced
+against the netlist; timing at every corner and mode with its parasitics;
+clocks, electrical rules, constraints and exceptions; the partitions'
+sign-off at the top; and the goals of the locked limits.
+
+Sign-off's own notes say what each of these left out; the ones that bear
+on the hand-off are these:
+
+* DRC ran the kit's deck on a drawn sample of the die's windows (36 of 120
+  at the bank, 175 of 875 at the top; ``--seed`` draws others), and does
+  not judge markers in the rules that the kit's stock blocks break too.
+* The kit has no LVS deck: the GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted. The SRAM macros are taken as
+  their LEF pins; at the top, the partitions are traced to their pins and
+  checked inside by their own runs.
+* The kit has no antenna rules, so antennas were not checked.
+* Power comes from activity without cell delays (no glitch power), and the
+  macros' power from their Liberty files and the configured macro power, so
+  power and static drop are estimates. The drop is static, from the level's
+  own supply pins held ideal.
+* Paths through the SRAM macros are timed with their typical-only views,
+  derated; one set of RC rules serves the slow and the fast corner; the top
+  is timed with the partitions' timing views, not flat.
+* Equivalence holds ``scan_en`` at 0 and does not compare the scan outputs;
+  the crossings check does not search the shift mode.
+
+Run outside sign-off, by ``make signoff`` as the project's own checks,
+each with a fault test seen to fail in the same run: the scan flush and
+chain balance on the routed netlists, the flat timing of the whole block
+across the hierarchy, the summed static drop from the top's supply pins to
+each partition's cells, the clock insertion delay and skew to every
+register, the floorplan targets on the routed layouts, the SLVT share of
+each routed netlist, and the four-state reset check. ``make handoff``
+compares the two revisions' outlines and pins, and its fault test moves
+one pin.
+
+Not run: a device-level LVS, a dynamic voltage drop analysis, a
+gate-level simulation with back-annotated delays, test pattern generation,
+and any test on silicon.
+
+Known weaknesses
+================
+
+Each is also listed in the README.
+
+* Global route of the final top leaves 16 gcell edges over the
+  adjusted capacity, and the base top 1, each by one track into
+  the share that global route keeps back; detailed routing ends with no
+  violation in both (run 011). Three attempts at the band's congestion are
+  recorded in ``runs/008-closure.rst``.
+* The top has 18,333 cells of its own at synthesis, 53% above its estimate
+  of 12,000 (``runs/001-top-size.rst``).
+* Why the equivalence rule once passed a discarded bank layout is not
+  found (``tools/README.rst``); the rule catches the same class of fault
+  now, and sign-off's own equivalence check is the one that signs off.
+* The scan balance fault (two top chains joined) is also caught by the
+  chain trace itself, so it does not show the balance check alone.
+* The hand-off holds one SPEF per level (the kit's extraction rules have
+  one model); the top's timing models leave out -to and -through
+  exceptions and are written in the layout flow's mode; a GDS streamed
+  again differs from the signed-off one in its date stamp
+  (``flow/README.rst``, Hand-off).
+* The M1 and M2 rails of the edge rows lie on the die's edge, half their
+  width (9 nm) outside it, and the M5 straps' via landings at the south and
+  north edges reach 23 nm past it, as the grid generator draws them; the
+  supply pins and the M7 wires end at the edge.
+* A comment in ``rtl/ccsc_reset_ctrl.v`` says that the clock side waits
+  for four cycles of the ``aclk`` side in reset; the logic counts three, as
+  the specification says. The RTL is frozen, so the comment stands.
+* In a clean clone the lock comparison of each run is N/A, as there is no
+  copy of the locked files beside it; ``signoff lock`` in the working
+  checkout at 1646457 passed (LOCK PASS, three locked files).
+* The layout flow's figures of the development layouts tried after run 010
+  (``runs/010-make-signoff.rst``) were not repeated by the clean build:
+  from the clock tree on, the tops' layouts differ from them.

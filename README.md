@@ -14,55 +14,47 @@ each record's RTT samples.
 
 ![Routed ccsc_top (base): scheduler and two banks in the north row, the crossbar band, two banks in the south row, keep-out at the north-east corner](runs/pictures/ccsc_top-base-routed.png)
 
-**Status: signed off at every level of both revisions at one commit; one
-own check missed.** `make signoff` ran once from a clean checkout at
-commit 67a01f9 (run 010, `runs/010-make-signoff.rst`). All five whole
-sign-off runs ended in SIGNOFF PASS: the bank in both revisions and the
-scheduler (27 checks each), and the base and final tops (28 checks each,
-the levels check included). Of the project's own checks and their fault
-tests, 39 of 40 passed; the flat timing of the base revision missed hold
-by 0.3 ps at the fast corner on one input port path (`ret_data[159]`),
-since the whole block's mean clock arrival, from which the port budgets
-count, lies 8.9 ps earlier than the top's own (47 items: 46 PASS, 1 FAIL,
-4 h 38 min). `make handoff` then built and compared the hand-off views of
-both revisions from that run. Two changes were made after 67a01f9 and are
-not yet judged by a whole run: the layout flow repairs hold at the top's
-clk inputs 15 ps beyond the budget (f5811fc), and the top's M7 supply
-wires and pins are cut back to the die's edge (e03145b). On development
-layouts of both tops with them, flat timing at the fast corner passes
-(+7.7 and +5.6 ps) and the router's check finds no marker (run 010).
-Release 1.0 (`make signoff SIGNOFF_RUN_MODE=--release` at one commit) is
-the next run.
+**Status: release 1.0, signed off at every level of both revisions.** Every figure
+below comes from one run of `make signoff SIGNOFF_RUN_MODE=--release` from a
+clean checkout of commit 1646457 with an empty `HOME` (run 011,
+`runs/011-release.rst`), which rebuilt every level of both revisions from
+the RTL to GDS and ran the whole sign-off of each with the release bars.
+All five whole runs (bank base and final, scheduler, base and final top) ended in SIGNOFF PASS, each with its record check within 2% of the committed figures, and all 47 items passed, the project's own checks and their fault tests included (2 h 40 min). `make handoff` then built the views of both revisions from that run and found their outlines and pins the same. No sign-off item or own check is open. The release note, `doc/release.rst`, lists for each revision
+the hand-off views and the command that makes them, the sign-off verdicts
+and the known weaknesses, and says what was signed off, what was run
+outside sign-off and what was not run. The commits after 1646457 change
+only the run records, this README, `doc/` and a comment in
+`signoff/signoff.mk`.
 
 ## Targets and measured results
 
-Each figure names the run that made it (run record in `runs/`, commit in
-parentheses). Run 010 is `make signoff` from a clean checkout at commit
-67a01f9: it rebuilt every level of both revisions from the RTL to GDS and
-signed each off in a whole run.
+Every figure comes from run 011: `make signoff SIGNOFF_RUN_MODE=--release`
+from a clean checkout at commit 1646457, which rebuilt every level of both
+revisions from the RTL to GDS and signed each off in a whole run with the
+release bars (`runs/011-release.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.039/+0.007, top base +0.031/+0.009, top final +0.122/+0.009; flat across the hierarchy: base setup +36.8 ps (slow), hold -0.3 ps (fast, one input port path: missed), final +110.6/+3.4 ps | 010 (67a01f9) |
-| Fabric clock `aclk` | 1.666 ns, asynchronous | timed in both tops' whole runs with the core clock (slack check passes) | 010 (67a01f9) |
-| Modes | functional and 100 MHz scan shift | both modes in every whole sign-off run | 010 (67a01f9) |
-| Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | in the constraints; met in both tops' sign-off timing (slack, constrained and sdc checks pass); flat, hold at `ret_data[159]` missed by 0.3 ps in the base | 010 (67a01f9) |
-| Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle | sign-off bench, 010 (67a01f9) |
-| Hit latency | at most 11 cycles | 9 (base), 10 (final) | sign-off bench, 010 (67a01f9) |
-| Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final 100/98.6), scheduler 100/98.1, top base 99.7/99.4, top final 99.8/98.8 | 010 (67a01f9) |
-| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top base 27/30 and 16/20, top final 28/30 and 16/20 | 010 (67a01f9) |
-| SLVT share | at most 32% of cells | routed netlists: bank 1.42% (final 6.70%), scheduler 2.55%, top 2.84% (final 1.54%) | 010 (67a01f9) |
-| Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.7%), scheduler 47.4% | 010 (67a01f9) |
-| Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; widest empty rectangle 8.10 um (both revisions, routed) | 010 (67a01f9) |
-| Pin edges | events and returns west, dispatch and rate east, AXI4 south | as required (`scripts/check_floorplan.py --routed`, every level and revision) | 010 (67a01f9) |
-| Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cell, row, pin or supply wire below M5 in it, routing blocked on M1 to M4 (both revisions, routed) | 010 (67a01f9) |
-| Layers | partitions to M6, top to M7 | as required in the settings and in the routed wires | 010 (67a01f9) |
-| Static IR drop | 3% per rail (1% top, 2% partition) | bank 1.62% (final 1.62%), scheduler 1.12%; top with the partitions' power 0.94% (final 0.97%); summed by `scripts/ir_sum.py` at each partition's pins: worst 2.48% (base) and 2.51% (final), both at u_bank1 VSS; scheduler 1.55% | 010 (67a01f9) |
-| Scan | every chain shifts; partition chains joined at the top | 14 chains, no bit wrong on the routed netlists of both revisions; longest chain a bank's: shift 3,336 cycles (final 3,564); no top chain longer (2,410 and 792 flops) | 010 (67a01f9) |
-| Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,276 (final 20,570), scheduler 15,310, top 18,333 own; sign-off's count over all levels 110,671 (base) and 115,847 (final) | 010 (67a01f9) |
-| Global route | no overflow | base top 5 gcell edges, final top 47, each one or two tracks into the share kept back (best of three attempts, run 008) | 010 (67a01f9) |
-| Router markers | none in any hand-off database | none at the ECO stage of either top (router's check) and none at the end of detailed routing of every level; sign-off's routing check passes at every level | 010 (67a01f9) |
-| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS at every level of both revisions (five whole runs) | 010 (67a01f9) |
+| Core clock `clk` | 1.111 ns at SS 0.63 V 100 C, 35 ps setup, 8 ps hold uncertainty | sign-off setup/hold slack: bank +0.014/+0.002 ns (final +0.017/+0.004), scheduler +0.039/+0.007, top base +0.044/+0.009, top final +0.109/+0.008; flat across the hierarchy (`scripts/flat_timing.tcl`): base setup +43.6 ps (slow), hold +8.7 ps (fast), final +109.2/+8.3 ps | 011 (1646457) |
+| Fabric clock `aclk` | 1.666 ns, asynchronous | timed in both tops' whole runs with the core clock (slack check passes); flat, the base's worst hold path is an `aclk` input's (`m_axi_rdata[89]`, +8.7 ps) | 011 (1646457) |
+| Modes | functional and 100 MHz scan shift | both modes in every whole sign-off run | 011 (1646457) |
+| Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | in the constraints; met in both tops' sign-off timing (slack, constrained and sdc checks pass) and in the flat timing of both revisions | 011 (1646457) |
+| Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle (sign-off bench) | 011 (1646457) |
+| Hit latency | at most 11 cycles | 9 (base), 10 (final) (sign-off bench) | 011 (1646457) |
+| Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final 100/98.6), scheduler 100/98.1, top base 99.7/99.4, top final 99.8/98.8 | 011 (1646457) |
+| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top base 27/30 and 16/20, top final 28/30 and 16/20 | 011 (1646457) |
+| SLVT share | at most 32% of cells | routed netlists: bank 1.42% (final 6.70%), scheduler 2.55%, top 1.91% (final 2.06%) | 011 (1646457) |
+| Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.7%), scheduler 47.4% | 011 (1646457) |
+| Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; widest empty rectangle 8.10 um (both revisions, routed) | 011 (1646457) |
+| Pin edges | events and returns west, dispatch and rate east, AXI4 south | as required (`scripts/check_floorplan.py --routed`, every level and revision) | 011 (1646457) |
+| Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cell, row, pin or supply wire below M5 in it, routing blocked on M1 to M4 (both revisions, routed) | 011 (1646457) |
+| Layers | partitions to M6, top to M7 | as required in the settings and in the routed wires | 011 (1646457) |
+| Static IR drop | 3% per rail (1% top, 2% partition) | bank 1.62% (final 1.62%), scheduler 1.12%; top with the partitions' power 0.94% (final 0.97%); summed by `scripts/ir_sum.py` at each partition's pins: worst 2.48% (base) and 2.51% (final), both at u_bank1 VSS; scheduler 1.55% | 011 (1646457) |
+| Scan | every chain shifts; partition chains joined at the top | 14 chains, no bit wrong on the routed netlists of both revisions; longest chain a bank's: shift 3,336 cycles (final 3,564); no top chain longer (2,410 and 792 flops) | 011 (1646457) |
+| Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,276 (final 20,570), scheduler 15,310, top 18,333 own; sign-off's count over all levels 110,671 (base) and 115,847 (final) | 011 (1646457) |
+| Global route | the flow's own aim (not a requirement): no gcell edge over the adjusted capacity | missed: base top 1 gcell edge, final top 16, each by one track into the share kept back (best of three attempts, run 008); detailed routing ends with no violation | 011 (1646457) |
+| Router markers | none in any hand-off database | none at the ECO stage of either top (router's check) and none at the end of detailed routing of every level; sign-off's routing check passes at every level | 011 (1646457) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS at every level of both revisions with the release bars (five whole runs, 28 or 29 checks each, every record check within 2% of run 010's figures) | 011 (1646457) |
 
 The top is 53% above its own cell estimate at synthesis (18,333 cells against
 12,000); `runs/001-top-size.rst` gives the cause and what was done. The
@@ -79,18 +71,47 @@ scan chain of 7,274 flops, which set the block's shift at more than twice
 what the partitions need; they now form three chains. The bench, coverage
 and mutants of the top were run again on the new RTL (run 009).
 
-Frozen figures (run 010, synthesis and placement at 67a01f9):
+Frozen figures (run 011, synthesis and placement at 1646457; the partitions' are those of run 010 too):
 
 | Level | Synthesized cells | Outline | Utilisation |
 |---|---|---|---|
 | `ccsc_bank` (base) | 19,276 | 116.208 x 91.800 um | 52.5% |
 | `ccsc_bank` (final) | 20,570 | 116.208 x 91.800 um | 55.6% |
 | `ccsc_sched` | 15,310 | 63.936 x 91.800 um | 46.6% |
-| `ccsc_top` | 18,333 own | 343.872 x 245.700 um | 14.2% (final 14.3%) |
+| `ccsc_top` | 18,333 own | 343.872 x 245.700 um | 14.3% (final 14.2%) |
 
 Utilisation is standard-cell and tap area over the core less macros and
 partitions, at placement. The outlines meet the locked goals on
 `die_area_um2` (bank 10,900, scheduler 5,950, top 84,500 um2).
+
+## What was signed off, run outside sign-off, and not run
+
+Signed off by `signoff run --release` with SIGNOFF PASS at every level of
+both revisions (run 011): the design description, the bench on the RTL with
+its throughput, latency, coverage and mutants, the same bench on the
+synthesized and routed netlists without delays, size, equivalence,
+structure and clock domain crossings, placement, macros and power grid,
+routing, power and static drop from each level's own supply pins, DRC on
+sampled windows, the layout's metal traced against the netlist, timing at
+every corner and mode with parasitics, clocks, electrical rules,
+constraints and exceptions, the partitions' runs at the top, the goals of
+the locked limits and the record of figures. `doc/release.rst` lists what
+sign-off's notes say each check left out (DRC windows, no device LVS deck,
+no antenna rules, estimated power, typical-only macro views, one RC set,
+the top timed with the partitions' views).
+
+Run outside sign-off by `make signoff`, as the project's own checks under
+`scripts/`, each with a fault test seen to fail in the same run: scan flush
+and chain balance on the routed netlists, flat timing across the hierarchy,
+the summed static drop from the top's supply pins to each partition's
+cells, clock insertion delay and skew at every register, the floorplan
+targets on the routed layouts, the SLVT share of each routed netlist, and
+the four-state reset check. `make handoff` compares the two revisions'
+outlines and pins, with a fault test that moves one pin.
+
+Not run: a device-level LVS, a dynamic voltage drop analysis, a gate-level
+simulation with back-annotated delays, test pattern generation, and any
+test on silicon.
 
 ## What is closed and what is open
 
@@ -98,39 +119,22 @@ Closed: the specification and the review table (`doc/`), the protocol
 models of the bank (`make model`), the RTL of every level and revision, the
 bench with its reference model, synthesis, floorplans, placement, clock
 trees, routing and GDS of every level and revision, the whole sign-off of
-every level of both revisions at one commit (SIGNOFF PASS, run 010 at
-67a01f9), coverage and mutants at every level run by sign-off, the scan
-flush and chain balance of both revisions, the summed static drop and the
-clock insertion of both revisions, the final revision's flat timing, the
-floorplan targets on every routed level, the SLVT share of every routed
-netlist, the four-state reset check, the fault test of every own check
-(run 010), and the hand-off views of both revisions with their outline
-and pin comparison (`make handoff` on run 010's layouts; the comparison's
-fault test, one pin moved, was seen failing on them).
+every level of both revisions at one commit with the release bars
+(SIGNOFF PASS, run 011 at 1646457), coverage and mutants at every level run by sign-off,
+the project's own checks and their fault tests (47 of 47 items of `make signoff`: scan flush and chain balance, flat timing, summed static drop and clock insertion of both revisions, floorplan targets on every routed level, the SLVT share of every routed netlist, the four-state reset check), the
+hand-off views of both revisions with their outline and pin comparison
+(`make handoff` on run 011's layouts; the comparison's fault test, one pin moved, was seen failing on them), the integration notes (`doc/integration.rst`, figures
+of run 011) and the release note (`doc/release.rst`).
 
-Open:
-- The base revision's flat timing missed hold by 0.3 ps at the fast corner
-  (input `ret_data[159]`, run 010), listed in `signoff/pending`. The
-  layout flow now repairs hold at the top's clk inputs 15 ps beyond the
-  budget (f5811fc); on development layouts of both tops flat timing passes
-  (+7.7 ps base, +5.6 ps final), but no whole run has judged it.
-- The top's M7 supply wires and pins cut back to the die's edge (e03145b)
-  are likewise tried only on development layouts (no pin shape past the
-  outline, no router marker).
-- So the present commit is not the signed-off one: `make signoff` with
-  `SIGNOFF_RUN_MODE=--release` at one commit, for release 1.0, is the next
-  run (about 5 hours). `signoff run --release` has not been run.
-- The integration notes (`doc/integration.rst`) give the figures of run
-  009 (7878db2) where they were measured; run 010's figures of the same
-  checks are in its record.
+Open: no sign-off item and no own check; `signoff/pending` is empty, and no
+locked limit misstates the requirements. The flow's own aim of no global-route
+overflow is missed at both tops (first weakness below).
 
 Known weaknesses:
-- The final top's global route leaves overflow on 47 gcell edges (base 5)
-  after three attempts (run 008), in the band's south half above the south
-  banks' pins and at its south-west corner; each edge is one or two tracks
-  into the share that global route keeps back, and the detailed route ends
-  with no violation (run 010). The development layouts after f5811fc gave
-  1 and 34 edges.
+- Global route of the final top leaves 16 gcell edges over the adjusted
+  capacity (base 1), each by one track into the share that global route
+  keeps back, after three attempts at the band's congestion (run 008);
+  detailed routing ends with no violation in both (run 011).
 - The top is 53% above its own cell estimate.
 - Why the equivalence rule once passed a discarded bank layout is not found
   (`tools/README.rst`); the rule catches the same class of fault now, and
@@ -139,9 +143,7 @@ Known weaknesses:
   chain trace itself, so it does not show the balance check alone.
 - The hand-off views hold one SPEF per level (the kit's extraction rules
   have one model), the top's timing models leave out -to and -through
-  exceptions and are written in the layout flow's mode (the fast-corner
-  model of the development base top written with and without the 15 ps
-  input hold margin of f5811fc came out byte for byte the same), and a GDS streamed
+  exceptions and are written in the layout flow's mode, and a GDS streamed
   again differs from the signed-off one in its date stamp
   (`flow/README.rst`, Hand-off).
 - CI's time rests on each step's measured share of the cores: on a machine
@@ -149,18 +151,19 @@ Known weaknesses:
   one shared with other work its 14 minutes (f5811fc) will not hold.
 - The M1 and M2 rails of the edge rows lie on the die's edge, half their
   width (9 nm) outside it, and the M5 straps' via landings at the south
-  and north edges reach 23 nm past it, as pdngen draws them; only pins
-  and M7 wires are cut back to the edge (e03145b). In run 010's layouts
-  the supply pins themselves still reach 9 nm past the outline (an M7 pair
-  between the south banks and three 18 nm corner stubs).
+  and north edges reach 23 nm past it, as the grid generator draws them;
+  the supply pins and the M7 wires end at the edge (e03145b).
 - A comment in `rtl/ccsc_reset_ctrl.v` says the clock side waits until the
   `aclk` side has been seen in reset for four cycles; the logic counts
   three cycles and leaves reset on the fourth clock edge, as the
   specification says (three consecutive `clk` cycles). The comment is left
   as it is, since the RTL is frozen.
 - The lock comparison is N/A in a checkout without the locked copies
-  beside it, as in runs 009 and 010; `signoff lock` in the working
-  checkout passes (LOCK PASS at f5811fc).
+  beside it, as in run 011; `signoff lock` in the working checkout passes
+  (LOCK PASS at 1646457).
+- The flow's figures of the development layouts tried after run 010 were
+  not repeated by the clean build: from the clock tree on, the tops'
+  layouts differ from them (`runs/011-release.rst`).
 
 ## Using the repository
 
@@ -182,34 +185,35 @@ the banks 825 and 832 s, the scheduler 727 s; each step is counted for the
 cores it used on average, at its pinned thread count (`tests/ci_steps.sh`).
 
 `make signoff` is the closure: from a clean checkout it lays out every level
-of both revisions to GDS (ECOs included), runs `signoff run` whole with
-`--record` on the five configurations (bank base and final, scheduler, top
-base and final; one at a time), and runs the project's own checks on the
-hand-off databases: scan flush with the chain balance, flat timing across the
+of both revisions to GDS (ECOs included), runs `signoff run` whole on the
+five configurations (bank base and final, scheduler, top base and final;
+one at a time), and runs the project's own checks on the hand-off
+databases: scan flush with the chain balance, flat timing across the
 hierarchy, the summed static drop, the clock insertion delay and skew, the
 floorplan and scan targets on the routed layouts, the SLVT share of each
 routed netlist, the four-state reset check, and the fault test of each own
 check (47 items). It ends with one line per item and its verdict, writes
 them to `build/signoff-summary.txt`, and exits non-zero when any item fails
-or cannot run. `make signoff SIGNOFF_RUN_MODE=--release` runs the whole runs
-with the release bars instead of `--record`, whose record check then
-compares the figures with the committed `runs/signoff.csv`. At 67a01f9
-(run 010) it took 4 h 38 min on 15 cores and 48 GB: the layouts of all
-levels 9 minutes, the whole runs of the banks 32 and 30 minutes and of the
-scheduler 24, the tops' 88 and 85 minutes (DRC most of each, at `-j 8`),
-and the final revision's flat timing 13 minutes after the last run. It
-needs about 25 GB of disk. Start it on an empty `build/` (a link to a
-roomy disk) in the background.
+or cannot run. By default the whole runs take `--record`, which writes
+their main figures to `runs/signoff.csv`; `make signoff
+SIGNOFF_RUN_MODE=--release` gives them the release bars instead, and their
+record check compares the figures with the committed file (within 2%).
+`SIGNOFF_PART_RUN_MODE` and `SIGNOFF_TOP_RUN_MODE` set the flag of the
+partitions' and of the tops' runs apart; sign-off refuses `--release` and
+`--record` together. For release 1.0 (run 011, at 1646457, from a fresh
+clone with an empty `HOME`) `make signoff SIGNOFF_RUN_MODE=--release` took
+2 h 40 min on 15 cores and 48 GB: the layouts of all levels about 5 minutes,
+the whole runs of the banks 19 and 18 minutes and of the scheduler 12,
+the tops' 49 and 52 minutes (DRC most of each, at `-j 8`), and the final
+revision's own checks about 7 minutes after the last run. It needs about
+25 GB of disk. Start it on an empty `build/` (a link to a roomy disk)
+in the background.
 
 `make handoff` writes the hand-off views of each revision to
 `build/handoff/<rev>/` from the ECO-stage databases and the sign-off run
 folders under `build/signoff/`, and compares the two revisions' outlines and
 pins (`flow/README.rst`, Hand-off). It needs every level's sign-off verdict
-to be PASS. After run 010, in the same checkout, it took 91 s for the base
-revision and 94 s for the final and the comparison (63 files a revision;
-outline and pins the same in both). `tests/faults/pin_file_fault.py` on
-those views moved `evt_valid` by 2.16 um in a copy of the final's pin file,
-and the comparison failed naming it.
+to be PASS. After run 011, in the same checkout, it took 74 s for both revisions and the comparison (63 files a revision; outline and pins the same in both). `tests/faults/pin_file_fault.py build/handoff` on those views moved `evt_valid` by 2.16 um in a copy of the final's pin file, and the comparison failed naming it.
 
 Other targets: `make` or `make layout-all` (every level and revision
 through routing, ECO and GDS), `make place-all` (every level and revision
