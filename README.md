@@ -161,6 +161,10 @@ Known weaknesses:
 - The lock comparison is N/A in a checkout without the locked copies
   beside it, as in run 011; `signoff lock` in the working checkout passes
   (LOCK PASS at 1646457).
+- `make signoff` runs the clock insertion check's fault test with one
+  clock pin left open only; the case with a clock pin tied low was run once
+  by hand on run 011's base top (`doc/integration.rst`, Insertion Delay and
+  Skew), not by `make signoff`.
 - The flow's figures of the development layouts tried after run 010 were
   not repeated by the clean build: from the clock tree on, the tops'
   layouts differ from them (`runs/011-release.rst`).
