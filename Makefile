@@ -15,5 +15,8 @@ include flow/handoff.mk
 -include model/model.mk
 include tools/eqcheck.mk
 include tools/checks.mk
+include eco/change1.mk
+include tools/change1_sim.mk
+include tools/change1.mk
 include tests/ci.mk
 include signoff/signoff.mk

@@ -311,11 +311,38 @@ look-up, which includes every accepted return of the flow (section 11.2).
 * Base revision. If the RTT sample count (bits 39:32) is not zero, bits 31:0
   keep the newest raw sample, {16'h0, sample}. Otherwise they are
   {16'h0, record[79:64]}, the record's newest RTT sample.
-* Final revision. Bits 31:16 are the unsigned minimum of the record's eight
-  RTT samples *s0* to *s7*. Bits 15:0 are the signed gradient
+* Final revision. Bits 31:0 are computed from the record's eight RTT samples
+  *s0* to *s7* as the table below gives, for release 1.0 and for release 1.1
+  (change 1). The gradient *g* is
   ((*s0* + *s1* + *s2* + *s3*) - (*s4* + *s5* + *s6* + *s7*)) shifted right
-  arithmetically by 4 bits and saturated to 16 bits. The result always lies in
-  -16384 to 16383, so the saturation never acts.
+  arithmetically by 4 bits and saturated to 16 bits. The sums are unsigned,
+  so *g* always lies in -16384 to 16383 and the saturation never acts.
+
+In release 1.1 a sample of zero marks an empty history slot. A record's RTT
+history fills from *s0*, so a flow that has taken fewer than eight samples
+holds zero in its older slots: a record fresh from context memory is all
+zero, and the engines never write a sample of zero. Release 1.0 reads every
+slot as a sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Bits
+     - Release 1.0
+     - Release 1.1 (change 1)
+   * - 31:16
+     - Unsigned minimum of *s0* to *s7*
+     - Unsigned minimum of the samples among *s0* to *s7* that are not zero;
+       zero when all eight are zero
+   * - 15:0
+     - *g*
+     - *g* when all eight samples are not zero; otherwise zero
+
+For example, a record with *s0* = 100 and *s1* to *s7* zero gives a minimum
+of 0 and a gradient of 6 in release 1.0, and a minimum of 100 and a gradient
+of 0 in release 1.1. The base revision, the record layout, the hit latency
+and the dispatch rate are the same in both releases.
 
 A record whose fill had a read error carries type 4'hF ("record invalid") in
 bits 127:124 of every dispatch until an engine has returned the record once

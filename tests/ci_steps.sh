@@ -97,6 +97,16 @@ step function-bank-final  2 "" signoff run signoff/ccsc_bank.toml  -j 4 --only l
 step function-sched       2 "" signoff run signoff/ccsc_sched.toml -j 4 --only lock,design,bench,coverage,mutants --out $log_dir/function-sched
 step function-top-final   2 "" signoff run signoff/ccsc_top.toml   -j 4 --only lock,design,bench -D rev=final --out $log_dir/function-top-final
 
+# Change 1 of the final revision: the patched copy of the sources, its bench
+# on the changed bank with coverage and mutants and on the top, and the
+# patched bench seen failing on release 1.0's RTT unit and on dispatch
+# entries that keep release 1.0's field. Later steps take the copy as it is
+# (make -o), since remaking it removes it first.
+step change1-src            1 ""            make change1-src
+step function-bank-change1  2 "change1-src" signoff run signoff/ccsc_bank-change1.toml -j 4 --only lock,design,bench,coverage,mutants --out $log_dir/function-bank-change1
+step function-top-change1   2 "change1-src" signoff run signoff/ccsc_top-change1.toml  -j 4 --only lock,design,bench --out $log_dir/function-top-change1
+step change1-bench-fault    1 "change1-src" make -o build/change1/src/change1.applied change1-bench-fault change1-bench-fault-entries
+
 # Main partition through global placement
 step place-bank-base      2 "synth-and-vt" make place-base-ccsc_bank
 
