@@ -18,5 +18,7 @@ include tools/checks.mk
 include eco/change1.mk
 include tools/change1_sim.mk
 include tools/change1.mk
+include flow/change1/patch.mk
+include flow/change1/change1.mk
 include tests/ci.mk
 include signoff/signoff.mk

@@ -39,6 +39,36 @@
 # a clock pin has no clock or a skew exceeds the bound, 2 when the script
 # cannot run (a missing file, no registers, an unparsed input, a clock net
 # without parasitics).
+#
+# Set INSERTION_RELEASE and INSERTION_CHANGED instead of the folders above,
+# and the script compares the clock arrival at every clock pin of the bank
+# partition between two of its layouts, release 1.0 and a changed one:
+#
+#   INSERTION_RELEASE=DIR INSERTION_CHANGED=DIR \
+#     sta -no_splash -exit scripts/clock_insertion.tcl
+#
+#   INSERTION_RELEASE         ccsc_bank of release 1.0
+#   INSERTION_CHANGED         ccsc_bank changed, compared with it
+#   INSERTION_MAX_DIFFERENCE  bound on each pin's late and early arrival
+#                             difference, in ps (default 1.0)
+#   INSERTION_OUT             report folder (default
+#                             build/clock-insertion/arrival)
+#   INSERTION_CORNERS and INSERTION_THREADS as above
+#
+# Each folder holds layout/final.v, parasitics/SS.spef and
+# parasitics/FF.spef. The bank is read with constraints/ccsc_bank.sdc in
+# mode func, clocks propagated, each side and corner in a session of its own
+# (the two sides of a corner side by side), with INSERTION_CORNER and
+# INSERTION_SIDE set. Each session writes SIDE-CORNER.tsv: the late and early
+# arrival of clk's rising edge, with the SDC's derates, at every register
+# clock pin and every pin whose Liberty port is a clock (macros and clock
+# gates), and the transition of that edge at the pin.
+# The comparison writes CORNER-compare.tsv, every pin with its differences.
+#
+# Exit 0 when both sides have the same clock pins and every pin's late and
+# early arrival differ by at most the bound at every corner, 1 when a pin
+# moves further, changes its transition, has no clock or is on one side
+# only, 2 when the script cannot run (as above).
 # ============================================================================
 
 namespace eval insertion {
@@ -62,6 +92,13 @@ namespace eval insertion {
   variable clocks {clk aclk}
 
   # Port groups by interface, for the registers behind each port.
+  # Partition and clock of the arrival comparison.
+  variable arrival_block ccsc_bank
+  variable arrival_clock clk
+
+  # Name of the check in its messages.
+  variable label "clock insertion"
+
   variable port_groups {
     evt_in   input  evt_*
     evt_out  output evt_*
@@ -86,9 +123,9 @@ proc insertion::env {name {default ""}} {
   return $default
 }
 
-proc insertion::out_dir {} {
+proc insertion::out_dir {{folder report}} {
   variable root
-  set out [env INSERTION_OUT [file join $root build clock-insertion report]]
+  set out [env INSERTION_OUT [file join $root build clock-insertion $folder]]
   file mkdir $out
   return [file normalize $out]
 }
@@ -234,7 +271,8 @@ proc insertion::figure {key value} {
 
 proc insertion::stamp {step} {
   variable started
-  puts "clock insertion: $step at [expr {[clock seconds] - $started}] s"
+  variable label
+  puts "$label: $step at [expr {[clock seconds] - $started}] s"
 }
 
 proc insertion::fmt {value} {
@@ -753,10 +791,325 @@ proc insertion::run_all {} {
   return $status
 }
 
+# ----------------------------------------------------------------------------
+# Clock arrival at each clock pin of the bank, release 1.0 against a change
+# ----------------------------------------------------------------------------
+
+# The two layouts of the bank, by side.
+proc insertion::arrival_dirs {} {
+  if {[env INSERTION_TOP] ne ""} {
+    cannot_run "INSERTION_TOP is set with INSERTION_RELEASE or INSERTION_CHANGED: set the one or the others"
+  }
+  set dirs {}
+  foreach {side var} {release INSERTION_RELEASE changed INSERTION_CHANGED} {
+    set dir [env $var]
+    if {$dir eq ""} {
+      cannot_run "$var is not set: the sign-off output folder of the $side bank"
+    }
+    dict set dirs $side $dir
+  }
+  return $dirs
+}
+
+# Bound on each pin's arrival difference in ps.
+proc insertion::difference_bound {} {
+  set bound [env INSERTION_MAX_DIFFERENCE 1.0]
+  if {![string is double -strict $bound] || $bound < 0} {
+    cannot_run "INSERTION_MAX_DIFFERENCE is '$bound', not a number of ps"
+  }
+  return $bound
+}
+
+# Every pin whose Liberty port is a clock: registers, clock gates and
+# macros.
+proc insertion::liberty_clock_pins {} {
+  set pins {}
+  set clocked {}
+  foreach inst [get_cells -hierarchical *] {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} continue
+    set name [get_name $cell]
+    if {![dict exists $clocked $name]} {
+      set ports [lmap port [get_lib_pins -of_objects $cell] {
+        expr {[get_property $port is_clock] ? [get_name $port] : [continue]}
+      }]
+      dict set clocked $name $ports
+    }
+    foreach port [dict get $clocked $name] {
+      lappend pins [get_pins -of_objects $inst -filter "name == $port"]
+    }
+  }
+  return $pins
+}
+
+# One side at one corner: the arrival of the clock's rising edge at every
+# register clock pin and every pin whose Liberty port is a clock, in
+# SIDE-CORNER.tsv.
+proc insertion::measure_arrivals {corner side} {
+  variable root
+  variable corners
+  variable arrival_block
+  variable arrival_clock
+  if {![dict exists $corners $corner]} {
+    cannot_run "unknown corner $corner: expected [dict keys $corners]"
+  }
+  set dirs [arrival_dirs]
+  if {![dict exists $dirs $side]} {
+    cannot_run "unknown side '$side': expected [dict keys $dirs]"
+  }
+  lassign [dict get $corners $corner] tag spef_name
+  variable started [clock seconds]
+  set out [out_dir arrival]
+  set dir [dict get $dirs $side]
+  set netlist [need_file [file join $dir layout final.v]]
+  set spef [need_file [file join $dir parasitics $spef_name]]
+  set sdc [need_file [file join $root constraints $arrival_block.sdc]]
+  puts "$side $arrival_block, corner $corner ($tag), mode func: $netlist, $spef, $sdc"
+
+  lassign [read_libraries [list $netlist] $tag] libs macro_masters
+  read_verilog $netlist
+  link_design $arrival_block
+  read_spef $spef
+  stamp "linked and parasitics read"
+
+  set ::SIGNOFF_MODE func
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  if {![llength [get_clocks -quiet $arrival_clock]]} {
+    cannot_run "the constraints define no clock $arrival_clock"
+  }
+  lassign [check_annotation] unannotated clock_drivers
+  puts "drivers without parasitics: $unannotated, of which on a clock net: [llength $clock_drivers]"
+  if {[llength $clock_drivers]} {
+    cannot_run "clock drivers without parasitics: [join [lrange $clock_drivers 0 9] {, }]"
+  }
+
+  set register_pins [all_registers -clock_pins]
+  if {![llength $register_pins]} {
+    cannot_run "no register found in the linked design"
+  }
+  set liberty_pins [liberty_clock_pins]
+
+  # The rising edge reaches a pin as a rise through a non-inverting clock
+  # path and as a fall through an inverting one; the falling edge comes
+  # half a period later, so the earlier transition is the rising edge's.
+  set path [file join $out $side-$corner.tsv]
+  file delete $path
+  set channel [open $path.part w]
+  puts $channel "pin\tlate_ps\tearly_ps\ttransition"
+  set written {}
+  foreach pin [concat $register_pins $liberty_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $written $name]} continue
+    dict set written $name 1
+    set pin_clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {![llength $pin_clocks]} {
+      puts $channel "$name\t-\t-\t-"
+      continue
+    }
+    if {$pin_clocks ne [list $arrival_clock]} {
+      cannot_run "clock pin $name is reached by [join $pin_clocks {, }], not by $arrival_clock alone"
+    }
+    if {[get_property $pin arrival_max_rise] < [get_property $pin arrival_max_fall]} {
+      set transition rise
+    } else {
+      set transition fall
+    }
+    set late [get_property $pin arrival_max_$transition]
+    set early [get_property $pin arrival_min_$transition]
+    puts $channel [format "%s\t%.3f\t%.3f\t%s" $name $late $early $transition]
+  }
+  close $channel
+  file rename -force $path.part $path
+  stamp "[dict size $written] clock pins written to $path: [llength $register_pins] of registers (macros\
+    included) and [expr {[dict size $written] - [llength $register_pins]}] other pins whose Liberty port is a clock"
+}
+
+# Arrivals of one side and corner, by pin.
+proc insertion::read_arrivals {path} {
+  set lines [split [string trimright [read_text [need_file $path]] \n] \n]
+  if {[lindex $lines 0] ne "pin\tlate_ps\tearly_ps\ttransition"} {
+    cannot_run "unparsed header in $path: [lindex $lines 0]"
+  }
+  set arrivals {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    lassign $fields name late early transition
+    if {[llength $fields] != 4 || [dict exists $arrivals $name]
+        || !($transition in {rise fall} && [string is double -strict $late] && [string is double -strict $early]
+             || "$late $early $transition" eq "- - -")} {
+      cannot_run "unparsed line in $path: $line"
+    }
+    dict set arrivals $name [list $late $early $transition]
+  }
+  if {![dict size $arrivals]} {
+    cannot_run "no clock pin in $path"
+  }
+  return $arrivals
+}
+
+# Compares the two sides of one corner. Writes CORNER-compare.tsv and
+# returns the summary lines and the pins that miss.
+proc insertion::compare_arrivals {corner release changed bound out} {
+  set path [file join $out $corner-compare.tsv]
+  set channel [open $path w]
+  puts $channel "pin\trelease_late_ps\tchanged_late_ps\tlate_difference_ps\trelease_early_ps\tchanged_early_ps\tearly_difference_ps\tstatus"
+  set misses {}
+  set both 0
+  set worst [dict create late {0 -} early {0 -}]
+  foreach name [lsort -unique [concat [dict keys $release] [dict keys $changed]]] {
+    lassign [expr {[dict exists $release $name] ? [dict get $release $name] : {- - -}}] \
+      old_late old_early old_transition
+    lassign [expr {[dict exists $changed $name] ? [dict get $changed $name] : {- - -}}] \
+      new_late new_early new_transition
+    set late_difference -
+    set early_difference -
+    if {![dict exists $changed $name]} {
+      set status "release side only"
+    } elseif {![dict exists $release $name]} {
+      set status "changed side only"
+    } elseif {$old_transition eq "-" || $new_transition eq "-"} {
+      incr both
+      set status "no clock"
+    } elseif {$old_transition ne $new_transition} {
+      incr both
+      set status "transition $old_transition to $new_transition"
+    } else {
+      incr both
+      set status ok
+      set late_difference [format %.3f [expr {$new_late - $old_late}]]
+      set early_difference [format %.3f [expr {$new_early - $old_early}]]
+      foreach kind {late early} difference [list $late_difference $early_difference] {
+        lassign [dict get $worst $kind] largest pin
+        if {$pin eq "-" || abs($difference) > abs($largest)} {
+          dict set worst $kind [list $difference $name]
+        }
+        if {abs($difference) > $bound} {
+          set status moved
+        }
+      }
+    }
+    set row [list $name $old_late $new_late $late_difference $old_early $new_early $early_difference]
+    puts $channel [join [concat $row [list $status]] \t]
+    if {$status ne "ok"} {
+      lappend misses [concat [list $name $status] [lrange $row 1 end]]
+    }
+  }
+  close $channel
+  set lines {}
+  lappend lines "Corner $corner: [dict size $release] clock pins on the release side, [dict size $changed] on the\
+    changed side, $both on both"
+  foreach kind {late early} {
+    lassign [dict get $worst $kind] value pin
+    if {$pin eq "-"} {
+      lappend lines "  largest $kind arrival difference: none, no pin compared"
+    } else {
+      lappend lines "  largest $kind arrival difference, changed less release: [format %+.3f $value] ps at $pin"
+    }
+  }
+  return [list $lines $misses $path]
+}
+
+# Both sides of every corner, two sessions at a time, then the comparison
+# and the verdict.
+proc insertion::run_arrivals {} {
+  variable script
+  variable label
+  set out [out_dir arrival]
+  set dirs [arrival_dirs]
+  set bound [difference_bound]
+  set tool [info nameofexecutable]
+  if {[file tail $tool] eq "openroad.bin" && [file exists [file rootname $tool]]} {
+    set tool [file rootname $tool]
+  }
+  set threads [env INSERTION_THREADS 2]
+  set status 0
+  set lines [list "Clock arrival at the clock pins of ccsc_bank, changed against release 1.0, mode func"]
+  dict for {side dir} $dirs {
+    lappend lines "  $side: [file normalize $dir]"
+  }
+  lappend lines "  bound on each pin's late and early arrival difference: $bound ps"
+  foreach corner [env INSERTION_CORNERS "slow fast"] {
+    # The two sides of a corner side by side, each in a session of its own.
+    set sessions {}
+    foreach side [dict keys $dirs] {
+      file delete [file join $out $side-$corner.tsv]
+      set log [file join $out $side-$corner.log]
+      set ::env(INSERTION_CORNER) $corner
+      set ::env(INSERTION_SIDE) $side
+      set channel [open |[list $tool -no_splash -threads $threads -exit $script >$log 2>@1] w]
+      unset ::env(INSERTION_CORNER) ::env(INSERTION_SIDE)
+      dict set sessions $side [list $channel $log [clock seconds]]
+    }
+    set ran 1
+    dict for {side session} $sessions {
+      lassign $session channel log started
+      set failed [catch {close $channel}]
+      set seconds [expr {[clock seconds] - $started}]
+      if {$failed || ![file exists [file join $out $side-$corner.tsv]]} {
+        set reason ""
+        if {[file exists $log]} {
+          set reason [lindex [regexp -all -inline -line "^$label: CANNOT RUN: .*\$" [read_text $log]] end]
+        }
+        lappend lines "$label, $corner, $side side: the session failed after $seconds s; see $log" $reason
+        set ran 0
+      } else {
+        lappend lines "$label, $corner, $side side: $seconds s"
+      }
+    }
+    if {!$ran} {
+      set status 2
+      continue
+    }
+    set release [read_arrivals [file join $out release-$corner.tsv]]
+    set changed [read_arrivals [file join $out changed-$corner.tsv]]
+    lassign [compare_arrivals $corner $release $changed $bound $out] corner_lines misses path
+    lappend lines {*}$corner_lines
+    if {[llength $misses]} {
+      set kinds {}
+      foreach miss $misses {
+        dict incr kinds [regsub {^transition .*} [lindex $miss 1] "changed transition"]
+      }
+      set counts [lmap {kind count} $kinds { string cat "$count " [expr {$kind eq "moved" ? "moved by more than $bound ps" : $kind}] }]
+      lappend lines "$label, $corner: FAIL, clock pins that miss: [join $counts {, }] (all in $path):"
+      foreach miss [lrange $misses 0 19] {
+        lassign $miss name reason old_late new_late late_difference old_early new_early early_difference
+        lappend lines "  $name: $reason, late $old_late to $new_late ($late_difference), early $old_early to\
+          $new_early ($early_difference) ps"
+      }
+      if {[llength $misses] > 20} {
+        lappend lines "  and [expr {[llength $misses] - 20}] more"
+      }
+      set status [expr {$status == 2 ? 2 : 1}]
+    } else {
+      lappend lines "$label, $corner: PASS, every clock pin on both sides within $bound ps"
+    }
+  }
+  lappend lines "Reports in $out"
+  lappend lines [lindex [list "$label: PASS" "$label: FAIL" "$label: CANNOT RUN"] $status]
+  set summary [open [file join $out summary.txt] w]
+  foreach line $lines {
+    puts $line
+    puts $summary $line
+  }
+  close $summary
+  return $status
+}
+
 proc insertion::main {} {
+  variable label
   set corner [env INSERTION_CORNER]
+  set arrival [expr {[env INSERTION_RELEASE] ne "" || [env INSERTION_CHANGED] ne ""}]
+  if {$arrival} {
+    set label "clock arrival"
+  }
   if {[catch {
-    if {$corner ne ""} {
+    if {$arrival && $corner ne ""} {
+      measure_arrivals $corner [env INSERTION_SIDE]
+      set status 0
+    } elseif {$arrival} {
+      set status [run_arrivals]
+    } elseif {$corner ne ""} {
       measure_corner $corner
       set status 0
     } else {
@@ -764,9 +1117,9 @@ proc insertion::main {} {
     }
   } text options]} {
     if {[dict get $options -errorcode] eq "INSERTION_INPUT"} {
-      puts "clock insertion: CANNOT RUN: $text"
+      puts "$label: CANNOT RUN: $text"
     } else {
-      puts "clock insertion: CANNOT RUN: [dict get $options -errorinfo]"
+      puts "$label: CANNOT RUN: [dict get $options -errorinfo]"
     }
     exit 2
   }

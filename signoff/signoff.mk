@@ -23,12 +23,21 @@
 # exits non-zero unless every item passed. A sign-off run passes only with
 # SIGNOFF PASS. The checks' own outputs go to $(SIGNOFF_OUT)/signoff-work.
 #
+# Release 1.1 ships release 1.0's base revision and the final revision with
+# change 1 (flow/change1/change1.mk): release 1.0 is rebuilt as the
+# change's start, the change is laid into its final bank, and the changed
+# final bank and the final top with it are signed off in their own
+# configurations (signoff/ccsc_bank-change1.toml, ccsc_top-change1.toml).
+# Release 1.0's final bank and top are not signed off again; every own check
+# of the final revision judges the shipped, changed files.
+#
 # Order, with $(SIGNOFF_SLOTS) items at a time:
 #   1. the partitions through ECO, GDS and their hand-off views, side by
 #      side ($(SIGNOFF_LAYOUT_JOBS) at a time, each stage on the flow's
 #      THREADS = 4); the scheduler once, in the base revision
 #   2. the two tops on the partitions' hand-off, side by side, while the
-#      partitions' whole runs go one after the other
+#      partitions' whole runs go one after the other; then change 1 on the
+#      final bank and the final top's GDS streamed again with it
 #   3. each top's whole run, after every partition's run: the top's levels
 #      check reads them under build/signoff
 #   4. own checks as soon as their inputs exist: layout checks beside the
@@ -108,10 +117,19 @@ signoff_layout   = $(if $(filter ccsc_top,$(1)),layout-tops,layout-partitions)
 # Items
 # ----------------------------------------------------------------------------
 
-signoff_layout_items := layout-partitions layout-tops
+signoff_layout_items := layout-partitions layout-tops layout-change1
 
-signoff_run_items := run-ccsc_bank-base run-ccsc_bank-final run-ccsc_sched \
-                     run-ccsc_top-base run-ccsc_top-final
+signoff_run_items := run-ccsc_bank-base run-ccsc_bank-change1 run-ccsc_sched \
+                     run-ccsc_top-base run-ccsc_top-change1
+
+# The shipped files of each revision: run folder of the bank and of the top,
+# and the bank's routed netlist and DEF; the final's are change 1's.
+signoff_bank_run  = $(SIGNOFF_DIR)/$(if $(filter final,$(1)),ccsc_bank-change1,ccsc_bank-$(1))
+signoff_top_run   = $(SIGNOFF_DIR)/$(if $(filter final,$(1)),ccsc_top-change1,ccsc_top-$(1))
+signoff_bank_item = $(if $(filter final,$(1)),run-ccsc_bank-change1,run-ccsc_bank-$(1))
+signoff_top_item  = $(if $(filter final,$(1)),run-ccsc_top-change1,run-ccsc_top-$(1))
+signoff_bank_file = $(if $(filter final,$(1)),$(c1_bank)/8_change1.$(2),$(BUILD)/$(1)/ccsc_bank/7_eco.$(2))
+signoff_revision_layout = $(if $(filter final,$(1)),layout-change1,layout-tops)
 
 signoff_check_items := \
   scan-flush-base scan-flush-final \
@@ -120,7 +138,9 @@ signoff_check_items := \
   clock-insertion-base clock-insertion-final \
   $(addprefix floorplan-,$(signoff_handoff)) \
   $(addprefix slvt-,$(signoff_handoff)) \
-  reset-xcheck-base reset-xcheck-final
+  reset-xcheck-base reset-xcheck-final \
+  change1-lef change1-edge change1-masks change1-clock-arrival change1-gds-cell \
+  change1-release-parasitics
 
 # ----------------------------------------------------------------------------
 # Fault tests added with new checks
@@ -183,7 +203,9 @@ signoff_fault_items := \
   fault-floorplan fault-scan fault-reset fault-flat-timing \
   fault-ir-sum case-ir-sum-pass fault-slvt \
   $(addprefix fault-eq-gate-,$(signoff_handoff)) \
-  $(signoff_added_faults)
+  $(signoff_added_faults) \
+  fault-change1-wires fault-change1-gds-cell fault-change1-clock-arrival change1-bench-fault \
+  change1-frozen-list
 
 signoff_all_items    := $(signoff_layout_items) $(signoff_run_items) $(signoff_check_items) $(signoff_fault_items)
 signoff_checks_items := $(signoff_check_items) $(signoff_fault_items)
@@ -221,6 +243,12 @@ signoff-layout-tops: | signoff-layout-partitions
 	+@$(signoff_item) layout-tops make --after layout-partitions -- \
 	  $(MAKE) --no-print-directory -j2 eco-base-ccsc_top eco-final-ccsc_top
 
+# Change 1: the patched copy of the sources, the final bank's change stages
+# and views, and the final top's GDS streamed again with the changed bank.
+signoff-layout-change1: | signoff-layout-tops
+	+@$(signoff_item) layout-change1 make --after layout-tops -- \
+	  $(MAKE) --no-print-directory change1-src change1-layout
+
 # ----------------------------------------------------------------------------
 # 2. Whole sign-off runs, one at a time, partitions first
 # ----------------------------------------------------------------------------
@@ -231,13 +259,13 @@ signoff-run-ccsc_bank-base: | signoff-layout-partitions
 	  signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=base \
 	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_PART_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-base
 
-signoff-run-ccsc_bank-final: | signoff-run-ccsc_bank-base
-	@$(signoff_item) run-ccsc_bank-final signoff --after layout-partitions \
-	  --report $(SIGNOFF_DIR)/ccsc_bank-final/report.json -- \
-	  signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=final \
-	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_PART_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-final
+signoff-run-ccsc_bank-change1: | signoff-run-ccsc_bank-base signoff-layout-change1
+	@$(signoff_item) run-ccsc_bank-change1 signoff --after layout-change1 \
+	  --report $(SIGNOFF_DIR)/ccsc_bank-change1/report.json -- \
+	  signoff run signoff/ccsc_bank-change1.toml -D build=$(BUILD) \
+	  -j $(SIGNOFF_PART_JOBS) $(SIGNOFF_PART_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_bank-change1
 
-signoff-run-ccsc_sched: | signoff-run-ccsc_bank-final
+signoff-run-ccsc_sched: | signoff-run-ccsc_bank-change1
 	@$(signoff_item) run-ccsc_sched signoff --after layout-partitions \
 	  --report $(SIGNOFF_DIR)/ccsc_sched/report.json -- \
 	  signoff run signoff/ccsc_sched.toml -D build=$(BUILD) \
@@ -249,47 +277,50 @@ signoff-run-ccsc_top-base: | signoff-run-ccsc_sched signoff-layout-tops
 	  signoff run signoff/ccsc_top.toml -D build=$(BUILD) -D rev=base \
 	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-base
 
-signoff-run-ccsc_top-final: | signoff-run-ccsc_top-base
-	@$(signoff_item) run-ccsc_top-final signoff --after layout-tops \
-	  --report $(SIGNOFF_DIR)/ccsc_top-final/report.json -- \
-	  signoff run signoff/ccsc_top.toml -D build=$(BUILD) -D rev=final \
-	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-final
+# The final top of release 1.0 with the changed banks; its levels check reads
+# the changed bank's run.
+signoff-run-ccsc_top-change1: | signoff-run-ccsc_top-base
+	@$(signoff_item) run-ccsc_top-change1 signoff --after layout-change1 \
+	  --report $(SIGNOFF_DIR)/ccsc_top-change1/report.json -- \
+	  signoff run signoff/ccsc_top-change1.toml -D build=$(BUILD) \
+	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-change1
 
 # ----------------------------------------------------------------------------
 # 3. Own checks on the hand-off of each revision
 # ----------------------------------------------------------------------------
 
 define signoff_revision_checks
-signoff-scan-flush-$(1): $(call signoff_wait,layout-tops)
-	@$(signoff_item) scan-flush-$(1) check $(call signoff_after,layout-tops) -- \
+signoff-scan-flush-$(1): $(call signoff_wait,$(call signoff_revision_layout,$(1)))
+	@$(signoff_item) scan-flush-$(1) check $(call signoff_after,$(call signoff_revision_layout,$(1))) -- \
 	  python3 scripts/scan_flush.py $(BUILD)/$(1)/ccsc_top/7_eco.v \
-	  --block $(BUILD)/$(1)/ccsc_bank/7_eco.v --block $(BUILD)/base/ccsc_sched/7_eco.v \
+	  --block $(call signoff_bank_file,$(1),v) --block $(BUILD)/base/ccsc_sched/7_eco.v \
 	  --work $(signoff_work)/scan_flush/$(1)
 
-signoff-flat-timing-$(1): $(call signoff_wait,run-ccsc_top-$(1))
+signoff-flat-timing-$(1): $(call signoff_wait,$(call signoff_top_item,$(1)))
 	@$(signoff_item) flat-timing-$(1) check \
-	  $(call signoff_ran,run-ccsc_bank-$(1) run-ccsc_sched run-ccsc_top-$(1)) -- \
-	  env FLAT_TOP=$(SIGNOFF_DIR)/ccsc_top-$(1) FLAT_BANK=$(SIGNOFF_DIR)/ccsc_bank-$(1) \
+	  $(call signoff_ran,$(call signoff_bank_item,$(1)) run-ccsc_sched $(call signoff_top_item,$(1))) -- \
+	  env FLAT_TOP=$(call signoff_top_run,$(1)) FLAT_BANK=$(call signoff_bank_run,$(1)) \
 	  FLAT_SCHED=$(SIGNOFF_DIR)/ccsc_sched FLAT_OUT=$(signoff_work)/flat/$(1) \
 	  FLAT_THREADS=$(SIGNOFF_CHECK_THREADS) sta -no_splash -exit scripts/flat_timing.tcl
 
-signoff-ir-sum-$(1): $(call signoff_wait,run-ccsc_top-$(1))
+signoff-ir-sum-$(1): $(call signoff_wait,$(call signoff_top_item,$(1)))
 	@$(signoff_item) ir-sum-$(1) check \
-	  $(call signoff_ran,run-ccsc_bank-$(1) run-ccsc_sched run-ccsc_top-$(1)) -- \
-	  python3 scripts/ir_sum.py $(SIGNOFF_DIR)/ccsc_top-$(1) --def $(BUILD)/$(1)/ccsc_top/7_eco.def \
+	  $(call signoff_ran,$(call signoff_bank_item,$(1)) run-ccsc_sched $(call signoff_top_item,$(1))) -- \
+	  python3 scripts/ir_sum.py $(call signoff_top_run,$(1)) --def $(BUILD)/$(1)/ccsc_top/7_eco.def \
 	  --lef $(BUILD)/$(1)/ccsc_bank/ccsc_bank.lef --lef $(BUILD)/base/ccsc_sched/ccsc_sched.lef \
-	  --part ccsc_bank=$(SIGNOFF_DIR)/ccsc_bank-$(1) --part ccsc_sched=$(SIGNOFF_DIR)/ccsc_sched
+	  --part ccsc_bank=$(call signoff_bank_run,$(1)) --part ccsc_sched=$(SIGNOFF_DIR)/ccsc_sched
 
-signoff-clock-insertion-$(1): $(call signoff_wait,run-ccsc_top-$(1))
+signoff-clock-insertion-$(1): $(call signoff_wait,$(call signoff_top_item,$(1)))
 	@$(signoff_item) clock-insertion-$(1) check \
-	  $(call signoff_ran,run-ccsc_bank-$(1) run-ccsc_sched run-ccsc_top-$(1)) -- \
-	  env INSERTION_TOP=$(SIGNOFF_DIR)/ccsc_top-$(1) INSERTION_BANK=$(SIGNOFF_DIR)/ccsc_bank-$(1) \
+	  $(call signoff_ran,$(call signoff_bank_item,$(1)) run-ccsc_sched $(call signoff_top_item,$(1))) -- \
+	  env INSERTION_TOP=$(call signoff_top_run,$(1)) INSERTION_BANK=$(call signoff_bank_run,$(1)) \
 	  INSERTION_SCHED=$(SIGNOFF_DIR)/ccsc_sched INSERTION_OUT=$(signoff_work)/clock_insertion/$(1) \
 	  INSERTION_THREADS=$(SIGNOFF_CHECK_THREADS) sta -no_splash -exit scripts/clock_insertion.tcl
 
-signoff-reset-xcheck-$(1): $(call signoff_wait,layout-partitions)
+signoff-reset-xcheck-$(1): $(call signoff_wait,$(call signoff_revision_layout,$(1)))
 	@$(signoff_item) reset-xcheck-$(1) make -- \
-	  $(signoff_make) reset-xcheck-$(1) XCHECK_DIR=$(signoff_work)/reset_xcheck
+	  $(signoff_make) reset-xcheck-$(1) XCHECK_DIR=$(signoff_work)/reset_xcheck \
+	  $(if $(filter final,$(1)),XCHECK_JSON=$(CHANGE1_SRC)/designs/ccsc_top-final.json)
 endef
 
 $(foreach rev,base final,$(eval $(call signoff_revision_checks,$(rev))))
@@ -298,15 +329,19 @@ $(foreach rev,base final,$(eval $(call signoff_revision_checks,$(rev))))
 # 4. Own checks on the hand-off of each level
 # ----------------------------------------------------------------------------
 
+# The final bank is judged on change 1's files.
+signoff_shipped_layout = $(if $(filter final-ccsc_bank,$(1)),layout-change1,$(call signoff_layout,$(call signoff_level,$(1))))
+signoff_shipped_file   = $(if $(filter final-ccsc_bank,$(1)),$(c1_bank)/8_change1.$(2),$(BUILD)/$(call signoff_rev,$(1))/$(call signoff_level,$(1))/7_eco.$(2))
+
 define signoff_level_checks
-signoff-floorplan-$(1): $(call signoff_wait,$(call signoff_layout,$(call signoff_level,$(1))))
-	@$(signoff_item) floorplan-$(1) check $(call signoff_after,$(call signoff_layout,$(call signoff_level,$(1)))) -- \
-	  python3 scripts/check_floorplan.py $(BUILD)/$(call signoff_rev,$(1))/$(call signoff_level,$(1))/7_eco.def \
+signoff-floorplan-$(1): $(call signoff_wait,$(call signoff_shipped_layout,$(1)))
+	@$(signoff_item) floorplan-$(1) check $(call signoff_after,$(call signoff_shipped_layout,$(1))) -- \
+	  python3 scripts/check_floorplan.py $(call signoff_shipped_file,$(1),def) \
 	  --rev $(call signoff_rev,$(1)) --routed
 
-signoff-slvt-$(1): $(call signoff_wait,$(call signoff_layout,$(call signoff_level,$(1))))
-	@$(signoff_item) slvt-$(1) check $(call signoff_after,$(call signoff_layout,$(call signoff_level,$(1)))) -- \
-	  tclsh scripts/vt_share.tcl $(BUILD)/$(call signoff_rev,$(1))/$(call signoff_level,$(1))/7_eco.v \
+signoff-slvt-$(1): $(call signoff_wait,$(call signoff_shipped_layout,$(1)))
+	@$(signoff_item) slvt-$(1) check $(call signoff_after,$(call signoff_shipped_layout,$(1))) -- \
+	  tclsh scripts/vt_share.tcl $(call signoff_shipped_file,$(1),v) \
 	  $(call signoff_level,$(1))
 
 signoff-fault-eq-gate-$(1): $(call signoff_wait,$(call signoff_layout,$(call signoff_level,$(1))))
@@ -362,3 +397,83 @@ signoff-case-ir-sum-pass: $(call signoff_wait,layout-partitions)
 signoff-fault-slvt: $(call signoff_wait,layout-partitions)
 	@$(signoff_item) fault-slvt fails --says "FAIL: SLVT" -- \
 	  tclsh scripts/vt_share.tcl tests/cases/vt_share_over_limit.v vt_share_over_limit
+
+# ----------------------------------------------------------------------------
+# 6. Change 1's own targets on the changed final bank and top
+# ----------------------------------------------------------------------------
+# The bank's abstract is release 1.0's, byte for byte; no wire within 2 um of
+# the bank's edge changed; M5 and M6 with their vias unchanged (an aim); the
+# clock arrival at every bank register within 1 ps of release 1.0 at the slow
+# and fast corners; the bank cell in the final top's GDS is the changed
+# bank's GDS. Release 1.0's final bank is timed with sign-off's parasitics
+# (--only parasitics) for the clock comparison.
+
+signoff_release_final_bank := $(SIGNOFF_DIR)/ccsc_bank-final-parasitics
+
+signoff-change1-lef: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-lef check $(call signoff_after,layout-change1) -- \
+	  cmp $(BUILD)/final/ccsc_bank/views/ccsc_bank.lef $(c1_bank)/views/ccsc_bank.lef
+
+signoff-change1-edge: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-edge check $(call signoff_after,layout-change1) -- \
+	  python3 scripts/compare_wires.py $(BUILD)/final/ccsc_bank/7_eco.def $(c1_bank)/8_change1.def --edge-um 2
+
+signoff-change1-masks: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-masks check $(call signoff_after,layout-change1) -- \
+	  python3 scripts/compare_wires.py $(BUILD)/final/ccsc_bank/7_eco.def $(c1_bank)/8_change1.def \
+	  --frozen-layer M5 --frozen-layer M6
+
+signoff-change1-gds-cell: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-gds-cell check $(call signoff_after,layout-change1) -- \
+	  python3 scripts/compare_gds_cell.py $(c1_top)/8_change1.gds ccsc_bank $(c1_bank)/8_change1.gds
+
+# Clock arrival at every register and macro clock pin of the changed bank
+# against release 1.0's, both on sign-off's extraction, within 1 ps.
+signoff-change1-clock-arrival: $(call signoff_wait,run-ccsc_bank-change1 change1-release-parasitics)
+	@$(signoff_item) change1-clock-arrival check \
+	  $(call signoff_ran,run-ccsc_bank-change1) $(call signoff_after,change1-release-parasitics) -- \
+	  env INSERTION_RELEASE=$(signoff_release_final_bank) INSERTION_CHANGED=$(SIGNOFF_DIR)/ccsc_bank-change1 \
+	  INSERTION_MAX_DIFFERENCE=1.0 INSERTION_OUT=$(signoff_work)/clock_arrival \
+	  INSERTION_THREADS=$(SIGNOFF_CHECK_THREADS) sta -no_splash -exit scripts/clock_insertion.tcl
+
+signoff-change1-release-parasitics: $(call signoff_wait,layout-partitions)
+	@$(signoff_item) change1-release-parasitics make --after layout-partitions -- \
+	  $(signoff_make) change1-release-parasitics SIGNOFF_DIR=$(SIGNOFF_DIR)
+
+# Sign-off's extraction of release 1.0's final bank alone; it passes only
+# where the parasitics check of that run passed.
+.PHONY: change1-release-parasitics
+change1-release-parasitics:
+	signoff run signoff/ccsc_bank.toml -D build=$(BUILD) -D rev=final -j 4 --only parasitics \
+	  --out $(signoff_release_final_bank)
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["parasitics"]; \
+	  print("parasitics of release 1.0 final bank:", check["status"]); sys.exit(check["status"] != "pass")' \
+	  $(signoff_release_final_bank)/report.json
+
+# Change 1's own checks seen failing: a wire near the edge and an M5 wire
+# moved in a copy of the release's DEF; the final top's merged GDS against
+# the base bank's GDS; the clock arrival with one clock leaf's load raised
+# in a copy of the release bank's parasitics.
+signoff-fault-change1-wires: $(call signoff_wait,layout-partitions)
+	@$(signoff_item) fault-change1-wires check $(call signoff_after,layout-partitions) -- \
+	  python3 tests/faults/compare_wires_fault.py $(BUILD)/final/ccsc_bank/7_eco.def $(signoff_work)/faults/compare_wires
+
+signoff-fault-change1-gds-cell: $(call signoff_wait,layout-change1)
+	@$(signoff_item) fault-change1-gds-cell fails --says "FAIL: layer" $(call signoff_after,layout-change1) -- \
+	  python3 scripts/compare_gds_cell.py $(c1_top)/8_change1.gds ccsc_bank $(BUILD)/base/ccsc_bank/7_eco.gds
+
+signoff-fault-change1-clock-arrival: $(call signoff_wait,change1-release-parasitics)
+	@$(signoff_item) fault-change1-clock-arrival check $(call signoff_after,change1-release-parasitics) -- \
+	  env INSERTION_THREADS=$(SIGNOFF_CHECK_THREADS) \
+	  python3 tests/faults/clock_arrival_fault.py $(signoff_release_final_bank) $(signoff_work)/faults/clock_arrival
+
+# The patched bench on release 1.0's RTT unit, and on dispatch entries that
+# keep release 1.0's field: each must fail on the RTT field alone.
+signoff-change1-bench-fault: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-bench-fault make $(call signoff_after,layout-change1) -- \
+	  $(signoff_make) -o $(CHANGE1_STAMP) change1-bench-fault change1-bench-fault-entries
+
+# The committed list of removed start cells is the patch stage's.
+signoff-change1-frozen-list: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-frozen-list make $(call signoff_after,layout-change1) -- \
+	  $(signoff_make) change1-frozen-check

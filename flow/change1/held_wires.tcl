@@ -1,0 +1,230 @@
+# ============================================================================
+# held_wires.tcl
+# Routing a few nets with every other wire held
+# ============================================================================
+
+# The router rips up and moves the wires of neighbouring nets, whatever
+# their wire type. A held net is therefore made special for the time of the
+# route, with each shape of its wire copied as a special box: the router
+# takes special nets as fixed and routes only the nets left without wires.
+# Clock nets are held as every other net. The regular wire is detached
+# from its net meanwhile, since the router reads it too and takes each of
+# its vias for a short against the copy; hold_release attaches it again and
+# removes the copies.
+proc hold_wires {route_nets} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  foreach net $route_nets {
+    dict set routed [$net getName] 1
+  }
+  set held {}
+  set boxes 0
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via \
+          [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  puts "held wires: [llength $held] nets, $boxes shapes"
+  return $held
+}
+
+proc hold_release {held} {
+  foreach pair $held {
+    lassign $pair net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "held wires released: [llength $held] nets"
+}
+
+# Nets named in a file, one per line; a missing net stops the stage. Lines
+# that start with '#' are comments, and nets that the patch removed are
+# listed as 'removed NAME' and skipped.
+proc read_net_list {path} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $path]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {[string match {#*} $name] || [string match {removed *} $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of $path is not in the database"
+    }
+    lappend nets $net
+  }
+  close $file
+  return $nets
+}
+
+# Signal nets named by the markers of a detailed-route report; clock nets
+# stay held.
+proc marker_nets {path} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+    }
+  }
+  close $file
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Marker boxes of a detailed-route report, in database units, grown by
+# margin_um on every side.
+proc marker_boxes {path margin_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+      lappend boxes [list \
+        [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
+        [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}]]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# Signal nets, clock nets left out, with a wire shape on M1 to M3 inside
+# one of the boxes: the held wires that crowd a marker.
+proc nets_near {boxes} {
+  set block [ord::get_db_block]
+  set near {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set found 0
+    $shapes begin $wire
+    while {!$found && [$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      if {[[$shape getTechLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend near $net
+    }
+  }
+  return $near
+}
+
+# Whether a net has wire within margin_um of the block's edge.
+proc wire_near_edge {net margin_um} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set margin [expr {round($margin_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape xMin] < [$die xMin] + $margin || [$shape yMin] < [$die yMin] + $margin ||
+        [$shape xMax] > [$die xMax] - $margin || [$shape yMax] > [$die yMax] - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Routes the nets given with every other wire held: global route on
+# guide_layers, detailed route on route_layers. Where the router leaves
+# violations, the nets of each marker and every signal net with M1 to M3
+# wire within 0.5 um of it lose their wires, held ones included, and the
+# route is run again on them, up to three times. A held net with wire within
+# 2 um of the bank's edge stays held: the top's abstract shows that wire.
+proc route_held {route_nets guide_layers route_layers adjustment drc_report} {
+  set edge_um 2
+  set_routing_layers -signal $guide_layers -clock $guide_layers
+  set_global_routing_layer_adjustment $guide_layers $adjustment
+  for {set round 1} {1} {incr round} {
+    set held [hold_wires $route_nets]
+    global_route -verbose
+    detailed_route \
+      -output_drc $drc_report \
+      -bottom_routing_layer [lindex [split $route_layers -] 0] \
+      -top_routing_layer [lindex [split $route_layers -] 1] \
+      -or_seed 1 \
+      -verbose 1
+    hold_release $held
+    set marked [marker_nets $drc_report]
+    if {[llength $marked] > 0} {
+      set marked [lsort -unique [concat $marked [nets_near [marker_boxes $drc_report 0.5]]]]
+    }
+    puts "route round $round: [llength $marked] nets at or near violation markers"
+    if {[llength $marked] == 0 || $round == 3} {
+      break
+    }
+    foreach net $marked {
+      if {[lsearch -exact $route_nets $net] < 0 && [wire_near_edge $net $edge_um]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      if {[lsearch -exact $route_nets $net] < 0} {
+        lappend route_nets $net
+      }
+    }
+  }
+}
