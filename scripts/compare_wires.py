@@ -9,9 +9,10 @@ Every wire segment and via of each net is read from the NETS section. A net
 whose set of segments differs is a rerouted net; a segment found on one side
 only is a changed segment. The script prints the rerouted nets, the changed
 segments by layer, and the nearest distance of a changed segment to the die
-edge. It fails when a changed segment lies within --edge-um of the edge,
-when one lies on a layer named by --frozen-layer, or when the two files
-differ in their die area or special nets.
+edge. It fails when a net's wire within --edge-um of the edge differs (each
+segment's centre line cut to that band, and the vias and patches in it), when
+a changed segment lies on a layer named by --frozen-layer, or when the two
+files differ in their die area or special nets.
 
     compare_wires.py START.def CHANGED.def --edge-um 2 --frozen-layer M5 --frozen-layer M6
 """
@@ -128,6 +129,43 @@ def edge_distance(segment, die):
     return nearest
 
 
+def band_pieces(segment, die, band):
+    """The parts of a segment's centre line, via or patch that lie within
+    band database units of the die edge, as hashable tuples."""
+    layer, points, via, rect = segment
+    x0, y0, x1, y1 = die
+    ix0, iy0, ix1, iy1 = x0 + band, y0 + band, x1 - band, y1 - band
+    pieces = set()
+    if not points:
+        return pieces
+    if len(points) == 1 or via or rect:
+        x, y = points[0][0], points[0][1]
+        if not (ix0 < x < ix1 and iy0 < y < iy1):
+            pieces.add((layer, (x, y), via, rect))
+        if len(points) == 1:
+            return pieces
+    (xa, ya), (xb, yb) = points[0][:2], points[-1][:2]
+    if ya == yb:
+        low, high, fixed, inside = min(xa, xb), max(xa, xb), ya, iy0 < ya < iy1
+        edges = (ix0, ix1)
+        make = lambda a, b: (layer, (a, fixed), (b, fixed))
+    elif xa == xb:
+        low, high, fixed, inside = min(ya, yb), max(ya, yb), xa, ix0 < xa < ix1
+        edges = (iy0, iy1)
+        make = lambda a, b: (layer, (fixed, a), (fixed, b))
+    else:
+        pieces.add((layer, points))
+        return pieces
+    if not inside:
+        pieces.add(make(low, high))
+        return pieces
+    if low <= edges[0]:
+        pieces.add(make(low, min(high, edges[0])))
+    if high >= edges[1]:
+        pieces.add(make(max(low, edges[1]), high))
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("start")
@@ -152,12 +190,19 @@ def main():
     nearest = None
     nearest_net = None
     frozen_hits = []
+    band = None if args.edge_um is None else round(args.edge_um * start["units"])
+    edge_changes = []
     for name in names:
         before = start["nets"].get(name, set())
         after = changed["nets"].get(name, set())
         if before == after:
             continue
         rerouted.append(name)
+        if band is not None:
+            inside_before = set().union(*[band_pieces(item, start["die"], band) for item in before]) if before else set()
+            inside_after = set().union(*[band_pieces(item, start["die"], band) for item in after]) if after else set()
+            if inside_before != inside_after:
+                edge_changes.append((name, len(inside_after - inside_before), len(inside_before - inside_after)))
         for side, segments in (("added", after - before), ("removed", before - after)):
             for segment in segments:
                 tally = added if side == "added" else removed
@@ -183,9 +228,13 @@ def main():
         print("changed segments: none")
     else:
         print(f"nearest changed segment to the die edge: {nearest / units:.3f} um (net {nearest_net})")
-    if args.edge_um is not None and nearest is not None and nearest < args.edge_um * units:
-        failures.append(f"a changed segment lies {nearest / units:.3f} um from the die edge, "
-                        f"within {args.edge_um} um (net {nearest_net})")
+    if band is not None:
+        print(f"nets whose wire within {args.edge_um} um of the die edge changed: {len(edge_changes)}")
+        for name, added_count, removed_count in edge_changes[:args.list]:
+            failures.append(f"net {name}: wire within {args.edge_um} um of the die edge changed "
+                            f"({added_count} pieces added, {removed_count} removed)")
+        if len(edge_changes) > args.list:
+            failures.append(f"{len(edge_changes) - args.list} more nets changed within {args.edge_um} um of the edge")
     for name, side, segment in frozen_hits[:args.list]:
         failures.append(f"net {name}: segment {side} on a frozen layer: {segment}")
     if len(frozen_hits) > args.list:

@@ -50,8 +50,64 @@ proc hold_wires {route_nets} {
     $net setSpecial
     lappend held [list $net $wire]
   }
-  puts "held wires: [llength $held] nets, $boxes shapes"
+  puts "held wires: [llength $held] nets, $boxes shapes, [llength $::clock_keepouts] clock keep-outs"
   return $held
+}
+
+# The track on either side of each clock wire on M4 and above is blocked
+# while the patch is routed, so that no new wire runs along a clock wire and
+# loads the tree. Wire down to the pins is left open, or pins close by shut
+# in. Two tracks each side left the tree lighter than the release's, since
+# the replaced cones' wires beside it go too. No keep-out reaches within
+# 2.5 um of the bank's edge: where one crosses a patch net's wire, the
+# router moves that wire clear of it. The
+# blockages overlap held wires, and the router's markers between them and
+# held wires are not the patch's (patch_markers leaves them out).
+set clock_keepouts {}
+proc keep_clear_of_clocks {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set band [expr {round(2.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set inner_x0 [expr {[$die xMin] + $band}]
+  set inner_y0 [expr {[$die yMin] + $band}]
+  set inner_x1 [expr {[$die xMax] - $band}]
+  set inner_y1 [expr {[$die yMax] - $band}]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] < 4} {
+        continue
+      }
+      set gap [$layer getPitch]
+      set x0 [expr {max([$shape xMin] - $gap, $inner_x0)}]
+      set y0 [expr {max([$shape yMin] - $gap, $inner_y0)}]
+      set x1 [expr {min([$shape xMax] + $gap, $inner_x1)}]
+      set y1 [expr {min([$shape yMax] + $gap, $inner_y1)}]
+      if {$x0 < $x1 && $y0 < $y1} {
+        lappend ::clock_keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+
+proc clear_clock_keepouts {} {
+  foreach obstruction $::clock_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::clock_keepouts {}
 }
 
 proc hold_release {held} {
@@ -85,45 +141,37 @@ proc read_net_list {path} {
   return $nets
 }
 
-# Signal nets named by the markers of a detailed-route report; clock nets
-# stay held.
-proc marker_nets {path} {
-  set block [ord::get_db_block]
-  set names [dict create]
+# Markers of a detailed-route report that name a net of the route, each as
+# {names box} with the box in database units grown by margin_um. Markers
+# between held wires and the clock keep-outs alone are not the patch's.
+proc patch_markers {path routed margin_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set markers {}
+  set names {}
   set file [open $path]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:} $line]} {
+      set names {}
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set names $name 1
+        lappend names $name
       }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+      set ours 0
+      foreach name $names {
+        if {[dict exists $routed $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        lappend markers [list $names [list \
+          [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
+          [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}]]]
+      }
+      set names {}
     }
   }
   close $file
-  set nets {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Marker boxes of a detailed-route report, in database units, grown by
-# margin_um on every side.
-proc marker_boxes {path margin_um} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set boxes {}
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
-      lappend boxes [list \
-        [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
-        [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}]]
-    }
-  }
-  close $file
-  return $boxes
+  return $markers
 }
 
 # Signal nets, clock nets left out, with a wire shape on M1 to M3 inside
@@ -188,15 +236,18 @@ proc wire_near_edge {net margin_um} {
 
 # Routes the nets given with every other wire held: global route on
 # guide_layers, detailed route on route_layers. Where the router leaves
-# violations, the nets of each marker and every signal net with M1 to M3
-# wire within 0.5 um of it lose their wires, held ones included, and the
-# route is run again on them, up to three times. A held net with wire within
-# 2 um of the bank's edge stays held: the top's abstract shows that wire.
+# violations on the route's nets, the nets of each such marker and every
+# signal net with M1 to M3 wire within 0.5 um of it lose their wires, held
+# ones included, and the route is run again on them, up to three times. A
+# net with wire within 2 um of the bank's edge keeps that wire: held, or
+# routed again with its wire in place. The top's abstract shows that wire.
 proc route_held {route_nets guide_layers route_layers adjustment drc_report} {
   set edge_um 2
   set_routing_layers -signal $guide_layers -clock $guide_layers
   set_global_routing_layer_adjustment $guide_layers $adjustment
+  set block [ord::get_db_block]
   for {set round 1} {1} {incr round} {
+    keep_clear_of_clocks
     set held [hold_wires $route_nets]
     global_route -verbose
     detailed_route \
@@ -206,25 +257,60 @@ proc route_held {route_nets guide_layers route_layers adjustment drc_report} {
       -or_seed 1 \
       -verbose 1
     hold_release $held
-    set marked [marker_nets $drc_report]
-    if {[llength $marked] > 0} {
-      set marked [lsort -unique [concat $marked [nets_near [marker_boxes $drc_report 0.5]]]]
+    clear_clock_keepouts
+    set routed [dict create]
+    foreach net $route_nets {
+      dict set routed [$net getName] 1
     }
-    puts "route round $round: [llength $marked] nets at or near violation markers"
+    set markers [patch_markers $drc_report $routed 0.5]
+    set marked {}
+    set boxes {}
+    foreach marker $markers {
+      lassign $marker names box
+      lappend boxes $box
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend marked $net
+        }
+      }
+    }
+    if {[llength $markers] > 0} {
+      set marked [lsort -unique [concat $marked [nets_near $boxes]]]
+    }
+    puts "route round $round: [llength $markers] markers on the patch's nets, [llength $marked] nets at or near them"
     if {[llength $marked] == 0 || $round == 3} {
       break
     }
     foreach net $marked {
-      if {[lsearch -exact $route_nets $net] < 0 && [wire_near_edge $net $edge_um]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      if {[wire_near_edge $net $edge_um]} {
+        if {[lsearch -exact $route_nets $net] < 0} {
+          continue
+        }
+      } else {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
       if {[lsearch -exact $route_nets $net] < 0} {
         lappend route_nets $net
       }
     }
   }
+}
+
+# Routes a patch with every other wire held, on guides in M2 to M4. The
+# detailed route may reach route_top, since the router routes anew every net
+# with wire above its top layer: the nets that keep part of their wire then
+# keep their sound wires and gain only the new connections.
+proc route_patch {route_nets route_top drc_report adjustment} {
+  set fresh 0
+  foreach net $route_nets {
+    if {[$net getWire] eq "NULL"} {
+      incr fresh
+    }
+  }
+  puts "patch nets: $fresh without wire, [expr {[llength $route_nets] - $fresh}] with wire kept"
+  route_held $route_nets M2-M4 M2-$route_top $adjustment $drc_report
 }

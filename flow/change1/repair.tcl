@@ -42,7 +42,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set start_nets [dict create]
 foreach net [$block getNets] {
+  if {![string match change1_* [$net getName]]} {
+    dict set start_nets [$net getName] 1
+  }
   if {![string match change1_* [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend protected $net
@@ -103,9 +107,11 @@ foreach inst $changed {
     }
   }
 }
+# The patch's own nets are routed anew; a start net keeps its wire, and
+# gains only the connections to the moved pins.
 foreach net $route_nets {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ![dict exists $start_nets [$net getName]]} {
     odb::dbWire_destroy $wire
   }
 }
@@ -119,7 +125,7 @@ foreach inst $changed {
 close $file
 
 if {[llength $route_nets] > 0} {
-  route_held $route_nets M2-M4 $signal_layers $routing_adjustment [results_file 8_3_repair.drc.rpt]
+  route_patch $route_nets M6 [results_file 8_3_repair.drc.rpt] $routing_adjustment
 }
 check_antennas
 check_placement

@@ -10,7 +10,8 @@ its report.json and the worst-path reports of the slow (SS) and fast (FF)
 corners of each mode (MODE_CORNER_setup.rpt and MODE_CORNER_hold.rpt), and
 inputs.tsv, which sets each layout and constraint file that report.json
 lists among the run's inputs beside the file handed over:
-<rev>/<level>/<file> is looked up under SOURCE, constraints/<file> under
+<rev>/<level>/<file> (rev base or final, or change1 for change 1's bank and
+top files) is looked up under SOURCE, constraints/<file> under
 CONSTRAINTS; other inputs (RTL, design descriptions) are listed as not
 compared.
 
@@ -32,7 +33,7 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 REPORTS = ("setup", "hold")
-LAYOUT_INPUT = re.compile(r"(?:^|/)((?:base|final)/ccsc_\w+/.+)$")
+LAYOUT_INPUT = re.compile(r"(?:^|/)((?:base|final|change1)/ccsc_\w+/.+)$")
 
 
 def fail(text):

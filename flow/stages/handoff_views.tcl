@@ -3,8 +3,9 @@
 # One hand-off view of a routed level, in a session of its own
 # ============================================================================
 
-# Reads the level's hand-off database (RESULTS/7_eco.odb) and writes one
-# view, named by HANDOFF_VIEW:
+# Reads the level's hand-off database (RESULTS/<HANDOFF_STAGE>.odb: 7_eco,
+# or 8_change1 for the final bank) and writes one view, named by
+# HANDOFF_VIEW:
 #   netlist  NETLIST_OUT without the physical-only cells, and PHYS_OUT with
 #            every cell and the supply connections
 #   sdc      SDC_OUT: the constraints of the mode in SIGNOFF_MODE as the
@@ -13,11 +14,16 @@
 #            constraints that it was made from
 #   keepout  adds the keep-outs' routing obstructions to the abstract
 #            LEF_OUT that views.tcl wrote, and states what they leave open
-# The sdc and lib views read the flow's extraction (RESULTS/7_eco.spef)
+# The sdc and lib views read the flow's extraction (the stage's SPEF)
 # ahead of the constraints, so that the registers whose clock arrival the
 # port budgets count from are chosen on the extracted wires. The lib view
 # loads one corner only: with several loaded, the fast model would get the
 # slow clock-to-output.
+# At the top, HANDOFF_PARTITION_VIEWS (pairs of partition and views folder)
+# names the partitions' timing views of the hand-off; each replaces the
+# partition's entry that setup.tcl made in block_views, so that the final
+# top is timed with change 1's bank. The partitions' abstracts are those
+# held in the database.
 set flow_dir $::env(FLOW_DIR)
 set level $::env(LEVEL)
 foreach script [lsort [glob $flow_dir/lib/*.tcl]] {
@@ -26,6 +32,31 @@ foreach script [lsort [glob $flow_dir/lib/*.tcl]] {
 source $flow_dir/$level/setup.tcl
 set_thread_count $::env(THREADS)
 set view $::env(HANDOFF_VIEW)
+set stage $::env(HANDOFF_STAGE)
+
+if {[info exists ::env(HANDOFF_PARTITION_VIEWS)]} {
+  set pairs $::env(HANDOFF_PARTITION_VIEWS)
+  if {[llength $pairs] % 2} {
+    error "HANDOFF_PARTITION_VIEWS: not pairs of partition and folder: $pairs"
+  }
+  foreach {partition folder} $pairs {
+    # The entry whose slow view is the partition's; exactly one.
+    set found {}
+    for {set index 0} {$index < [llength $block_views]} {incr index} {
+      if {[file tail [dict get [lindex $block_views $index] lib_slow]] eq "${partition}_slow.lib"} {
+        lappend found $index
+      }
+    }
+    if {[llength $found] != 1} {
+      error "setup.tcl of $level holds [llength $found] timing view entries of $partition, not one"
+    }
+    set views [dict create]
+    foreach corner {slow typical fast} {
+      dict set views lib_$corner [check_file $folder/${partition}_$corner.lib]
+    }
+    lset block_views [lindex $found 0] $views
+  }
+}
 
 # Masters without a signal pin (fill, tap, decap), by query of the
 # masters in use.
@@ -53,11 +84,23 @@ proc physical_only_masters {} {
 # wire values and the flow's extraction, then the constraints with the
 # tree built.
 proc load_timed {corners} {
+  foreach block $::block_views {
+    foreach corner $corners {
+      puts "block timing view ($corner): [dict get $block lib_$corner]"
+    }
+  }
   read_kit_lib $::macros $::block_views $corners
-  read_db [check_file [results_file 7_eco.odb]]
+  read_stage_db
   set_analysis
-  read_spef [check_file [results_file 7_eco.spef]]
+  puts "parasitics: [results_file $::stage.spef]"
+  read_spef [check_file [results_file $::stage.spef]]
   read_constraints_after_tree $::env(SDC)
+}
+
+# The stage's database.
+proc read_stage_db {} {
+  puts "database: [results_file $::stage.odb]"
+  read_db [check_file [results_file $::stage.odb]]
 }
 
 # Area of the union of rectangles {x0 y0 x1 y1}, clipped to a box.
@@ -225,7 +268,7 @@ proc close_keep_outs {path} {
 
 switch -- $view {
   netlist {
-    read_db [check_file [results_file 7_eco.odb]]
+    read_stage_db
     set physical [physical_only_masters]
     puts "physical-only masters: $physical"
     write_verilog -remove_cells $physical $::env(NETLIST_OUT)
@@ -251,7 +294,7 @@ switch -- $view {
     write_timing_model -library_name ${level}_$corner $::env(LIB_OUT)
   }
   keepout {
-    read_db [check_file [results_file 7_eco.odb]]
+    read_stage_db
     close_keep_outs [check_file $::env(LEF_OUT)]
   }
   default {
