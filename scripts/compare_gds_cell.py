@@ -12,9 +12,14 @@ well. Any shape
 found on one side only, a layer on one side only, or a differing child
 fails the check.
 
-    compare_gds_cell.py MERGED.gds CELL REFERENCE.gds
+    compare_gds_cell.py MERGED.gds CELL REFERENCE.gds [--without CHILD ...]
+
+With --without, the named child cells (and what they hold) are left out on
+both sides, and their placements are still compared: a top against its
+earlier stream, apart from a partition whose own layout changed.
 """
 
+import argparse
 import sys
 
 import klayout.db as kdb
@@ -24,6 +29,17 @@ def load(path):
     layout = kdb.Layout()
     layout.read(path)
     return layout
+
+
+def shapes_of(layout, cell, layer_index, without):
+    """A recursive iterator over a cell's shapes on one layer, leaving out
+    the named child cells."""
+    iterator = cell.begin_shapes_rec(layer_index)
+    if without:
+        indexes = [layout.cell(name).cell_index() for name in without if layout.cell(name) is not None]
+        if indexes:
+            iterator.unselect_cells(indexes)
+    return iterator
 
 
 def children(layout, cell):
@@ -37,10 +53,13 @@ def children(layout, cell):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print(__doc__)
-        return 2
-    merged_path, cell_name, reference_path = sys.argv[1:]
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("merged")
+    parser.add_argument("cell")
+    parser.add_argument("reference")
+    parser.add_argument("--without", action="append", default=[])
+    args = parser.parse_args()
+    merged_path, cell_name, reference_path = args.merged, args.cell, args.reference
     merged = load(merged_path)
     reference = load(reference_path)
     cell = merged.cell(cell_name)
@@ -73,10 +92,11 @@ def main():
     shapes = 0
     for key in sorted(layers):
         left_index, right_index = layers[key]
-        left = kdb.Region(cell.begin_shapes_rec(left_index)) if left_index is not None else kdb.Region()
-        right = kdb.Region(top.begin_shapes_rec(right_index)) if right_index is not None else kdb.Region()
-        left_texts = kdb.Texts(cell.begin_shapes_rec(left_index)) if left_index is not None else kdb.Texts()
-        right_texts = kdb.Texts(top.begin_shapes_rec(right_index)) if right_index is not None else kdb.Texts()
+        without = args.without
+        left = kdb.Region(shapes_of(merged, cell, left_index, without)) if left_index is not None else kdb.Region()
+        right = kdb.Region(shapes_of(reference, top, right_index, without)) if right_index is not None else kdb.Region()
+        left_texts = kdb.Texts(shapes_of(merged, cell, left_index, without)) if left_index is not None else kdb.Texts()
+        right_texts = kdb.Texts(shapes_of(reference, top, right_index, without)) if right_index is not None else kdb.Texts()
         shapes += right.count()
         difference = left ^ right
         if not difference.is_empty():
@@ -98,7 +118,8 @@ def main():
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: cell {cell_name} equals the reference, shape for shape on every layer")
+    left_out = f", {', '.join(args.without)} left out on both sides" if args.without else ""
+    print(f"PASS: cell {cell_name} equals the reference, shape for shape on every layer{left_out}")
     return 0
 
 

@@ -139,7 +139,7 @@ signoff_check_items := \
   $(addprefix floorplan-,$(signoff_handoff)) \
   $(addprefix slvt-,$(signoff_handoff)) \
   reset-xcheck-base reset-xcheck-final \
-  change1-lef change1-edge change1-masks change1-clock-arrival change1-gds-cell \
+  change1-lef change1-edge change1-masks change1-clock-arrival change1-gds-cell change1-top-def \
   change1-release-parasitics
 
 # ----------------------------------------------------------------------------
@@ -329,7 +329,9 @@ $(foreach rev,base final,$(eval $(call signoff_revision_checks,$(rev))))
 # 4. Own checks on the hand-off of each level
 # ----------------------------------------------------------------------------
 
-# The final bank is judged on change 1's files.
+# The final bank is judged on change 1's files; its placed DEF, which the
+# utilisation target is read from, is release 1.0's, whose placement the
+# change keeps.
 signoff_shipped_layout = $(if $(filter final-ccsc_bank,$(1)),layout-change1,$(call signoff_layout,$(call signoff_level,$(1))))
 signoff_shipped_file   = $(if $(filter final-ccsc_bank,$(1)),$(c1_bank)/8_change1.$(2),$(BUILD)/$(call signoff_rev,$(1))/$(call signoff_level,$(1))/7_eco.$(2))
 
@@ -337,7 +339,8 @@ define signoff_level_checks
 signoff-floorplan-$(1): $(call signoff_wait,$(call signoff_shipped_layout,$(1)))
 	@$(signoff_item) floorplan-$(1) check $(call signoff_after,$(call signoff_shipped_layout,$(1))) -- \
 	  python3 scripts/check_floorplan.py $(call signoff_shipped_file,$(1),def) \
-	  --rev $(call signoff_rev,$(1)) --routed
+	  --rev $(call signoff_rev,$(1)) --routed \
+	  $(if $(filter final-ccsc_bank,$(1)),--placed $(BUILD)/final/ccsc_bank/3_place.def)
 
 signoff-slvt-$(1): $(call signoff_wait,$(call signoff_shipped_layout,$(1)))
 	@$(signoff_item) slvt-$(1) check $(call signoff_after,$(call signoff_shipped_layout,$(1))) -- \
@@ -422,6 +425,13 @@ signoff-change1-masks: $(call signoff_wait,layout-change1)
 	@$(signoff_item) change1-masks check $(call signoff_after,layout-change1) -- \
 	  python3 scripts/compare_wires.py $(BUILD)/final/ccsc_bank/7_eco.def $(c1_bank)/8_change1.def \
 	  --frozen-layer M5 --frozen-layer M6
+
+# The final top is not laid out again: its DEF written for change 1 is
+# release 1.0's, byte for byte (sign-off's [frozen] refuses to compare a
+# layout with itself).
+signoff-change1-top-def: $(call signoff_wait,layout-change1)
+	@$(signoff_item) change1-top-def check $(call signoff_after,layout-change1) -- \
+	  cmp $(BUILD)/final/ccsc_top/7_eco.def $(c1_top)/8_change1.def
 
 signoff-change1-gds-cell: $(call signoff_wait,layout-change1)
 	@$(signoff_item) change1-gds-cell check $(call signoff_after,layout-change1) -- \

@@ -82,16 +82,27 @@ $(foreach corner,$(VIEW_CORNERS),$(c1_bank)/views/ccsc_bank_$(corner).lib): \
 
 c1_views := $(c1_bank)/views/ccsc_bank.lef $(foreach corner,$(VIEW_CORNERS),$(c1_bank)/views/ccsc_bank_$(corner).lib)
 
-# The final top of release 1.0, streamed again with the changed bank's GDS.
-# Its DEF and abstracts are release 1.0's: the bank's abstract is the same
-# file in content (change1-lef checks it).
+# The final top of release 1.0, written again as the change's DEF and
+# streamed with the changed bank's GDS. Its database and abstracts are
+# release 1.0's: the bank's abstract is the same file in content
+# (change1-lef checks it).
 c1_top_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
               $(c1_bank)/8_change1.gds $(BUILD)/base/ccsc_sched/7_eco.gds
 
-$(c1_top)/8_change1.gds: $(BUILD)/final/ccsc_top/7_eco.def $(c1_top_gds)
+$(c1_top)/8_change1.key: $(BUILD)/final/ccsc_top/7_eco.odb FORCE
+	$(call write_key,$(BUILD)/final/ccsc_top/7_eco.odb $(FLOW_LIB) $(FLOW_DIR)/change1/top.tcl)
+
+$(c1_top)/8_change1.def: $(c1_top)/8_change1.key
+	@mkdir -p $(c1_top)/logs
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=ccsc_top REV=final RESULTS=$(c1_top) \
+	  TOP_START=$(BUILD)/final/ccsc_top/7_eco.odb \
+	  $(PNR) $(FLOW_DIR)/change1/top.tcl > $(c1_top)/logs/8_change1.def.log 2>&1 \
+	  || { tail -20 $(c1_top)/logs/8_change1.def.log; exit 1; }
+
+$(c1_top)/8_change1.gds: $(c1_top)/8_change1.def $(c1_top_gds)
 	@mkdir -p $(c1_top)/logs
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/stages/gds.py \
-	  -rd def_file=$(BUILD)/final/ccsc_top/7_eco.def -rd out=$@ \
+	  -rd def_file=$(c1_top)/8_change1.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(call stream_lefs,final,ccsc_top))" -rd cell_gds="$(c1_top_gds)" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(c1_top)/logs/8_change1.gds.log 2>&1 \
