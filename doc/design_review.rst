@@ -262,6 +262,127 @@ all of its twelve runs, in both revisions at 9626c7e.
      - config
      - passes (368144e, 9626c7e)
 
+Change 1 After Release 1.0
+==========================
+
+Change 1 of the final revision (empty RTT history slots, release 1.1) was
+reviewed in the same way before it was laid into release 1.0's final bank.
+The table below numbers its findings DR-14 to DR-17, as the change's review
+did. The rows of the first table with the same numbers are the plan's
+findings. Results measured on the change's layouts at commits 32298a2 to
+d365f61 belong to run 012, the change's recorded runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 7 25 16 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-14
+     - Bank 0's dispatch head waits while the mux serves another bank, and a
+       hit whose record holds *s0* = 100 and *s1* to *s7* at zero is written
+       into a dispatch FIFO entry. The entry's D pins are fed by the old
+       second-stage gates, which the dead-gate sweep keeps because they are
+       still loaded, so the dispatch carries a minimum of 0 and a gradient
+       of 6 instead of 100 and 0.
+     - high
+     - The changed registers are every register whose next state differs,
+       found by equivalence of release 1.0's netlist with the patched one,
+       so the dispatch FIFO entries are among them.
+     - Changed registers by equivalence; the bench's ``empty_slots`` phase
+       in the run ``test=cold,then=empty_slots``;
+       ``make change1-bench-fault-entries``; sign-off equivalence of the
+       changed bank
+     - 224 changed registers: ``u_rtt.stage_min_01``, ``_23``, ``_45`` and
+       ``_67`` (16 bits each) and bits 31:0 of ``u_disp.out_data`` and of
+       ``u_disp.g_entry[0..3].data_q``. The phase sends six bursts of 8 hits
+       to bank 0 among the other banks' hits (48 burst dispatches of bank
+       0, 28 of them behind another bank's dispatch). With entries that load
+       release 1.0's field the bench fails with 22 errors, all on the RTT
+       field. In the changed bank's sign-off run, equivalence passes with 6
+       of 6 items and the bench with 15 of 15 (run 012).
+   * - DR-15
+     - The change's nets and the wires that the router rips up lie near the
+       port edge, where the head flops stand, and the router moves
+       neighbours' wires even when they are held. A moved M6 segment beside
+       a via pad of the top gives an M6 spacing marker at ``u_bankN`` that
+       the frozen top cannot repair.
+     - high
+     - The bank's abstract and its wiring within 2 um of the edge stay
+       release 1.0's. The change is routed with every other wire held as
+       special wire, a net's wire within 2 um of the edge is never released
+       and no routing obstruction reaches within 2.5 um of it. Unchanged
+       M5 and M6 wiring is an aim.
+     - LEF comparison; ``scripts/compare_wires.py`` on the edge band and on
+       M5 and M6; sign-off routing of the changed bank and of the top
+     - The bank's abstract is byte for byte release 1.0's (``cmp``). No
+       net's wire within 2 um of the edge changed (``compare_wires.py
+       --edge-um 2``, 0 nets). Sign-off routing of the changed bank passes.
+       M5 and M6 differ from release 1.0, an aim not met, listed in
+       ``signoff/pending`` as ``change1-masks`` with the attempts, so the
+       bank's ``[frozen]`` table holds no layers (run 012). The top's
+       routing check is in run 012.
+   * - DR-16
+     - A rerouted clock leaf 5 ps later at the fast corner turns the bank's
+       hold slack of +4 ps into -1 ps, and ``[frozen]`` ``clock_tree``
+       compares only the tree's cells, places and sinks.
+     - high
+     - The clock nets are held with every other net, and the track beside
+       each clock wire on M4 and above is kept free while the change is
+       routed. The clock arrival at every bank register must stay within
+       1 ps of release 1.0 at the slow and fast corners. Hold repair may
+       add new, listed delay cells.
+     - Clock arrival against release 1.0 pin by pin
+       (``scripts/clock_insertion.tcl``); sign-off hold of the changed
+       bank; flat hold of the final revision
+     - The fast corner is within 1 ps at all 7,154 clock pins. The slow
+       corner misses, at most 1.35 ps with 148 pins over 1 ps, and is open
+       in ``signoff/pending`` as ``change1-clock-arrival``. The changed
+       bank's whole sign-off run passes with hold +3.5 ps at FF and setup
+       +17.4 ps at SS (run 012). Flat hold of the final revision is in run
+       013.
+   * - DR-17
+     - The top's layout keys hash the bank's views and its GDS merges the
+       bank's GDS. Writing the change's views in place lays the top out
+       again, and writing them elsewhere hands off a die GDS without the
+       change.
+     - high
+     - The change has its own stage files and views under
+       ``build/change1/ccsc_bank``. ``make change1-top`` streams the final
+       top again with the changed bank's GDS to
+       ``build/change1/ccsc_top/8_change1.gds``. The top's change
+       configuration points its bank LEF, Liberty, GDS and report at the
+       change's files.
+     - The top's DEF against release 1.0's; ``scripts/compare_gds_cell.py``
+       on the bank cell of the merged GDS and on the top without its banks
+     - The bank cell in the merged GDS equals the changed bank's GDS, and
+       the same comparison fails against the base bank's GDS. The top's DEF
+       written for the change is byte for byte release 1.0's, and its GDS
+       with the banks left out equals release 1.0's shape for shape (run
+       012). Sign-off refuses a ``[frozen]`` table whose start is the
+       layout itself, so the top's table stands open as a tool row in
+       ``signoff/pending`` with the DEF comparison in its place.
+   * - Smaller
+     - The bench's context memory returns scrambled records, so no young
+       flow starts from a zero-filled record. Sign-off DRC samples windows,
+       so the changed cells may fall outside them. The new sign-off
+       configurations have no recorded figures for a release run to compare
+       with.
+     - low
+     - Zero-filled records are placed in context memory through the memory
+       model's backdoor. The DRC sampling is listed, not fixed. The new
+       configurations' figures are recorded in a run of their own before a
+       release run compares them.
+     - The bench's ``empty_slots`` phase; the record run
+     - Dispatches with 0 to 8 empty slots are all seen, 52, 44, 55, 60, 61,
+       50, 51, 49 and 38 of them in the ``empty_slots`` test alone (run
+       012). The changed cells outside DRC's windows are not checked. The
+       figures of the new configurations are recorded in run 012.
+
 Bench Runs
 ==========
 
@@ -301,5 +422,11 @@ besides the model and flow runs named in the table. Each run is one
    * - cold
      - A reset while the tag macros hold earlier flows' tags, after which
        every first access reads from memory
+   * - empty_slots
+     - Release 1.1 only, after ``cold`` in the same run: young flows from
+       zero-filled records with 0 to 8 samples, zeros between samples,
+       0xFFFF beside zeros, all-zero records, record-invalid fills, and
+       bursts of hits to bank 0 whose results wait in its dispatch FIFO
+       entries
    * - random
      - Random mix of all traffic, seeds 1 and 2 (two runs)

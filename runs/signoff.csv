@@ -16,6 +16,23 @@ ccsc_bank-base,setup_slack_ns,0.014374
 ccsc_bank-base,synth_cells,19276
 ccsc_bank-base,timed_endpoints,28630
 ccsc_bank-base,wire_length_um,202092
+ccsc_bank-change1,bench_dispatches_per_kcycle,1000
+ccsc_bank-change1,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_bank-change1,bench_events_per_kcycle,1000
+ccsc_bank-change1,bench_hit_latency_cycles,10
+ccsc_bank-change1,cell_area_um2,4379.61
+ccsc_bank-change1,core_area_um2,10667.9
+ccsc_bank-change1,die_area_um2,10667.9
+ccsc_bank-change1,excepted_endpoints,8
+ccsc_bank-change1,exceptions,4
+ccsc_bank-change1,hold_slack_ns,0.003506
+ccsc_bank-change1,max_delays_ns,1.111
+ccsc_bank-change1,period_ns,1.111
+ccsc_bank-change1,power_mw,34.9742
+ccsc_bank-change1,setup_slack_ns,0.017396
+ccsc_bank-change1,synth_cells,20627
+ccsc_bank-change1,timed_endpoints,30458
+ccsc_bank-change1,wire_length_um,215914
 ccsc_bank-final,bench_dispatches_per_kcycle,1000
 ccsc_bank-final,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_bank-final,bench_events_per_kcycle,1000
