@@ -524,6 +524,10 @@ def structural(json_path, record_path, registers_path, out_path):
             handle.write("equivalence_only %s\n" % name)
     print("change1_cones: structural %d, equivalence %d, in both %d, structural only %d, equivalence only %d"
           % (len(found), len(listed), len(found & listed), len(found - listed), len(listed - found)))
+    if listed - found:
+        print("FAIL: equivalence names registers whose next state does not reach the RTT unit: %s"
+              % " ".join(sorted(listed - found)[:10]))
+        return 1
     return 0
 
 
