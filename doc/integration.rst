@@ -17,7 +17,10 @@ measured figures come from the make signoff run at commit 1646457, which
 rebuilt every level of both revisions from a clean checkout and ran the
 whole sign-off of each, and from the project's own checks on that run's
 layouts and sign-off output. Figures that are settings of the flow name the
-script that sets them.
+script that sets them. Release 1.1 changes the final revision's banks
+(`Release 1.1`_). The figures of the final revision that the change moved
+are given there with their run, and the final revision's figures elsewhere
+in these notes are release 1.0's.
 
 That run signs the block off at every level of both revisions. Each of its
 five whole sign-off runs, made with sign-off's release bars, ended in SIGNOFF
@@ -992,6 +995,70 @@ What differs is the following:
   parasitics, timing models and clock insertion delays;
 * the length of the bank chains (see `Scan`_).
 
+Release 1.1
+===========
+
+Release 1.1 changes the final revision alone (change 1). A zero RTT sample
+marks an empty history slot, so bits 31:16 of the RTT field give the minimum
+of the samples that are not zero, and bits 15:0 give the gradient only when
+all eight slots hold a sample (interface, Dispatch Content). The base
+revision, the record layout, the hit latency, the dispatch rate, every port,
+pin and outline, the supply pins and the scan ports are those of release
+1.0.
+
+The change was made as a late functional change on release 1.0's routed
+final bank. Release 1.0's final bank was rebuilt from its own scripts, the
+changed registers' logic was laid into that database with every start cell
+in place and every other wire held, and the final top was not laid out
+again. Its DEF, netlist, parasitics and timing paths of its own logic are
+release 1.0's, and only its GDS, which holds the changed banks, was streamed
+again. The figures of this section come from the change's recorded sign-off
+runs at commit d749b40 (run 012, ``runs/012-change1.rst``), and the table
+below gives what changed for the final revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure of the final revision
+     - Release 1.0 (run 011)
+     - Release 1.1 (run 012)
+   * - Bank's synthesized cells (patched RTL)
+     - 20,570
+     - 20,627
+   * - Bank's setup slack at SS, hold slack at FF (sign-off)
+     - +17.4 ps, +4.0 ps
+     - +17.4 ps, +3.5 ps
+   * - Bank's power on the workload (TT)
+     - 34.95 mW
+     - 34.97 mW
+   * - Bank's cell area, wire length
+     - 4,364.7 um2, 212,733 um
+     - 4,379.6 um2, 215,914 um
+   * - Bank's abstract (LEF), outline and pins
+     - release 1.0
+     - the same file, byte for byte
+   * - Clock arrival at the bank's 7,154 clock pins
+     - release 1.0
+     - within 0.69 ps at FF; up to 1.35 ps later at SS, 148 pins over
+       1 ps (open, see below)
+
+The change added 658 cells to each bank and removed 494 (the gates of the
+replaced logic); no cell of release 1.0 moved or changed size, and 1,534
+nets were routed again, none of them with wire within 2 um of the bank's
+edge changed. 224 registers take new logic: the four first-stage minima of
+the RTT unit and bits 31:0 of the dispatch head and of its four FIFO
+entries. No register was added, and the clock tree is release 1.0's.
+
+Two targets of the change are open. The clock arrival at 148 of the bank's
+clock pins moved by more than 1 ps at the slow corner (at most 1.35 ps),
+from the coupling of the new wires to the held clock wires and the removal
+of the replaced logic's wires beside them; the bank's own sign-off passes
+with the hold slack above, and the flat timing of the final revision across
+the hierarchy is given in the release record. The bank's M5 and M6 wiring
+differs from release 1.0's, so the change is not confined to the lower
+masks. Both stand in ``signoff/pending`` with their attempts.
+
 Hand-off Views
 ==============
 
@@ -1003,7 +1070,11 @@ Files
 pins; ``make handoff-base``, ``make handoff-final`` and ``make
 handoff-compare`` run the parts. Every view is written from the routed
 hand-off of each level (the ECO stage), and both revisions hold the base
-revision's scheduler. The files of one revision are listed below; ``<level>``
+revision's scheduler. In release 1.1 the final bank's views come from change
+1's stage (``build/change1/ccsc_bank/8_change1.*`` and its views), the final
+top's GDS is release 1.0's top streamed again with the changed banks, its
+timing models are written on the changed bank's timing views, and its other
+views are release 1.0's. The files of one revision are listed below; ``<level>``
 is ``ccsc_top``, ``ccsc_bank`` and ``ccsc_sched``.
 
 .. list-table::

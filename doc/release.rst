@@ -1,8 +1,60 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0 of the enid-ccsc block: what is handed over for each revision,
+.. Releases of the enid-ccsc block: what is handed over for each revision,
 .. how it is rebuilt, the sign-off verdicts and the known weaknesses
 .. ============================================================================
+
+=====================
+Release 1.1
+=====================
+
+Release 1.1 hands over release 1.0's base revision unchanged and the final
+revision with change 1: a zero RTT sample marks an empty history slot, so
+the RTT field's minimum skips empty slots and its gradient needs all eight
+(interface, Dispatch Content). Nothing else changes: the base revision, the
+record layout, the hit latency, the dispatch rate, every port, pin and
+outline.
+
+Change 1 is a late change on the released database. The RTL, bench and
+reference model change is ``eco/change1.patch``, which make applies to a
+copy, so that the release 1.0 files stay as they are and a checkout of
+commit 1646457 still rebuilds release 1.0 (``eco/README.rst``). The change
+is laid into release 1.0's routed final bank by scripted stages
+(``flow/change1/``): the changed registers' logic is carried into the
+database, every start cell stays in place, and only the changed nets are
+routed, with every other wire held. The final top is not laid out again;
+its GDS is streamed again with the changed banks.
+
+What changed for the final revision
+===================================
+
+The final bank's abstract, outline, pins and clock tree are release 1.0's.
+224 registers take new logic (the RTT unit's four first-stage minima and
+bits 31:0 of the dispatch head and its four FIFO entries), 658 cells were
+added to each bank and 494 removed, no start cell moved or changed size,
+and 1,534 nets were routed again, none of them with wire within 2 um of
+the bank's edge changed (run 012, ``runs/012-change1.rst``). The hand-off
+of the final revision takes the changed bank's files and views, and the
+final top's GDS holds them; the final top's timing models are written on
+the changed bank's timing views.
+
+Open targets of the change
+==========================
+
+Two targets of the change are not met and stand in ``signoff/pending``
+with their figures and attempts, and one sign-off table is replaced by the
+project's own check:
+
+* Clock arrival at the bank's registers within 1 ps of release 1.0: met at
+  the fast corner (at most 0.69 ps), missed at the slow corner, where 148
+  of 7,154 clock pins move by 1.0 to 1.35 ps. The clock wires are held; the
+  shift is the coupling of new wires beside the tree and of removed wires.
+* Unchanged M5 and M6 wiring (an aim): missed. The replaced logic's nets
+  took their M5 and M6 wires with them, and the router added wire there for
+  nets that gained a pin.
+* The final top's ``[frozen]`` table: sign-off refuses a start that is the
+  layout itself, and the top's DEF written for the change is release 1.0's
+  byte for byte. ``make signoff`` compares the two DEFs instead.
 
 =====================
 Release 1.0

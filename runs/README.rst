@@ -60,9 +60,15 @@ Records
   record checks, the own checks, and ``make handoff`` from its layouts.
   ``excerpts/011-*`` holds its runs' check lines and both revisions' flat
   timing.
+* ``012-change1.rst``: change 1 laid into release 1.0's final bank (release
+  1.1), the attempts at the clock arrival and the edge wiring, and the
+  recorded whole sign-off runs of the changed bank and of the final top
+  with it. ``excerpts/012-*`` holds their check lines, and
+  ``pictures/ccsc_bank-change1-routed.png`` the changed bank.
 
 Pictures of the placed levels, the routed levels (run 011; the partitions'
 are the same as run 010's) and the band's
 congestion are under ``pictures/``. ``signoff.csv`` holds the figures that
 sign-off recorded in run 010, against which the release runs of run 011
-compared their figures.
+compared their figures, and those of the change's two configurations that
+run 012 recorded.

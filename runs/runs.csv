@@ -52,3 +52,6 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 011,ccsc_sched,both,1646457,sign-off,+0.039,0.000,+0.007,,0,2522,make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
 011,ccsc_top,base,1646457,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +43.6/+8.7 ps PASS
 011,ccsc_top,final,1646457,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +109.2/+8.3 ps PASS
+012,ccsc_sched,both,d365f61,sign-off,+0.039,0.000,+0.007,,0,2522,release 1.0 rebuilt on a new machine: SIGNOFF PASS (29 checks), the figures of run 011
+012,ccsc_bank,change1,d365f61,sign-off,+0.017,0.000,+0.004,,0,4380,change 1 on release 1.0's final bank: SIGNOFF PASS (29 checks, frozen: 658 added 494 removed 0 moved); recorded
+012,ccsc_top,change1,d749b40,sign-off,+0.109,0.000,+0.008,,0,5070,release 1.0's final top with change 1's banks: SIGNOFF PASS (29 checks); recorded

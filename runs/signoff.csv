@@ -83,6 +83,23 @@ ccsc_top-base,setup_slack_ns,0.031451
 ccsc_top-base,synth_cells,18333
 ccsc_top-base,timed_endpoints,37200
 ccsc_top-base,wire_length_um,719619
+ccsc_top-change1,bench_dispatches_per_kcycle,1000
+ccsc_top-change1,bench_dispatches_per_kcycle_ret1,994.5
+ccsc_top-change1,bench_events_per_kcycle,1000
+ccsc_top-change1,bench_hit_latency_cycles,10
+ccsc_top-change1,cell_area_um2,5070.22
+ccsc_top-change1,core_area_um2,84489.4
+ccsc_top-change1,die_area_um2,84489.4
+ccsc_top-change1,excepted_endpoints,1568
+ccsc_top-change1,exceptions,8
+ccsc_top-change1,hold_slack_ns,0.008344
+ccsc_top-change1,max_delays_ns,1.111
+ccsc_top-change1,period_ns,1.111
+ccsc_top-change1,power_mw,168.919
+ccsc_top-change1,setup_slack_ns,0.109152
+ccsc_top-change1,synth_cells,18333
+ccsc_top-change1,timed_endpoints,37200
+ccsc_top-change1,wire_length_um,729051
 ccsc_top-final,bench_dispatches_per_kcycle,1000
 ccsc_top-final,bench_dispatches_per_kcycle_ret1,994.5
 ccsc_top-final,bench_events_per_kcycle,1000

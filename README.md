@@ -14,21 +14,32 @@ each record's RTT samples.
 
 ![Routed ccsc_top (base): scheduler and two banks in the north row, the crossbar band, two banks in the south row, keep-out at the north-east corner](runs/pictures/ccsc_top-base-routed.png)
 
-**Status: release 1.0, signed off at every level of both revisions.** Every figure
-below comes from one run of `make signoff SIGNOFF_RUN_MODE=--release` from a
-clean checkout of commit 1646457 with an empty `HOME` (run 011,
-`runs/011-release.rst`), which rebuilt every level of both revisions from
-the RTL to GDS and ran the whole sign-off of each with the release bars.
-All five whole runs (bank base and final, scheduler, base and final top) ended in SIGNOFF PASS, each with its record check within 2% of the committed figures, and all 47 items passed, the project's own checks and their fault tests included (2 h 40 min). `make handoff` then built the views of both revisions from that run and found their outlines and pins the same. No sign-off item or own check is open. The release note, `doc/release.rst`, lists for each revision
-the hand-off views and the command that makes them, the sign-off verdicts
-and the known weaknesses, and says what was signed off, what was run
-outside sign-off and what was not run. The commits after 1646457 change
-only the run records, this README, `doc/` and a comment in
-`signoff/signoff.mk`.
+**Status: release 1.1 (change 1 of the final revision) is laid out, recorded and documented; its release run is in progress.** Release 1.1 hands over release 1.0's base revision unchanged and the final revision with change 1 (a zero RTT sample marks an empty history slot: `doc/interface.rst`, Dispatch Content), laid as a functional change into release 1.0's routed final bank without laying out the bank or the top again (`eco/README.rst`, `flow/README.rst` section 6, `runs/012-change1.rst`). The changed final bank and the final top with it have their own sign-off configurations (`signoff/ccsc_bank-change1.toml`, `signoff/ccsc_top-change1.toml`), whose figures run 012 recorded in whole runs of their own: the changed bank ended in SIGNOFF PASS with 29 checks, the top as given in the table below. Open: the clock arrival at 148 of the changed bank's 7,154 clock pins moves by up to 1.35 ps at the slow corner against the 1 ps of the change's target, the bank's M5 and M6 wiring differs from release 1.0's (an aim), and sign-off refuses a `[frozen]` table for the final top, whose DEF is release 1.0's byte for byte (a tool row, with the DEF comparison standing in); `signoff/pending` holds the three with their figures and attempts. Release 1.0 (run 011 at 1646457, signed off at every level of both revisions) is rebuilt exactly by `make signoff` and `make handoff` in a checkout of 1646457. The release notes of both releases are in `doc/release.rst`.
+
+## Targets of change 1 (release 1.1)
+
+Every figure comes from run 012 (`runs/012-change1.rst`): the change's
+layout at d749b40 on release 1.0 rebuilt from its own scripts, and the
+whole sign-off run of the changed final bank (`--record`, at d365f61, the
+same layout).
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Function | final revision only: minimum of the non-zero samples, gradient only with all eight slots | patched bench on the changed bank: 15 of 15 items PASS (latency 10, 1000 dispatches per 1,000 cycles), lines 100%, branches 98.6%, mutants 28/30 and 19/20 (release 1.0 the same); the patched bench fails on release 1.0's RTT unit (25 errors, all on the RTT field) and on entries that keep release 1.0's field (22 errors) | 012 (d365f61) |
+| Changed registers | every register whose next state differs, by equivalence | 224: the RTT unit's four first-stage minima and bits 31:0 of the dispatch head and its four entries; sign-off equivalence of the routed bank with the patched synthesis: 7,128 of 7,128 registers | 012 (d365f61) |
+| Bank abstract | the LEF of release 1.0 | the same file, byte for byte | 012 (d749b40) |
+| Edge wiring | no wire within 2 um of the bank's edge changed | 0 nets (`scripts/compare_wires.py --edge-um 2`) | 012 (d749b40) |
+| Start cells | no start cell moved; removed only from the replaced cones | sign-off frozen: 658 cells added, 494 removed (each a gate of a replaced cone, listed), 0 resized, 0 moved; 1,534 nets rerouted | 012 (d365f61) |
+| Clock arrival | every bank register within 1 ps of release 1.0 at slow and fast | fast: within 0.69 ps at all 7,154 clock pins; slow: **missed**, 148 pins over 1 ps, at most 1.35 ps (pending, with five attempts) | 012 (d749b40) |
+| Bank timing | sign-off slack not negative | setup +17.4 ps (SS), hold +3.5 ps (FF); release 1.0 +17.4 and +4.0 ps | 012 (d365f61) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen included) | 012 (d365f61) |
+| Final top kept | not laid out again; merged bank cell equal to the changed bank's GDS | the top's DEF is release 1.0's byte for byte; the bank cell of the streamed GDS equals the changed bank's GDS shape for shape, and the top's GDS without its banks equals release 1.0's | 012 (d749b40) |
+| M5 and M6 (aim) | unchanged wires and vias | **missed**: M5 3,214 segments added and 1,500 removed, M6 1,023 and 448 (pending, three attempts) | 012 (d749b40) |
+| Wall time | the change's layout against a full rebuild of the bank | 113 s from the patched synthesis to the views, against 103 s for the final bank's full layout, in one build beside a whole sign-off run | 012 (d749b40) |
 
 ## Targets and measured results
 
-Every figure comes from run 011: `make signoff SIGNOFF_RUN_MODE=--release`
+The table below is release 1.0's. Every figure comes from run 011: `make signoff SIGNOFF_RUN_MODE=--release`
 from a clean checkout at commit 1646457, which rebuilt every level of both
 revisions from the RTL to GDS and signed each off in a whole run with the
 release bars (`runs/011-release.rst`).
@@ -126,9 +137,24 @@ hand-off views of both revisions with their outline and pin comparison
 (`make handoff` on run 011's layouts; the comparison's fault test, one pin moved, was seen failing on them), the integration notes (`doc/integration.rst`, figures
 of run 011) and the release note (`doc/release.rst`).
 
-Open: no sign-off item and no own check; `signoff/pending` is empty, and no
-locked limit misstates the requirements. The flow's own aim of no global-route
-overflow is missed at both tops (first weakness below).
+Closed for release 1.1 (change 1): the patch in `eco/` with the bench's
+empty-slot and queued-entry cases, the patched bench on the changed bank
+with coverage and mutants at release 1.0's bars and seen failing on release
+1.0's RTT unit, the changed registers found by equivalence, the change laid
+into release 1.0's final bank by scripted stages with its abstract, edge
+wiring, placement and clock tree kept, the final top kept and streamed again
+with the changed banks, the changed bank's whole sign-off (SIGNOFF PASS,
+run 012), the hand-off of release 1.1's final revision (`make handoff`), the
+review rows DR-14 to DR-17 of the change (`doc/design_review.rst`) and the
+specification of both RTT functions (`doc/interface.rst`).
+
+Open: the clock arrival target of the change at the slow corner (148 of
+7,154 clock pins move by 1.0 to 1.35 ps), the aim of unchanged M5 and M6,
+and the final top's `[frozen]` table, which sign-off refuses for a layout
+that is its start byte for byte (a tool row; the DEF comparison stands in);
+each stands in `signoff/pending` with its figure, cause and attempts. No
+locked limit misstates the requirements. The flow's own aim of no
+global-route overflow is missed at both tops (first weakness below).
 
 Known weaknesses:
 - Global route of the final top leaves 16 gcell edges over the adjusted
@@ -168,6 +194,24 @@ Known weaknesses:
 - The flow's figures of the development layouts tried after run 010 were
   not repeated by the clean build: from the clock tree on, the tops'
   layouts differ from them (`runs/011-release.rst`).
+- Change 1: on this machine the change's layout (113 s) takes about as
+  long as a full layout of the final bank (103 s); what it saves is what it
+  leaves as it was, not time.
+- Change 1: sign-off's DRC samples windows of the die, so the changed cells
+  may lie outside the windows that it drew.
+- Change 1: the patch copies shared logic (such as the head's select
+  decode) rather than reusing the database's, so it adds more cells than a
+  minimal patch would; 86 of the 120 kept D nets have their driver on the
+  old driver's site, the other 34 were routed again.
+- Change 1: the structural cross-check of the changed registers was seen
+  failing once by hand (one unrelated register added to the list), not by
+  `make signoff`; the top's GDS comparison without its banks (125 million
+  shapes, 26 minutes) was run once by hand and is not part of `make
+  signoff`.
+- Change 1: CI was not run after the change landed; the steps of the
+  patched bench (`tests/ci_steps.sh`) ran one by one (the changed bank's
+  bench with coverage and mutants, the top's bench, the two bench fault
+  targets), not as one CI run.
 
 ## Using the repository
 
