@@ -208,6 +208,11 @@ Known weaknesses:
   `make signoff`; the top's GDS comparison without its banks (125 million
   shapes, 26 minutes) was run once by hand and is not part of `make
   signoff`.
+- `make signoff` for release 1.1 starts the changed bank's whole run only
+  after the change's layout item, which make reached after other checks:
+  in the release run at d3beea6 the whole-run slot stood idle for 30
+  minutes (17:26 to 17:56) while the own checks ran. Giving the change's
+  layout to the partitions' and tops' layout items would remove the wait.
 - Change 1: CI was not run after the change landed; the steps of the
   patched bench (`tests/ci_steps.sh`) ran one by one (the changed bank's
   bench with coverage and mutants, the top's bench, the two bench fault
