@@ -35,12 +35,14 @@
 #   1. the partitions through ECO, GDS and their hand-off views, side by
 #      side ($(SIGNOFF_LAYOUT_JOBS) at a time, each stage on the flow's
 #      THREADS = 4); the scheduler once, in the base revision
-#   2. the two tops on the partitions' hand-off, side by side, while the
-#      partitions' whole runs go one after the other; then change 1 on the
-#      final bank and the final top's GDS streamed again with it
-#   3. each top's whole run, after every partition's run: the top's levels
+#   2. change 1 on the final bank, while the base bank's whole run goes;
+#      the changed bank's whole run follows it
+#   3. the two tops on the partitions' hand-off, side by side, and the
+#      final top's GDS streamed again with the changed bank, while the
+#      partitions' whole runs go one after the other
+#   4. each top's whole run, after every partition's run: the top's levels
 #      check reads them under build/signoff
-#   4. own checks as soon as their inputs exist: layout checks beside the
+#   5. own checks as soon as their inputs exist: layout checks beside the
 #      whole runs, flat timing and the summed drop of a revision after its
 #      top's run, beside the next run
 # Only one whole sign-off run goes at a time.
@@ -117,7 +119,7 @@ signoff_layout   = $(if $(filter ccsc_top,$(1)),layout-tops,layout-partitions)
 # Items
 # ----------------------------------------------------------------------------
 
-signoff_layout_items := layout-partitions layout-tops layout-change1
+signoff_layout_items := layout-partitions layout-change1 layout-tops
 
 signoff_run_items := run-ccsc_bank-base run-ccsc_bank-change1 run-ccsc_sched \
                      run-ccsc_top-base run-ccsc_top-change1
@@ -129,7 +131,7 @@ signoff_top_run   = $(SIGNOFF_DIR)/$(if $(filter final,$(1)),ccsc_top-change1,cc
 signoff_bank_item = $(if $(filter final,$(1)),run-ccsc_bank-change1,run-ccsc_bank-$(1))
 signoff_top_item  = $(if $(filter final,$(1)),run-ccsc_top-change1,run-ccsc_top-$(1))
 signoff_bank_file = $(if $(filter final,$(1)),$(c1_bank)/8_change1.$(2),$(BUILD)/$(1)/ccsc_bank/7_eco.$(2))
-signoff_revision_layout = $(if $(filter final,$(1)),layout-change1,layout-tops)
+signoff_revision_layout = layout-tops
 
 signoff_check_items := \
   scan-flush-base scan-flush-final \
@@ -237,17 +239,20 @@ signoff-layout-partitions:
 	  eco-base-ccsc_bank views-base-ccsc_bank \
 	  eco-final-ccsc_bank views-final-ccsc_bank
 
-# Both tops in one make call, so that the keys of the partitions that they
-# read are checked by one process only.
-signoff-layout-tops: | signoff-layout-partitions
-	+@$(signoff_item) layout-tops make --after layout-partitions -- \
-	  $(MAKE) --no-print-directory -j2 eco-base-ccsc_top eco-final-ccsc_top
-
 # Change 1: the patched copy of the sources, the final bank's change stages
-# and views, and the final top's GDS streamed again with the changed bank.
-signoff-layout-change1: | signoff-layout-tops
-	+@$(signoff_item) layout-change1 make --after layout-tops -- \
-	  $(MAKE) --no-print-directory change1-src change1-layout
+# and views, on release 1.0's final bank. It goes beside the base bank's
+# whole run, so that the changed bank's run can follow that at once.
+signoff-layout-change1: | signoff-layout-partitions
+	+@$(signoff_item) layout-change1 make --after layout-partitions -- \
+	  $(MAKE) --no-print-directory change1-src change1-bank
+
+# Both tops in one make call, so that the keys of the partitions that they
+# read are checked by one process only; then the final top's GDS streamed
+# again with the changed bank (after layout-change1, so that no two make
+# calls build the changed bank).
+signoff-layout-tops: | signoff-layout-change1
+	+@$(signoff_item) layout-tops make --after layout-change1 -- \
+	  $(MAKE) --no-print-directory -j2 eco-base-ccsc_top eco-final-ccsc_top change1-top
 
 # ----------------------------------------------------------------------------
 # 2. Whole sign-off runs, one at a time, partitions first
@@ -280,7 +285,7 @@ signoff-run-ccsc_top-base: | signoff-run-ccsc_sched signoff-layout-tops
 # The final top of release 1.0 with the changed banks; its levels check reads
 # the changed bank's run.
 signoff-run-ccsc_top-change1: | signoff-run-ccsc_top-base
-	@$(signoff_item) run-ccsc_top-change1 signoff --after layout-change1 \
+	@$(signoff_item) run-ccsc_top-change1 signoff --after layout-tops \
 	  --report $(SIGNOFF_DIR)/ccsc_top-change1/report.json -- \
 	  signoff run signoff/ccsc_top-change1.toml -D build=$(BUILD) \
 	  -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_RUN_MODE) --out $(SIGNOFF_DIR)/ccsc_top-change1
@@ -429,12 +434,12 @@ signoff-change1-masks: $(call signoff_wait,layout-change1)
 # The final top is not laid out again: its DEF written for change 1 is
 # release 1.0's, byte for byte (sign-off's [frozen] refuses to compare a
 # layout with itself).
-signoff-change1-top-def: $(call signoff_wait,layout-change1)
-	@$(signoff_item) change1-top-def check $(call signoff_after,layout-change1) -- \
+signoff-change1-top-def: $(call signoff_wait,layout-tops)
+	@$(signoff_item) change1-top-def check $(call signoff_after,layout-tops) -- \
 	  cmp $(BUILD)/final/ccsc_top/7_eco.def $(c1_top)/8_change1.def
 
-signoff-change1-gds-cell: $(call signoff_wait,layout-change1)
-	@$(signoff_item) change1-gds-cell check $(call signoff_after,layout-change1) -- \
+signoff-change1-gds-cell: $(call signoff_wait,layout-tops)
+	@$(signoff_item) change1-gds-cell check $(call signoff_after,layout-tops) -- \
 	  python3 scripts/compare_gds_cell.py $(c1_top)/8_change1.gds ccsc_bank $(c1_bank)/8_change1.gds
 
 # Clock arrival at every register and macro clock pin of the changed bank
@@ -468,8 +473,8 @@ signoff-fault-change1-wires: $(call signoff_wait,layout-partitions)
 	@$(signoff_item) fault-change1-wires check $(call signoff_after,layout-partitions) -- \
 	  python3 tests/faults/compare_wires_fault.py $(BUILD)/final/ccsc_bank/7_eco.def $(signoff_work)/faults/compare_wires
 
-signoff-fault-change1-gds-cell: $(call signoff_wait,layout-change1)
-	@$(signoff_item) fault-change1-gds-cell fails --says "FAIL: layer" $(call signoff_after,layout-change1) -- \
+signoff-fault-change1-gds-cell: $(call signoff_wait,layout-tops)
+	@$(signoff_item) fault-change1-gds-cell fails --says "FAIL: layer" $(call signoff_after,layout-tops) -- \
 	  python3 scripts/compare_gds_cell.py $(c1_top)/8_change1.gds ccsc_bank $(BUILD)/base/ccsc_bank/7_eco.gds
 
 signoff-fault-change1-clock-arrival: $(call signoff_wait,change1-release-parasitics)
