@@ -28,6 +28,17 @@ synth = "$build/final/ccsc_top/1_synth.v"
 def = "$build/change1/ccsc_top/8_change1.def"
 gds = "$build/change1/ccsc_top/8_change1.gds"
 
+[frozen]                         # release 1.0's final top netlist; see below
+start = "$build/final/ccsc_top/7_eco.v"
+keep = ["ports", "netlist", "clock_tree"]
+# The top is not laid out again. Sign-off judges its ports, netlist and clock
+# tree against release 1.0's routed netlist. It refuses release 1.0's DEF as
+# a start ("frozen.start is the final layout itself": the DEF written for
+# change 1 is that file byte for byte) and cannot open its database (schema
+# 0.139 > 0.129), so placement, base_layers, pins, outline and the metal
+# layers stand in signoff/pending under change1-top-frozen, and make signoff's
+# change1-top-def (cmp of the two DEFs) stands in for them.
+
 [[mode]]                         # functional: scan_en held at 0
 name = "func"
 sdc = ["constraints/ccsc_top.sdc"]
