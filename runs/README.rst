@@ -65,10 +65,17 @@ Records
   recorded whole sign-off runs of the changed bank and of the final top
   with it. ``excerpts/012-*`` holds their check lines, and
   ``pictures/ccsc_bank-change1-routed.png`` the changed bank.
+* ``013-release.rst``: release 1.1, ``make signoff`` with the release bars
+  from a clean checkout at 00589df: release 1.0 rebuilt, change 1 applied
+  and laid into the final bank, the five shipped configurations signed
+  off, each item's verdict (58 PASS, the change's two open targets FAIL),
+  the final top's ``[frozen]`` table tried again, and ``make handoff``.
+  ``excerpts/013-*`` holds its runs' check lines and both revisions' flat
+  timing.
 
 Pictures of the placed levels, the routed levels (run 011; the partitions'
 are the same as run 010's) and the band's
 congestion are under ``pictures/``. ``signoff.csv`` holds the figures that
 sign-off recorded in run 010, against which the release runs of run 011
 compared their figures, and those of the change's two configurations that
-run 012 recorded.
+run 012 recorded, against which the release runs of run 013 compared.

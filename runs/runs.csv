@@ -55,3 +55,8 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 012,ccsc_sched,both,d365f61,sign-off,+0.039,0.000,+0.007,,0,2522,release 1.0 rebuilt on a new machine: SIGNOFF PASS (29 checks), the figures of run 011
 012,ccsc_bank,change1,d365f61,sign-off,+0.017,0.000,+0.004,,0,4380,change 1 on release 1.0's final bank: SIGNOFF PASS (29 checks, frozen: 658 added 494 removed 0 moved); recorded
 012,ccsc_top,change1,d749b40,sign-off,+0.109,0.000,+0.008,,0,5070,release 1.0's final top with change 1's banks: SIGNOFF PASS (29 checks); recorded
+013,ccsc_bank,base,00589df,sign-off,+0.014,0.000,+0.002,,0,4088,release 1.1 make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+013,ccsc_bank,change1,00589df,sign-off,+0.017,0.000,+0.004,,0,4380,release 1.1 make signoff --release: SIGNOFF PASS (29 checks; frozen: 658 added 494 removed 0 moved; record within 2%)
+013,ccsc_sched,both,00589df,sign-off,+0.039,0.000,+0.007,,0,2522,release 1.1 make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+013,ccsc_top,base,00589df,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,release 1.1 make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +43.6/+8.7 ps PASS
+013,ccsc_top,change1,00589df,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,release 1.1 make signoff --release: SIGNOFF PASS (30 checks; frozen ports netlist clock tree; record within 2%); flat timing +37.2/+8.3 ps PASS
