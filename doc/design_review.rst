@@ -270,7 +270,9 @@ reviewed in the same way before it was laid into release 1.0's final bank.
 The table below numbers its findings DR-14 to DR-17, as the change's review
 did. The rows of the first table with the same numbers are the plan's
 findings. Results measured on the change's layouts at commits 32298a2 to
-d365f61 belong to run 012, the change's recorded runs.
+d365f61 belong to run 012, the change's recorded runs; run 013 is the
+release run of release 1.1 at 00589df, whose figures of the change equal
+run 012's.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +306,8 @@ d365f61 belong to run 012, the change's recorded runs.
        0, 28 of them behind another bank's dispatch). With entries that load
        release 1.0's field the bench fails with 22 errors, all on the RTT
        field. In the changed bank's sign-off run, equivalence passes with 6
-       of 6 items and the bench with 15 of 15 (run 012).
+       of 6 items and the bench with 15 of 15 (run 012, and again in the
+       release run 013).
    * - DR-15
      - The change's nets and the wires that the router rips up lie near the
        port edge, where the head flops stand, and the router moves
@@ -324,8 +327,8 @@ d365f61 belong to run 012, the change's recorded runs.
        --edge-um 2``, 0 nets). Sign-off routing of the changed bank passes.
        M5 and M6 differ from release 1.0, an aim not met, listed in
        ``signoff/pending`` as ``change1-masks`` with the attempts, so the
-       bank's ``[frozen]`` table holds no layers (run 012). The top's
-       routing check is in run 012.
+       bank's ``[frozen]`` table holds no layers (run 012). The final top's
+       routing check passes with the changed banks (runs 012 and 013).
    * - DR-16
      - A rerouted clock leaf 5 ps later at the fast corner turns the bank's
        hold slack of +4 ps into -1 ps, and ``[frozen]`` ``clock_tree``
@@ -343,8 +346,9 @@ d365f61 belong to run 012, the change's recorded runs.
        corner misses, at most 1.35 ps with 148 pins over 1 ps, and is open
        in ``signoff/pending`` as ``change1-clock-arrival``. The changed
        bank's whole sign-off run passes with hold +3.5 ps at FF and setup
-       +17.4 ps at SS (run 012). Flat hold of the final revision is in run
-       013.
+       +17.4 ps at SS (run 012). Flat timing of the final revision across
+       the hierarchy passes with hold +8.3 ps at the fast corner, as in
+       release 1.0, and setup +37.2 ps at the slow corner (run 013).
    * - DR-17
      - The top's layout keys hash the bank's views and its GDS merges the
        bank's GDS. Writing the change's views in place lays the top out
@@ -363,9 +367,13 @@ d365f61 belong to run 012, the change's recorded runs.
        the same comparison fails against the base bank's GDS. The top's DEF
        written for the change is byte for byte release 1.0's, and its GDS
        with the banks left out equals release 1.0's shape for shape (run
-       012). Sign-off refuses a ``[frozen]`` table whose start is the
-       layout itself, so the top's table stands open as a tool row in
-       ``signoff/pending`` with the DEF comparison in its place.
+       012). The top's ``[frozen]`` table keeps ports, netlist and clock
+       tree against release 1.0's routed top netlist (sign-off's frozen
+       check, run 013). Sign-off refuses release 1.0's DEF as a start,
+       since it is the layout itself, and cannot open the start database,
+       so placement, base layers, pins, outline and metal layers stand
+       open as a tool row in ``signoff/pending`` with the DEF comparison in
+       their place.
    * - Smaller
      - The bench's context memory returns scrambled records, so no young
        flow starts from a zero-filled record. Sign-off DRC samples windows,

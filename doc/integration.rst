@@ -20,7 +20,9 @@ layouts and sign-off output. Figures that are settings of the flow name the
 script that sets them. Release 1.1 changes the final revision's banks
 (`Release 1.1`_). The figures of the final revision that the change moved
 are given there with their run, and the final revision's figures elsewhere
-in these notes are release 1.0's.
+in these notes are release 1.0's. The release run of release 1.1 at commit
+00589df (run 013) rebuilt release 1.0 and gave its base revision's
+figures again, to the last recorded digit.
 
 That run signs the block off at every level of both revisions. Each of its
 five whole sign-off runs, made with sign-off's release bars, ended in SIGNOFF
@@ -1012,9 +1014,11 @@ changed registers' logic was laid into that database with every start cell
 in place and every other wire held, and the final top was not laid out
 again. Its DEF, netlist, parasitics and timing paths of its own logic are
 release 1.0's, and only its GDS, which holds the changed banks, was streamed
-again. The figures of this section come from the change's recorded sign-off
-runs at commit d749b40 (run 012, ``runs/012-change1.rst``), and the table
-below gives what changed for the final revision.
+again. The figures of this section come from the release run of release
+1.1 at commit 00589df (run 013, ``runs/013-release.rst``), which gave the
+figures of the change's first recorded runs (run 012,
+``runs/012-change1.rst``) again, and the table below gives what changed for
+the final revision.
 
 .. list-table::
    :header-rows: 1
@@ -1022,7 +1026,7 @@ below gives what changed for the final revision.
 
    * - Figure of the final revision
      - Release 1.0 (run 011)
-     - Release 1.1 (run 012)
+     - Release 1.1 (run 013)
    * - Bank's synthesized cells (patched RTL)
      - 20,570
      - 20,627
@@ -1042,6 +1046,16 @@ below gives what changed for the final revision.
      - release 1.0
      - within 0.69 ps at FF; up to 1.35 ps later at SS, 148 pins over
        1 ps (open, see below)
+   * - Flat timing of the final revision across the hierarchy: setup at
+       SS, hold at FF
+     - +109.2 ps, +8.3 ps
+     - +37.2 ps, +8.3 ps
+   * - Final top's cells over all levels (sign-off)
+     - 115,847
+     - 116,075
+   * - Summed static drop, worst rail (``scripts/ir_sum.py``)
+     - 2.51% (u_bank1 VSS)
+     - 2.51% (u_bank1 VSS)
 
 The change added 658 cells to each bank and removed 494 (the gates of the
 replaced logic); no cell of release 1.0 moved or changed size, and 1,534
@@ -1055,7 +1069,10 @@ clock pins moved by more than 1 ps at the slow corner (at most 1.35 ps),
 from the coupling of the new wires to the held clock wires and the removal
 of the replaced logic's wires beside them; the bank's own sign-off passes
 with the hold slack above, and the flat timing of the final revision across
-the hierarchy is given in the release record. The bank's M5 and M6 wiring
+the hierarchy passes with the hold slack of release 1.0 (+8.3 ps). Its
+setup slack fell to +37.2 ps: the worst path now runs from the second stage
+of the new minimum (``u_rtt.stage_min_45``) into a bank's dispatch head
+(``u_disp.out_data``), inside the bank. The bank's M5 and M6 wiring
 differs from release 1.0's, so the change is not confined to the lower
 masks. Both stand in ``signoff/pending`` with their attempts.
 

@@ -52,9 +52,91 @@ project's own check:
 * Unchanged M5 and M6 wiring (an aim): missed. The replaced logic's nets
   took their M5 and M6 wires with them, and the router added wire there for
   nets that gained a pin.
-* The final top's ``[frozen]`` table: sign-off refuses a start that is the
-  layout itself, and the top's DEF written for the change is release 1.0's
-  byte for byte. ``make signoff`` compares the two DEFs instead.
+* The final top's ``[frozen]`` table judges ports, netlist and clock tree
+  against release 1.0's routed top netlist. For placement, base layers,
+  pins, outline and the metal layers sign-off refuses a start that is the
+  layout itself (the top's DEF written for the change is release 1.0's
+  byte for byte) and cannot open the start database; ``make signoff``
+  compares the two DEFs instead.
+
+Sign-off verdicts of release 1.1
+================================
+
+Release 1.1 was signed off by ``make signoff SIGNOFF_RUN_MODE=--release``
+from a fresh clone of commit 00589df with an empty ``HOME`` (run 013,
+``runs/013-release.rst``, with excerpts of each run's check lines in
+``runs/excerpts/013-*``). The run rebuilt release 1.0 from the RTL, applied
+change 1, laid it into the final bank and signed off the five
+configurations that release 1.1 ships. Every whole run ended in SIGNOFF
+PASS with the release bars, and its record check found its main figures
+within 2% of the committed record (run 010's for release 1.0's
+configurations, run 012's for the change's two).
+
+=====================  ========  =============  ======  ================  ===============
+Configuration          Revision  Verdict        Checks  Setup, slow (ns)  Hold, fast (ns)
+=====================  ========  =============  ======  ================  ===============
+``ccsc_bank``          base      SIGNOFF PASS   28      +0.0144           +0.0019
+``ccsc_bank-change1``  final     SIGNOFF PASS   29      +0.0174           +0.0035
+``ccsc_sched``         both      SIGNOFF PASS   28      +0.0388           +0.0067
+``ccsc_top``           base      SIGNOFF PASS   29      +0.0436           +0.0087
+``ccsc_top-change1``   final     SIGNOFF PASS   30      +0.1092           +0.0083
+=====================  ========  =============  ======  ================  ===============
+
+The changed bank's and the final top's runs include the frozen check
+against release 1.0: the bank with 658 cells added, 494 removed, none
+resized or moved and 1,534 nets rerouted; the top with its ports, netlist
+and clock tree unchanged against release 1.0's routed top netlist. The base
+revision's figures equal release 1.0's.
+
+Of the 60 items of ``make signoff`` 58 passed, in 2 h 19 min. The own
+checks of the final revision ran on the shipped, changed files: flat
+timing across the hierarchy (setup +37.2 ps at the slow corner, hold
++8.3 ps at the fast corner; release 1.0 +109.2 and +8.3 ps), the summed
+static drop (worst 2.51%), clock insertion (every register clocked), the
+scan flush of all 14 chains (shift 3,820 cycles), the floorplan targets,
+the SLVT share (bank 6.50%, top 2.06%) and the reset check. Change 1's own
+checks passed but two: ``change1-clock-arrival`` and ``change1-masks``,
+the open targets above. Every fault test passed.
+
+Hand-off views of release 1.1
+=============================
+
+``make handoff`` ran in the same checkout after run 013 in 81 s: 63 files
+for each revision, made as for release 1.0 (below). The final revision's
+bank files (GDS, routed netlists, SPEF, abstract, timing views) are change
+1's, its top GDS is release 1.0's final top streamed with the changed
+banks, and its top timing models are written on the changed bank's timing
+views; its other top views are release 1.0's. The outline and pin
+comparison found the two revisions the same (top 1,290 pins, bank 1,010
+pins and its abstract), and its fault test, run by hand on these views,
+failed naming the moved pin.
+
+Known weaknesses of release 1.1
+===============================
+
+Release 1.0's weaknesses (below) hold for release 1.1, and the README lists
+each. Change 1 adds these:
+
+* The clock arrival at 148 of the changed bank's 7,154 clock pins moves by
+  1.0 to 1.35 ps at the slow corner, against the change's 1 ps target; the
+  fast corner is within 0.69 ps.
+* The bank's M5 and M6 wiring and vias differ from release 1.0's, so the
+  change is not confined to the lower masks (an aim).
+* Sign-off judges the final top's ports, netlist and clock tree against
+  release 1.0's, but not its placement, base layers, pins, outline and
+  metal layers: it refuses a start that is the layout itself and cannot
+  read the start database. ``make signoff`` compares the two DEFs byte for
+  byte instead, and the top's GDS without its banks was compared with
+  release 1.0's once by hand.
+* The final revision's flat setup slack fell from +109.2 to +37.2 ps: the
+  worst path is now change 1's second-stage minimum into a bank's dispatch
+  head.
+* Sign-off's DRC samples windows of the die, so the changed cells may lie
+  outside the windows that it drew.
+* The patch copies shared logic rather than reusing the database's, so it
+  adds more cells than a minimal patch would.
+* ``make signoff`` gives the whole runs no slot of their own, and in run
+  013 the scheduler's run waited 12 minutes behind own checks.
 
 =====================
 Release 1.0
