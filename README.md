@@ -26,6 +26,7 @@ again to the last recorded digit.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Function | final revision only: minimum of the non-zero samples, gradient only with all eight slots | patched bench on the changed bank: 15 of 15 items PASS (latency 10, 1000 dispatches per 1,000 cycles), lines 100%, branches 98.6%, mutants 28/30 and 19/20 (release 1.0 the same); the patched bench fails on release 1.0's RTT unit (25 errors, all on the RTT field) and on entries that keep release 1.0's field (22 errors) | 013 (00589df) |
+| CI | the patched bench on RTL beside the others, near 20 minutes | `.ci/run` from a fresh clone with an empty `HOME`: 23 of 23 steps PASS in 927 s, the changed bank's bench with coverage and mutants (888 s) the longest | CI at 00589df |
 | Changed registers | every register whose next state differs, by equivalence | 224: the RTT unit's four first-stage minima and bits 31:0 of the dispatch head and its four entries; sign-off equivalence of the routed bank with the patched synthesis: 7,128 of 7,128 registers | 012 (d365f61); equivalence passed again in 013 (00589df) |
 | Bank abstract | the LEF of release 1.0 | the same file, byte for byte | 013 (00589df) |
 | Edge wiring | no wire within 2 um of the bank's edge changed | 0 nets (`scripts/compare_wires.py --edge-um 2`) | 013 (00589df) |
@@ -201,7 +202,7 @@ Known weaknesses:
   (`flow/README.rst`, Hand-off).
 - CI's time rests on each step's measured share of the cores: on a machine
   with fewer than 15 cores the five benches no longer start at once, and on
-  one shared with other work its 14 minutes (f5811fc) will not hold.
+  one shared with other work its 16 minutes (00589df) will not hold.
 - The M1 and M2 rails of the edge rows lie on the die's edge, half their
   width (9 nm) outside it, and the M5 straps' via landings at the south
   and north edges reach 23 nm past it, as the grid generator draws them;
@@ -244,10 +245,6 @@ Known weaknesses:
   Run 013 (after 9a27d78 moved the change's layout beside the base bank's
   run) lost 12 minutes that way before the scheduler's run, against 30
   minutes in the start at d3beea6 before the changed bank's run.
-- Change 1: CI was not run after the change landed; the steps of the
-  patched bench (`tests/ci_steps.sh`) ran one by one (the changed bank's
-  bench with coverage and mutants, the top's bench, the two bench fault
-  targets), not as one CI run.
 
 ## Using the repository
 
@@ -257,16 +254,20 @@ mutants at every level but the final top), synthesis of every level with its
 SLVT share, the bank through global placement with the project's floorplan
 and scan check, equivalence of its netlists with the fault tests of the
 equivalence rule, `signoff run --early` on every level, and a four-state reset
-check. It first checks that the tools are installed (`tools/check_tools.sh`),
+check; and change 1's patched copy with its bench on the changed bank
+(with coverage and mutants) and on the final top, and the patched bench's
+two fault targets. It first checks that the tools are installed (`tools/check_tools.sh`),
 then runs independent steps side by side within the machine's cores and
 memory. `.ci/run` installs what it uses and calls it. It ends with a line that
-counts the passed and failed steps and the wall time. Measured at f5811fc
+counts the passed and failed steps and the wall time. Measured at 00589df
 from a fresh clone with an empty `HOME` on a free machine of 15 cores and
-48 GB: 19 steps passed in 832 s (`.ci/run` whole, installation included,
-839 s: 14 minutes), within the aim of 20 minutes. The five benches with
-coverage and mutants start at once and set the time: the base top 792 s,
-the banks 825 and 832 s, the scheduler 727 s; each step is counted for the
-cores it used on average, at its pinned thread count (`tests/ci_steps.sh`).
+48 GB: 23 steps passed in 919 s (`.ci/run` whole, installation included,
+927 s: 16 minutes), within the aim of 20 minutes. The benches with
+coverage and mutants start at once and set the time: the changed bank
+888 s, the base top 693 s, the banks 650 and 659 s, the scheduler 526 s;
+each step is counted for the cores it used on average, at its pinned
+thread count (`tests/ci_steps.sh`). At f5811fc, before change 1, 19 steps
+took 832 s.
 
 `make signoff` is the closure: from a clean checkout it lays out every level
 of both revisions to GDS (ECOs included), applies change 1 to a copy of the
