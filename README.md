@@ -27,7 +27,7 @@ again to the last recorded digit.
 |---|---|---|---|
 | Function | final revision only: minimum of the non-zero samples, gradient only with all eight slots | patched bench on the changed bank: 15 of 15 items PASS (latency 10, 1000 dispatches per 1,000 cycles), lines 100%, branches 98.6%, mutants 28/30 and 19/20 (release 1.0 the same); the patched bench fails on release 1.0's RTT unit (25 errors, all on the RTT field) and on entries that keep release 1.0's field (22 errors) | 013 (00589df) |
 | CI | the patched bench on RTL beside the others, near 20 minutes | `.ci/run` from a fresh clone with an empty `HOME`: 23 of 23 steps PASS in 927 s, the changed bank's bench with coverage and mutants (888 s) the longest | CI at 00589df |
-| Changed registers | every register whose next state differs, by equivalence | 224: the RTT unit's four first-stage minima and bits 31:0 of the dispatch head and its four entries; sign-off equivalence of the routed bank with the patched synthesis: 7,128 of 7,128 registers | 012 (d365f61); equivalence passed again in 013 (00589df) |
+| Changed registers | every register whose next state differs, by equivalence | 224: the RTT unit's four first-stage minima and bits 31:0 of the dispatch head and its four entries; sign-off equivalence of the routed bank with the patched synthesis: 7,128 of 7,128 registers | 013 (00589df) |
 | Bank abstract | the LEF of release 1.0 | the same file, byte for byte | 013 (00589df) |
 | Edge wiring | no wire within 2 um of the bank's edge changed | 0 nets (`scripts/compare_wires.py --edge-um 2`) | 013 (00589df) |
 | Start cells | no start cell moved; removed only from the replaced cones | sign-off frozen: 658 cells added, 494 removed (each a gate of a replaced cone, listed), 0 resized, 0 moved; 1,534 nets rerouted | 013 (00589df) |
@@ -60,7 +60,7 @@ Every base revision figure equals run 011's.
 | Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final with change 1 100/98.6, as release 1.0), scheduler 100/98.1, top base 99.7/99.4, top final 99.8/98.8 (on change 1's RTL: 1,211 of 1,214 lines, 506 of 512 branches) | 013 (00589df) |
 | Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top base 27/30 and 16/20, top final 28/30 and 16/20 | 013 (00589df) |
 | SLVT share | at most 32% of cells | routed netlists: bank 1.42% (final 6.50%; release 1.0 6.70%), scheduler 2.55%, top 1.91% (final 2.06%) | 013 (00589df) |
-| Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.9%; release 1.0 58.7%), scheduler 47.4% | 013 (00589df); final routed 012 (d749b40) |
+| Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.9%; release 1.0 58.7%), scheduler 47.4% | 013 (00589df) |
 | Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; widest empty rectangle 8.10 um (both revisions, routed) | 013 (00589df) |
 | Pin edges | events and returns west, dispatch and rate east, AXI4 south | as required (`scripts/check_floorplan.py --routed`, every level and revision) | 013 (00589df) |
 | Keep-out | 25 x 25 um north-east, no cells, no signal routing below M5 | no cell, row, pin or supply wire below M5 in it, routing blocked on M1 to M4 (both revisions, routed) | 013 (00589df) |
