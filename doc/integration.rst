@@ -447,12 +447,13 @@ the wire from the ``rst_n`` pin to the synchronisers to one ``clk`` period
 Minimum Low Time
 ----------------
 
-``rst_n`` must stay low for at least two cycles of ``aclk`` (3.33 ns) with
-both clocks running, so that the synchroniser of each domain samples it low
-at one clean edge. A shorter pulse may be sampled by the ``aclk``
-synchroniser alone, which resets the clock crossing but not the ``clk``
-logic, and the misses whose requests were in the crossing would then never
-be filled (interface, Reset).
+``rst_n`` must stay low, with both clocks running, for the minimum low time
+that the interface gives (Reset, Timing). A shorter pulse may be sampled by
+the ``aclk`` synchroniser alone, which resets the clock crossing but not the
+``clk`` logic, and the misses whose requests were in the crossing would then
+never be filled; or it may end while an AXI4 valid output is still high, so
+that an interconnect that leaves reset with ``rst_n`` takes a request from
+before the reset (interface, Reset).
 
 Sequence
 --------

@@ -153,8 +153,9 @@ source may withdraw or change an event that has not been transferred.
 
 * during reset, and until the first cycle after the ``clk`` domain leaves
   reset (section 10.2),
-* from the cycle after a configuration write that starts a drain and flush
-  until the flush has ended (section 8.2),
+* from the second edge after a configuration write that starts a drain and
+  flush goes on (from the first, if that edge accepts a transfer) until the
+  flush has ended (section 8.2),
 * while the ingress register holds an event that cannot go on. An event waits
   there for a pending-table credit (congestion events), for room in the
   configuration response FIFO (configuration reads), behind a configuration
@@ -163,8 +164,9 @@ source may withdraw or change an event that has not been transferred.
 The ingress has no storage besides its register. An event accepted while it
 cannot go on stays in the register. ``evt_ready`` falls at the edge that
 accepts it and rises at the edge at which it goes on. An event accepted at the
-edge after any configuration write waits one cycle this way, and one accepted
-at the edge after a drain-starting write waits until the flush has ended.
+edge after a configuration write goes on (leaves the ingress register) waits
+one cycle this way, and one accepted at either of the two edges after a
+drain-starting write goes on waits until the flush has ended.
 
 Events are processed in the order in which they were transferred. An event
 that has been transferred is never dropped, except for the reserved types
@@ -397,7 +399,8 @@ buffer of 4 slots and hold one credit count between them. After reset the
 engines hold no credit, and the block raises ``ret_credit`` in each of the
 first 4 cycles after the ``clk`` domain leaves reset, which gives 4 credits.
 After that, ``ret_credit`` is high for one cycle for each slot that is freed,
-one cycle after the slot is freed. A return is one cycle with ``ret_valid``
+one cycle after the slot is freed. A slot freed during those 4 cycles gets its
+pulse after them. A return is one cycle with ``ret_valid``
 high, and uses one credit. The 4 credits carry one return a cycle if the
 engines send a return in the cycle after they see a pulse.
 
@@ -558,8 +561,9 @@ reset. ``arvalid``, ``awvalid``, ``wvalid``, ``rready`` and ``bready`` are
 low from the first ``aclk`` edge at which the crossing reset is seen, which is
 the fourth rising edge of ``aclk`` after ``rst_n`` falls (the fifth if the
 first sample is uncertain). Until that edge a valid signal that was high stays
-high. They stay low until both sides of the crossing have left reset, about
-15 ns after ``rst_n`` rises, and no request is issued before (section 10).
+high. They stay low until both sides of the crossing have left reset, at
+least 10 ns after ``rst_n`` rises, and no request is issued before (section
+10).
 
 Configuration Registers
 =======================
@@ -668,11 +672,14 @@ The registers are listed below. Every register resets to the value shown.
      - Events of a reserved type
 
 Every counter is 32 bits and wraps. A read returns the value at the cycle in
-which the read is decoded, one cycle after its E0. Events, returns and AXI
-transfers that complete in the few cycles before that may or may not be
-included, so the order between a counter read and the traffic just ahead of
-it is free. A read after the block has been idle for 16 cycles returns exact
-counts.
+which the read is decoded, one cycle after its E0. Events, configuration
+accesses, dispatches and returns of the 8 cycles before that may or may not
+be included, so the order between a counter read and the traffic just ahead
+of it, configuration accesses included, is free. CNT_MISSES and
+CNT_WRITEBACKS count a burst when it is queued for the AXI4 port, and
+CNT_AXI_RD_ERR and CNT_AXI_WR_ERR count a response when the ``clk`` side takes
+it from the crossing. A read after the block has been idle for 16 cycles
+returns exact counts.
 
 A read of an unmapped address returns an error response (kind 2'b11, data 0)
 and counts in ``CNT_CFG_ERR``. A write to an unmapped address or to an RO
@@ -763,11 +770,15 @@ What a Reset Does
 Timing
 ------
 
-``rst_n`` is synchronised into each clock domain. It must stay low for at
-least two cycles of ``aclk`` (3.4 ns) with both clocks running, so that both
-synchronisers sample it low. While the ``clk`` domain is in reset no port of
-it accepts a transfer. ``evt_ready`` is low, ``ret_credit`` gives no credit,
-and a return sent then is not stored. The ``clk`` domain enters reset at the
+``rst_n`` is synchronised into each clock domain. ``rst_n`` must stay low for
+at least six cycles of ``aclk`` (10 ns) with both clocks running, so that
+both synchronisers sample it low and the AXI4 valid outputs are low before
+``rst_n`` rises. While the ``clk`` domain is in reset no port of it accepts a
+transfer. ``evt_ready`` is low, ``ret_credit`` gives no credit, and a return
+sampled before the edge at which the domain leaves reset is not stored. The
+``ret_`` port samples from that edge, at which ``evt_ready`` rises, so a
+return sent in the last cycle in which ``evt_ready`` is low is processed like
+a return without a credit (section 5.2). The ``clk`` domain enters reset at the
 third rising edge of ``clk`` after ``rst_n`` falls. ``evt_ready`` rises, and
 the 4 ``ret_credit`` pulses start, in the first cycle after the ``clk`` domain
 leaves reset, which is after the third or fourth rising edge of ``clk`` that
@@ -812,8 +823,9 @@ Scheduler
 
 The cases in which requests meet on one flow, entry or engine have the
 following outcomes. An event is matched in the cycle from its E1 to its E2.
-An entry is issued in the cycle that ends 6 edges before its dispatch is
-loaded into ``disp_`` when its look-up hits and no queue holds it.
+An entry is issued in the cycle that ends 6 edges (7 in the final revision)
+before its dispatch is loaded into ``disp_`` when its look-up hits and no
+queue holds it.
 
 .. list-table::
    :header-rows: 1
@@ -821,8 +833,8 @@ loaded into ``disp_`` when its look-up hits and no queue holds it.
 
    * - Case
      - Outcome
-   * - Two events of one flow in consecutive cycles, or any later event of a
-       flow whose entry has not been issued
+   * - A later event of a flow matched before the cycle in which the flow's
+       entry is issued (two events in consecutive cycles included)
      - The later event merges into the entry. One dispatch carries both.
    * - Event of flow F while F holds an engine and has no pending entry
      - A new entry waits until F's return is accepted, and is then dispatched
@@ -929,7 +941,9 @@ outcomes.
    * - Return processed in the cycle in which its engine is dispatched to
      - The dispatch sets the engine's entry and the return is judged on the
        entry before it, so the return is dropped. An engine cannot return
-       before it has seen its dispatch.
+       before it has seen its dispatch. A return sampled at the edge at which
+       its engine samples ``disp_valid`` is judged on the new entry and
+       accepted as that dispatch's return.
    * - Return at the head while its bank's update slots or the rate FIFO are
        full
      - The head waits, and later returns wait behind it in order.

@@ -1209,11 +1209,10 @@ clocks at their nominal periods.
    * - ``clk`` side of the crossing leaves reset
      - About 17 ns (15 ``clk`` cycles) after ``rst_n`` rises
 
-``rst_n`` must stay low for at least two ``aclk`` cycles (3.4 ns) with both
-clocks running, so that each synchroniser samples it low at one clean edge.
-A shorter pulse seen by the ``aclk`` synchroniser alone resets the crossing but
-not the ``clk`` logic, and the misses whose requests were in the crossing
-would never be filled.
+``rst_n`` must stay low, with both clocks running, for the minimum low time
+that the interface document gives (Reset, Timing). A shorter pulse seen by
+the ``aclk`` synchroniser alone resets the crossing but not the ``clk`` logic,
+and the misses whose requests were in the crossing would never be filled.
 
 What a reset does at the ports, and what a reset of one clock domain alone
 would mean, are specified in the interface document. The AXI4 interconnect and
