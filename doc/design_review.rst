@@ -425,8 +425,12 @@ besides the model and flow runs named in the table. Each run is one
      - Returns from engines that hold no record, a second return for one
        dispatch
    * - reset
-     - Two resets in traffic with reads and writes outstanding, each followed
-       by an access in its first cycle
+     - A reset of 12 cycles in traffic with reads and writes outstanding, and
+       three of the interface's minimum low time, at three phases against
+       both clocks, with an AR, an AW and a W valid waiting at the port when
+       ``rst_n`` falls; the memory model leaves reset with ``rst_n`` and
+       fails on an AR, AW or W valid in the first 10 ns after the rise. Each
+       reset is followed by an access in its first cycle
    * - cold
      - A reset while the tag macros hold earlier flows' tags, after which
        every first access reads from memory

@@ -176,7 +176,7 @@
      next[31:0] = scramble(record[31:0] ^ {engine, merged[123:100], merged[127:124]});
 --- a/tb/ccsc_axi_mem.sv
 +++ b/tb/ccsc_axi_mem.sv
-@@ -137,6 +137,16 @@
+@@ -150,6 +150,16 @@
    logic [127:0] w_wait_data;
    logic         w_wait_last;
  
@@ -249,7 +249,7 @@
    endtask
 --- a/tb/ccsc_tb.sv
 +++ b/tb/ccsc_tb.sv
-@@ -1815,30 +1815,266 @@
+@@ -1899,30 +1899,266 @@
    endtask
  
    // --------------------------------------------------------------------------

@@ -2,24 +2,25 @@
 // reset_xcheck.sv
 // Four-state reset check of the top's control outputs
 // ============================================================================
-// Every register starts unknown and every macro word random. rst_n is held
-// low for the 16 aclk cycles that the interface requires, with both clocks
-// running, and released. From the release on, no control output may be
-// unknown. Data inputs carry random values; every valid input is low and
-// every AXI ready input high.
-
-`timescale 1ps/1ps
+// Every register starts unknown and every macro word random. Both clocks run
+// from the start with rst_n high. rst_n falls at +fall_ps, stays low for
+// +low_ps, by default the interface's minimum low time of six aclk cycles
+// (Reset, Timing), and rises. From the rise on, no control output may be
+// unknown, and arvalid, awvalid and wvalid must be low at every aclk edge of
+// the first 10 ns (AXI4 Manager Port, Reset). Data inputs carry random values;
+// every valid input is low and every AXI ready input high.
 
 module reset_xcheck;
 
   localparam integer CLK_HALF      = 556;
   localparam integer ACLK_HALF     = 833;
-  localparam integer RESET_ACLKS   = 16;
+  localparam integer MIN_LOW_ACLKS = 6;
+  localparam integer QUIET_PS      = 10000;
   localparam integer CHECK_CYCLES  = 400;
 
   reg clk = 1'b0;
   reg aclk = 1'b0;
-  reg rst_n = 1'b0;
+  reg rst_n = 1'b1;
 
   always #CLK_HALF clk = ~clk;
   always #ACLK_HALF aclk = ~aclk;
@@ -122,10 +123,34 @@ module reset_xcheck;
   integer unknown_cycles;
   integer bit_index;
   integer seed;
+  integer fall_ps;
+  integer low_ps;
+  integer valid_edges;
+  reg     released = 1'b0;
+  time    rise_time;
+
+  // AXI4 request valids in the first QUIET_PS after the rise of rst_n
+  always @(posedge aclk) begin
+    if (released && $time - rise_time <= QUIET_PS) begin
+      if ({m_axi_arvalid, m_axi_awvalid, m_axi_wvalid} !== 3'b000) begin
+        valid_edges = valid_edges + 1;
+        if (valid_edges <= 4) begin
+          $display("reset_xcheck: at the aclk edge %0d ps after the rise arvalid %b awvalid %b wvalid %b",
+                   $time - rise_time, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid);
+        end
+      end
+    end
+  end
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("fall_ps=%d", fall_ps)) begin
+      fall_ps = 20000;
+    end
+    if (!$value$plusargs("low_ps=%d", low_ps)) begin
+      low_ps = MIN_LOW_ACLKS * 2 * ACLK_HALF;
     end
     void'($urandom(seed));
     evt_data = {4{$urandom}};
@@ -138,11 +163,17 @@ module reset_xcheck;
     m_axi_rresp = $urandom;
     m_axi_rlast = $urandom;
     fill_macros();
+    valid_edges = 0;
 
-    repeat (RESET_ACLKS) @(posedge aclk);
-    @(negedge clk);
+    #(fall_ps);
+    rst_n = 1'b0;
+    $display("reset_xcheck: rst_n falls at %0d ps, %0d ps after a rising edge of clk and %0d ps after one of aclk",
+             fall_ps, (fall_ps - CLK_HALF) % (2 * CLK_HALF), (fall_ps - ACLK_HALF) % (2 * ACLK_HALF));
+    #(low_ps);
     rst_n = 1'b1;
-    $display("reset_xcheck: rst_n released at %0t ps after %0d aclk cycles low", $time, RESET_ACLKS);
+    rise_time = $time;
+    released = 1'b1;
+    $display("reset_xcheck: rst_n rises at %0d ps after %0d ps low", $time, low_ps);
 
     unknown_cycles = 0;
     for (cycle = 0; cycle < CHECK_CYCLES; cycle = cycle + 1) begin
@@ -151,17 +182,19 @@ module reset_xcheck;
         unknown_cycles = unknown_cycles + 1;
         for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1) begin
           if ($isunknown(control[bit_index]) && unknown_cycles <= 4) begin
-            $display("reset_xcheck: %0s unknown %0d cycles after the release",
+            $display("reset_xcheck: %0s unknown %0d cycles after the rise",
                      NAMES[bit_index * 112 +: 112], cycle);
           end
         end
       end
     end
 
-    if (unknown_cycles != 0) begin
-      $error("FAIL: a control output is unknown in %0d of %0d cycles after the release", unknown_cycles, CHECK_CYCLES);
+    if (unknown_cycles != 0 || valid_edges != 0) begin
+      $error("FAIL: a control output is unknown in %0d of %0d cycles after the rise; an AXI4 request valid is not low at %0d aclk edges of the first %0d ps",
+             unknown_cycles, CHECK_CYCLES, valid_edges, QUIET_PS);
     end else begin
-      $display("PASS: every control output known in each of %0d cycles after the release", CHECK_CYCLES);
+      $display("PASS: every control output known in each of %0d cycles after the rise, and no AXI4 request valid in the first %0d ps",
+               CHECK_CYCLES, QUIET_PS);
     end
     $finish;
   end

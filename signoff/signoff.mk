@@ -162,11 +162,16 @@ signoff_check_items := \
 #   fault-clock-insertion          tests/faults/clock_insertion_fault.py: the
 #                                  base top's sign-off netlist with one
 #                                  register's clock pin left open
+#   fault-reset-bench              tests/faults/reset_bench_fault.py, by the
+#                                  target reset-bench-fault: the top bench's
+#                                  resets at the port pass at the minimum low
+#                                  time of rst_n and fail at 3.4 ns
 signoff_added_faults := \
   $(addprefix fault-eq-state-,$(signoff_handoff)) \
   fault-scan-balance-base \
   fault-eq-assign \
-  fault-clock-insertion
+  fault-clock-insertion \
+  fault-reset-bench
 
 define signoff_added_fault_rules
 signoff-fault-eq-state-$(1): $(call signoff_wait,$(call signoff_layout,$(call signoff_level,$(1))))
@@ -197,6 +202,12 @@ signoff-fault-clock-insertion: $(call signoff_wait,run-ccsc_top-base)
 	  env INSERTION_THREADS=$(SIGNOFF_CHECK_THREADS) \
 	  python3 tests/faults/clock_insertion_fault.py $(SIGNOFF_DIR)/ccsc_top-base \
 	  $(SIGNOFF_DIR)/ccsc_bank-base $(SIGNOFF_DIR)/ccsc_sched $(signoff_work)/faults/clock_insertion
+# The top bench's resets at the port: at the interface's minimum low time of
+# rst_n the reset test passes, at 3.4 ns it fails on an AR, AW or W valid
+# after the rise (RTL of the base revision, in the simulator).
+signoff-fault-reset-bench: $(call signoff_wait,layout-partitions)
+	@$(signoff_item) fault-reset-bench make -- \
+	  $(signoff_make) reset-bench-fault RESET_BENCH_DIR=$(signoff_work)/faults/reset_bench
 # ----------------------------------------------------------------------------
 # End of the added fault tests
 # ----------------------------------------------------------------------------

@@ -8,6 +8,15 @@
 // Writes land when their B response is presented, so a read that overtakes an
 // unacknowledged write of the same address returns the old record. Read data
 // and B responses of different IDs come back in any order; one ID keeps order.
+//
+// The model is the interconnect and its reset is rst_n itself: it is in reset
+// at every aclk edge at which rst_n is low and leaves reset at the first aclk
+// edge after rst_n rises. In reset it ignores every transfer, drives rvalid and
+// bvalid low and holds arready, awready and wready high, so that it takes any
+// AR, AW or W valid at that first edge. A valid of the manager is allowed in
+// reset up to its fourth aclk edge (interface, AXI4 Manager Port, Reset), and
+// fails from the fifth, and an AR, AW or W valid fails at every aclk edge from
+// the rise of rst_n until QUIET_NS after it.
 
 module ccsc_axi_mem (
   input  wire          aclk,
@@ -61,6 +70,7 @@ module ccsc_axi_mem (
   import ccsc_tb_pkg::*;
 
   localparam logic [127:0] ERR_PATTERN = {4{32'hBADD_A7A0}};
+  localparam real QUIET_NS = 10.0;
 
   // settings
   int rd_lat_min = 6;
@@ -74,6 +84,7 @@ module ccsc_axi_mem (
   int rd_err_pct = 0;
   int wr_err_pct = 0;
   bit interleave = 0;
+  bit stall = 0;                 // arready, awready and wready low while out of reset
 
   // figures
   int errors = 0;
@@ -91,6 +102,8 @@ module ccsc_axi_mem (
   int interleaved_r = 0;
   longint acyc = 0;
   int reset_cycles = 0;
+  realtime rise_ns = -1.0e9;
+  int quiet_fails = 0;
 
   // storage: one record per 32-byte address
   logic [255:0] store [logic [34:0]];
@@ -255,6 +268,10 @@ module ccsc_axi_mem (
     wr_note = 0;
   end
 
+  always @(posedge rst_n) begin
+    rise_ns = $realtime;
+  end
+
   always @(posedge aclk) begin
     acyc++;
     ar_note <= 0;
@@ -269,9 +286,9 @@ module ccsc_axi_mem (
         fail($sformatf("AR/AW/W valid while in reset (ar %b aw %b w %b)", arvalid, awvalid, wvalid));
       end
       clear_all();
-      awready <= 0;
-      wready <= 0;
-      arready <= 0;
+      awready <= 1;
+      wready <= 1;
+      arready <= 1;
       bvalid <= 0;
       rvalid <= 0;
       rlast <= 0;
@@ -281,6 +298,12 @@ module ccsc_axi_mem (
       // known control outputs of the manager
       if ($isunknown({arvalid, awvalid, wvalid, rready, bready})) begin
         fail("unknown AXI control output");
+      end
+      // no request in the first QUIET_NS after the rise of rst_n
+      if ($realtime - rise_ns <= QUIET_NS && (arvalid !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0)) begin
+        quiet_fails++;
+        fail($sformatf("AR/AW/W valid %0.3f ns after the rise of rst_n (ar %b id %h addr %h, aw %b, w %b)",
+                       $realtime - rise_ns, arvalid, arid, araddr, awvalid, wvalid));
       end
 
       // stability of pending requests
@@ -330,7 +353,7 @@ module ccsc_axi_mem (
         ar_note <= 1;
         ar_note_addr <= araddr;
       end
-      arready <= chance(ar_ready_pct);
+      arready <= !stall && chance(ar_ready_pct);
 
       // read data
       if (rvalid && rready) begin
@@ -442,8 +465,8 @@ module ccsc_axi_mem (
         w_data_q.push_back(wdata);
         w_last_q.push_back(wlast);
       end
-      awready <= chance(aw_ready_pct);
-      wready <= chance(w_ready_pct);
+      awready <= !stall && chance(aw_ready_pct);
+      wready <= !stall && chance(w_ready_pct);
 
       // a burst is complete with its address and two beats
       while (aw_id_q.size() > 0 && w_data_q.size() >= 2) begin

@@ -1672,7 +1672,84 @@ module ccsc_tb;
     end
   endtask
 
+  // A reset of exactly the interface's minimum low time, six aclk cycles
+  // (+reset_low_ns replaces it), with a read and a write waiting at the port:
+  // the memory model stops taking requests until an AR, an AW and a W valid
+  // all wait, and rst_n falls DELAY ns after a falling edge of clk at which the
+  // fall comes within 0.2 ns of ACLK_PHASE ns after a rising edge of aclk. The
+  // model takes requests again from its reset on, so a request still valid
+  // after the rise would be taken, and its data would reach a new miss with
+  // the same ID.
+  real reset_low_ns = 0.0;
+  realtime last_clk_rise = 0.0;
+  realtime last_aclk_rise = 0.0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
+  always @(posedge aclk) begin
+    last_aclk_rise = $realtime;
+  end
+
+  function automatic real aclk_phase_after(input real delay);
+    real phase;
+    phase = $realtime + delay - last_aclk_rise;
+    while (phase >= aperiod_ns) begin
+      phase = phase - aperiod_ns;
+    end
+    return phase;
+  endfunction
+
+  task automatic reset_at_port(input real delay, input real aclk_phase);
+    longint start;
+    real phase;
+    stop_traffic = 0;
+    fork
+      traffic();
+    join_none
+    start = cyc;
+    while (!(u_mem.rd_outstanding >= 2 && u_mem.wr_outstanding >= 1)) begin
+      @(negedge clk);
+      if (cyc - start > 30000) begin
+        fail("reset at the port: traffic never had 2 reads and 1 write outstanding");
+        break;
+      end
+    end
+    u_mem.stall = 1;
+    start = cyc;
+    phase = aclk_phase_after(delay);
+    while (!(m_axi_arvalid === 1'b1 && m_axi_awvalid === 1'b1 && m_axi_wvalid === 1'b1 &&
+             phase > aclk_phase - 0.2 && phase < aclk_phase + 0.2)) begin
+      @(negedge clk);
+      phase = aclk_phase_after(delay);
+      if (cyc - start > 30000) begin
+        fail("reset at the port: no AR, AW and W valid waiting together");
+        break;
+      end
+    end
+    stop_traffic = 1;
+    abort_send = 1;
+    evt_valid = 1'b0;
+    #(delay);
+    rst_n = 1'b0;
+    u_mem.stall = 0;
+    $display("reset: rst_n falls for %0.3f ns, %0.3f ns after a rising edge of clk and %0.3f ns after one of aclk, with AR %h (ID %h) waiting at the port",
+             reset_low_ns, $realtime - last_clk_rise, $realtime - last_aclk_rise, m_axi_araddr, m_axi_arid);
+    #(reset_low_ns);
+    // an access in the first cycle after reset ends
+    rst_n = 1'b1;
+    abort_send = 0;
+    cfg_read(R_ID, CHECK_EXACT, ID_VALUE);
+    set_base(40'h00_0A00_0000);
+    for (int i = 0; i < 4; i++) begin
+      cfg_read(R_EVENTS + i, CHECK_EXACT, 32'h0);
+    end
+  endtask
+
   task automatic test_reset();
+    reset_low_ns = 6.0 * aperiod_ns;
+    void'($value$plusargs("reset_low_ns=%f", reset_low_ns));
     u_mem.configure(100, 200, 100, 300, 80, 10, 1);
     u_eng.configure(2, 6);
     start_run(40'h00_0A00_0000);
@@ -1690,12 +1767,19 @@ module ccsc_tb;
     idle(3000);
     stop_traffic = 1;
     wait_quiet(30000, "after the first reset");
-    reset_in_traffic(5, 0.611);
+    reset_at_port(0.250, 0.25);
+    reset_at_port(0.400, 0.85);
+    reset_at_port(1.000, 1.45);
     for (int i = 0; i < 200; i++) begin
       send(ev(random_kind(), traffic_pool[$urandom % traffic_pool.size()]));
     end
-    wait_quiet(30000, "after the second reset");
-    $display("reset: two resets in traffic, each followed by an access in its first cycle");
+    wait_quiet(30000, "after the resets at the port");
+    if (u_mem.quiet_fails != 0) begin
+      fail($sformatf("reset: %0d aclk edges with an AR, AW or W valid in the first 10 ns after the rise of rst_n",
+                     u_mem.quiet_fails));
+    end
+    $display("reset: a reset of 12 cycles in traffic and three of %0.3f ns with a read and a write waiting at the port, each followed by an access in its first cycle",
+             reset_low_ns);
     flush_and_check("reset");
   endtask
 
