@@ -72,6 +72,13 @@ Records
   the final top's ``[frozen]`` table tried again, and ``make handoff``.
   ``excerpts/013-*`` holds its runs' check lines and both revisions' flat
   timing.
+* ``014-reset-checks.rst``: release 1.1 signed off again with ``make
+  signoff`` at 5f32f8f after the reset checks were brought to the
+  interface's minimum low time of ``rst_n``: both checks before and after,
+  each item's verdict (59 PASS, the change's two open targets FAIL), the
+  measured coverage and mutants with the scheduler's three survivors, and
+  ``make handoff``. ``excerpts/014-*`` holds its runs' check lines and both
+  revisions' flat timing.
 
 Pictures of the placed levels, the routed levels (run 011; the partitions'
 are the same as run 010's) and the band's

@@ -60,3 +60,8 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 013,ccsc_sched,both,00589df,sign-off,+0.039,0.000,+0.007,,0,2522,release 1.1 make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
 013,ccsc_top,base,00589df,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,release 1.1 make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +43.6/+8.7 ps PASS
 013,ccsc_top,change1,00589df,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,release 1.1 make signoff --release: SIGNOFF PASS (30 checks; frozen ports netlist clock tree; record within 2%); flat timing +37.2/+8.3 ps PASS
+014,ccsc_bank,base,5f32f8f,sign-off,+0.014,0.000,+0.002,,0,4088,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+014,ccsc_bank,change1,5f32f8f,sign-off,+0.017,0.000,+0.004,,0,4380,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (29 checks; frozen: 658 added 494 removed 0 moved; record within 2%)
+014,ccsc_sched,both,5f32f8f,sign-off,+0.039,0.000,+0.007,,0,2522,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (28 checks; record within 2%; mutants 29/30 and 18/20)
+014,ccsc_top,base,5f32f8f,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +43.6/+8.7 ps PASS
+014,ccsc_top,change1,5f32f8f,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (30 checks; frozen ports netlist clock tree; record within 2%); flat timing +37.2/+8.3 ps PASS
