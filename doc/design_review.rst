@@ -92,7 +92,8 @@ all of its twelve runs, in both revisions at 9626c7e.
      - bench passes (368144e, 9626c7e); scan shift simulation of every
        chain of both routed tops passes (run 010, 67a01f9); the four-state
        reset check of both revisions passes with its fault seen failing
-       (run 010)
+       (run 010), and at the minimum low time of ``rst_n`` at four phases,
+       failing at 3.4 ns (run 014, 5f32f8f)
    * - DR-08
      - After a reset in traffic, one side of a FIFO left reset before the
        other, and a read outstanding at the reset returned into a new miss
@@ -104,7 +105,9 @@ all of its twelve runs, in both revisions at 9626c7e.
        only while the other side is in reset, and no AR or AW is issued while
        either is.
      - reset
-     - passes (368144e, 9626c7e)
+     - passes (368144e, 9626c7e); with three resets of the minimum low time
+       and requests waiting at the port, and the memory model reset by
+       ``rst_n`` itself, passes and fails at 3.4 ns (run 014, 5f32f8f)
    * - DR-09
      - A return from an engine whose flow had not been dispatched was
        accepted, and the flow was later dispatched twice.

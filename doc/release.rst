@@ -138,6 +138,43 @@ each. Change 1 adds these:
 * ``make signoff`` gives the whole runs no slot of their own, and in run
   013 the scheduler's run waited 12 minutes behind own checks.
 
+Corrections to release 1.1's documents and checks
+=================================================
+
+The design, constraints and layouts of release 1.1 are unchanged. Eight
+statements of the interface, the specification and the integration notes
+now say what the design does. Two of them change what the chip must give
+the block or may rely on:
+
+* ``rst_n`` must stay low for at least six cycles of ``aclk`` (10 ns), not
+  two (3.4 ns) (interface, Reset, Timing). After a shorter reset a request
+  that waited at the AXI4 port when ``rst_n`` fell can still be valid when
+  it rises, so an interconnect reset with ``rst_n`` takes it, and its data
+  later fills a new miss with the same ID; after a short power-up reset the
+  AXI4 control outputs are unknown for the first ``clk`` cycles.
+* The AXI4 request valids stay low for at least 10 ns after ``rst_n``
+  rises (interface, AXI4 Manager Port, Reset).
+
+The others give the timing that a source or an engine sees: ``evt_ready``
+after a drain-starting write, a return sent in the last cycle of reset,
+the issue-to-dispatch distance of the final revision (7 edges), an event
+matched in the cycle of an immediate issue, ``ret_credit`` pulses for slots
+freed during the first four, a second return at the edge at which its
+engine takes a dispatch, and the traffic that a counter read may leave
+out.
+
+The four-state reset check and the top bench's reset test now apply exactly
+the minimum low time, the check at four phases of the fall of ``rst_n`` and
+the test with an AR, an AW and a W valid waiting at the port; both fail with
+``rst_n`` low for 3.4 ns. Run 014 (``runs/014-reset-checks.rst``) signed off
+the five shipped configurations again with them: SIGNOFF PASS in each with
+the release bars, every recorded figure as in run 013, and 59 of the 61
+items of ``make signoff`` passed, the two failures the change's open
+targets. The scheduler's mutants are now 29 of 30 and 18 of 20 (run 013:
+30 and 19): run 013's bench caught two round-robin mutants and one restart
+mutant only through its reset of 5.6 ns, below the minimum, and the three
+now survive (README, known weaknesses).
+
 =====================
 Release 1.0
 =====================

@@ -16,24 +16,27 @@ each record's RTT samples.
 
 **Status: release 1.1 (change 1 of the final revision) is signed off, with two targets of the change open.** Run 013, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 00589df with an empty `HOME`, rebuilt release 1.0, applied change 1 and gave SIGNOFF PASS with the release bars in all five configurations that release 1.1 ships: the base bank, the scheduler, the base top, the changed final bank (`signoff/ccsc_bank-change1.toml`, 29 checks) and the final top with it (`signoff/ccsc_top-change1.toml`, 30 checks). Of its 60 items 58 passed; the two that failed are the change's open targets, which stand in `signoff/pending` with their figures and attempts: the clock arrival at 148 of the changed bank's 7,154 clock pins moves by up to 1.35 ps at the slow corner against the 1 ps of the target, and the bank's M5 and M6 wiring differs from release 1.0's (an aim). A third row is a tool row: sign-off judges the final top's ports, netlist and clock tree against release 1.0's, but refuses the rest of its `[frozen]` table, since the top is not laid out again and its DEF is its start byte for byte; the DEF comparison stands in. Release 1.1 hands over release 1.0's base revision unchanged and the final revision with change 1 (a zero RTT sample marks an empty history slot: `doc/interface.rst`, Dispatch Content), laid as a functional change into release 1.0's routed final bank without laying out the bank or the top again (`eco/README.rst`, `flow/README.rst` section 6, `runs/012-change1.rst`, `runs/013-release.rst`). Release 1.0 (run 011 at 1646457) is rebuilt exactly by `make signoff` and `make handoff` in a checkout of 1646457. The release notes of both releases are in `doc/release.rst`.
 
+After release 1.1 the interface, specification and integration notes were corrected in eight places to what the design does; the one that binds the chip is the minimum low time of `rst_n`, now six `aclk` cycles (10 ns) instead of two (interface, Reset, Timing). The four-state reset check and the top bench's reset test now apply exactly that minimum, and both fail at the old 3.4 ns. Run 014, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 5f32f8f, signed off all five configurations again with the changed bench (SIGNOFF PASS, every recorded figure as in run 013; 59 of 61 items PASS, the two failures the change's open targets), in 1 h 22 min (`runs/014-reset-checks.rst`).
+
 ## Targets of change 1 (release 1.1)
 
 Every figure comes from run 013 (`runs/013-release.rst`), the release run
 of release 1.1 at 00589df, unless the row names run 012 (`runs/012-change1.rst`),
 the change's first layout and recorded runs, whose figures run 013 gave
-again to the last recorded digit.
+again to the last recorded digit, or run 014 (`runs/014-reset-checks.rst`),
+which gave run 013's figures again with the changed reset checks.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Function | final revision only: minimum of the non-zero samples, gradient only with all eight slots | patched bench on the changed bank: 15 of 15 items PASS (latency 10, 1000 dispatches per 1,000 cycles), lines 100%, branches 98.6%, mutants 28/30 and 19/20 (release 1.0 the same); the patched bench fails on release 1.0's RTT unit (25 errors, all on the RTT field) and on entries that keep release 1.0's field (22 errors) | 013 (00589df) |
-| CI | the patched bench on RTL beside the others, near 20 minutes | `.ci/run` from a fresh clone with an empty `HOME`: 23 of 23 steps PASS in 927 s, the changed bank's bench with coverage and mutants (888 s) the longest | CI at 00589df |
+| CI | the patched bench on RTL beside the others, near 20 minutes | `.ci/run` from a fresh clone with an empty `HOME`: 25 of 25 steps PASS in 537 s, the changed bank's bench with coverage and mutants (517 s) the longest | CI at 9054592 |
 | Changed registers | every register whose next state differs, by equivalence | 224: the RTT unit's four first-stage minima and bits 31:0 of the dispatch head and its four entries; sign-off equivalence of the routed bank with the patched synthesis: 7,128 of 7,128 registers | 013 (00589df) |
 | Bank abstract | the LEF of release 1.0 | the same file, byte for byte | 013 (00589df) |
 | Edge wiring | no wire within 2 um of the bank's edge changed | 0 nets (`scripts/compare_wires.py --edge-um 2`) | 013 (00589df) |
 | Start cells | no start cell moved; removed only from the replaced cones | sign-off frozen: 658 cells added, 494 removed (each a gate of a replaced cone, listed), 0 resized, 0 moved; 1,534 nets rerouted | 013 (00589df) |
 | Clock arrival | every bank register within 1 ps of release 1.0 at slow and fast | fast: within 0.69 ps at all 7,154 clock pins; slow: **missed**, 148 pins over 1 ps, at most 1.35 ps (pending, with five attempts) | 013 (00589df) |
 | Bank timing | sign-off slack not negative | setup +17.4 ps (SS), hold +3.5 ps (FF); release 1.0 +17.4 and +4.0 ps | 013 (00589df) |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen included), release bars, record within 2% | 013 (00589df) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen included), release bars, record within 2%; again with the reset checks at the minimum low time | 013 (00589df), 014 (5f32f8f) |
 | Final top kept | not laid out again; merged bank cell equal to the changed bank's GDS | the top's DEF is release 1.0's byte for byte; the bank cell of the streamed GDS equals the changed bank's GDS shape for shape, sign-off's frozen check: ports, netlist and clock tree 0 changes against release 1.0's routed top netlist (013, 00589df); the top's GDS without its banks equals release 1.0's (compared once by hand, 012, d749b40) | 013 (00589df) |
 | M5 and M6 (aim) | unchanged wires and vias | **missed**: M5 3,214 segments added and 1,500 removed, M6 1,023 and 448 (pending, three attempts) | 013 (00589df) |
 | Wall time | the change's layout against a full rebuild of the bank | 113 s from the patched synthesis to the views, against 103 s for the final bank's full layout, in one build beside a whole sign-off run (012); in run 013 the change's item took 78 s, from the patch to the views, and the layouts of all three partitions side by side 68 s | 012 (d749b40), 013 (00589df) |
@@ -47,7 +50,11 @@ change 1 into the final bank, and signed off each shipped configuration in
 a whole run with the release bars (`runs/013-release.rst`). The final
 revision's figures are those with change 1; where the change moved one,
 release 1.0's (run 011, at 1646457, `runs/011-release.rst`) follows it.
-Every base revision figure equals run 011's.
+Every base revision figure equals run 011's. Run 014 (at 5f32f8f,
+`runs/014-reset-checks.rst`) rebuilt and signed off the same layouts again
+with the reset checks at the minimum low time of `rst_n` and gave every
+figure of run 013 again, except coverage and mutants, which the changed
+bench measured anew; those rows give run 014's.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -57,8 +64,9 @@ Every base revision figure equals run 011's.
 | Port budgets | events 0.4 ns, returns 0.5, dispatch 0.5, rate 0.6, AXI 0.75 | in the constraints; met in both tops' sign-off timing (slack, constrained and sdc checks pass) and in the flat timing of both revisions | 013 (00589df) |
 | Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle (sign-off bench) | 013 (00589df) |
 | Hit latency | at most 11 cycles | 9 (base), 10 (final) (sign-off bench) | 013 (00589df) |
-| Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final with change 1 100/98.6, as release 1.0), scheduler 100/98.1, top base 99.7/99.4, top final 99.8/98.8 (on change 1's RTL: 1,211 of 1,214 lines, 506 of 512 branches) | 013 (00589df) |
-| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 19/20, top base 27/30 and 16/20, top final 28/30 and 16/20 | 013 (00589df) |
+| Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final with change 1 100/98.6, as release 1.0), scheduler 100/99.1, top base 99.7/99.6, top final 99.8/98.8 (on change 1's RTL) | 014 (5f32f8f) |
+| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 29/30 and 18/20 (run 013: 30/30 and 19/20, two of them caught only by a reset shorter than the minimum; known weaknesses), top base 27/30 and 16/20, top final 28/30 and 16/20 | 014 (5f32f8f) |
+| Reset | no control output unknown after reset; each reset tested in traffic | four-state check with `rst_n` low for exactly six `aclk` cycles at four phases: every control output known, no AXI4 request valid in the first 10 ns (both revisions; at 3.4 ns all four runs fail); bench: a reset of 12 cycles in traffic and three of the minimum with an AR, AW and W waiting at the port, the memory model reset by `rst_n` itself (passes; at 3.4 ns fails) | 014 (5f32f8f) |
 | SLVT share | at most 32% of cells | routed netlists: bank 1.42% (final 6.50%; release 1.0 6.70%), scheduler 2.55%, top 1.91% (final 2.06%) | 013 (00589df) |
 | Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.9%; release 1.0 58.7%), scheduler 47.4% | 013 (00589df) |
 | Top outline | rectangle about 1.4:1, channels at most 12 um | 343.872 x 245.700 um, 1.40:1; widest empty rectangle 8.10 um (both revisions, routed) | 013 (00589df) |
@@ -70,7 +78,7 @@ Every base revision figure equals run 011's.
 | Cells (estimates) | bank 20,000, scheduler 20,000, top 12,000 own; about 118,000 placed | synthesized: bank 19,276 (final 20,627; release 1.0 20,570), scheduler 15,310, top 18,333 own; sign-off's count over all levels 110,671 (base) and 116,075 (final; release 1.0 115,847) | 013 (00589df) |
 | Global route | the flow's own aim (not a requirement): no gcell edge over the adjusted capacity | missed: base top 1 gcell edge, final top 16, each by one track into the share kept back (best of three attempts, run 008); detailed routing ends with no violation | 013 (00589df) |
 | Router markers | none in any hand-off database | none at the ECO stage of either top (router's check) and none at the end of detailed routing of every level; none on the nets of change 1 after its route (the router's other markers there lie between held wires and the stage's obstructions); sign-off's routing check passes at every level | 013 (00589df) |
-| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS at every level of both revisions with the release bars (five whole runs of the shipped configurations, 28 to 30 checks each, every record check within 2% of the recorded figures) | 013 (00589df) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | SIGNOFF PASS at every level of both revisions with the release bars (five whole runs of the shipped configurations, 28 to 30 checks each, every record check within 2% of the recorded figures); again with the changed bench, 24 of 24 gate-level runs in each | 013 (00589df), 014 (5f32f8f) |
 
 The top is 53% above its own cell estimate at synthesis (18,333 cells against
 12,000); `runs/001-top-size.rst` gives the cause and what was done. The
@@ -128,7 +136,9 @@ and chain balance on the routed netlists, flat timing across the hierarchy,
 the summed static drop from the top's supply pins to each partition's
 cells, clock insertion delay and skew at every register, the floorplan
 targets on the routed layouts, the SLVT share of each routed netlist, and
-the four-state reset check; and change 1's own targets: the changed
+the four-state reset check at the minimum low time of `rst_n`, with the
+top bench's resets at the port seen passing at that minimum and failing
+at 3.4 ns; and change 1's own targets: the changed
 bank's abstract against release 1.0's, its wiring in the edge band and on
 M5 and M6, the clock arrival at each of its clock pins against release
 1.0's, the bank cell of the final top's GDS against the changed bank's
@@ -154,8 +164,9 @@ five shipped configurations, run 013 at 00589df), coverage and mutants at
 every level run by sign-off, the project's own checks and their fault
 tests (scan flush and chain balance, flat timing, summed static drop and
 clock insertion of both revisions, floorplan targets on every routed level,
-the SLVT share of every routed netlist, the four-state reset check), the
-hand-off views of both revisions with their outline and pin comparison
+the SLVT share of every routed netlist, the four-state reset check at the
+minimum low time of `rst_n`), the reset test of the bench at that minimum
+with requests waiting at the port (run 014), the hand-off views of both revisions with their outline and pin comparison
 (`make handoff`, run 013; the comparison's fault test, one pin moved, was
 seen failing on run 011's and run 013's views, by hand), the integration notes
 (`doc/integration.rst`) and the release notes (`doc/release.rst`).
@@ -171,14 +182,15 @@ final top with it (SIGNOFF PASS, recorded in run 012 and with the release
 bars in run 013), the hand-off of release 1.1's final revision (`make
 handoff`, run 013), the review rows DR-14 to DR-17 of the change
 (`doc/design_review.rst`) and the specification of both RTT functions
-(`doc/interface.rst`). `make signoff` at 00589df: 58 of 60 items PASS.
+(`doc/interface.rst`). `make signoff` at 00589df: 58 of 60 items PASS;
+at 5f32f8f (run 014): 59 of 61.
 
 Open: the clock arrival target of the change at the slow corner (148 of
 7,154 clock pins move by 1.0 to 1.35 ps), the aim of unchanged M5 and M6,
 and the part of the final top's `[frozen]` table that sign-off refuses
 (placement, base layers, pins, outline and metal layers of a layout that is
-its start byte for byte; a tool row, tried again at 9a27d78 with the same
-result; the DEF comparison stands in). Each stands in `signoff/pending`
+its start byte for byte; a tool row, tried again at 9a27d78 and at 9054592
+with the same result; the DEF comparison stands in). Each stands in `signoff/pending`
 with its figure, cause and attempts; the first two are the two failing
 items of `make signoff`. No locked limit misstates the requirements. The
 flow's own aim of no global-route overflow is missed at both tops (first
@@ -202,7 +214,7 @@ Known weaknesses:
   (`flow/README.rst`, Hand-off).
 - CI's time rests on each step's measured share of the cores: on a machine
   with fewer than 15 cores the five benches no longer start at once, and on
-  one shared with other work its 16 minutes (00589df) will not hold.
+  one shared with other work its 9 minutes (9054592) will not hold.
 - The M1 and M2 rails of the edge rows lie on the die's edge, half their
   width (9 nm) outside it, and the M5 straps' via landings at the south
   and north edges reach 23 nm past it, as the grid generator draws them;
@@ -244,7 +256,19 @@ Known weaknesses:
   ready items in no fixed order, so a whole run can wait behind own checks.
   Run 013 (after 9a27d78 moved the change's layout beside the base bank's
   run) lost 12 minutes that way before the scheduler's run, against 30
-  minutes in the start at d3beea6 before the changed bank's run.
+  minutes in the start at d3beea6 before the changed bank's run, and run
+  014 11 minutes before the changed bank's run.
+- Three mutants of the scheduler survive the bench (run 014): 22 and 91
+  change only the order in which a group's ready entries are issued (group
+  2's round-robin pointer moved on other groups' issues; the pointers held
+  at 0), which the interface leaves free, so no port check sees them
+  without a bound on a ready entry's wait; 99 loses an event matched in the
+  cycle in which entry 63 is issued, a case that the bench's restart sweep
+  reaches at entries 0 to 62 but not at 63, since with 63 entries valid the
+  flow's second event has no pending-table credit until an entry frees.
+  Run 013's bench caught all three only through its reset of 5 `clk`
+  cycles, below the minimum low time, as AXI4 stability errors after that
+  reset (`runs/014-reset-checks.rst`). No better test is written yet.
 
 ## Using the repository
 
@@ -254,17 +278,19 @@ mutants at every level but the final top), synthesis of every level with its
 SLVT share, the bank through global placement with the project's floorplan
 and scan check, equivalence of its netlists with the fault tests of the
 equivalence rule, `signoff run --early` on every level, and a four-state reset
-check; and change 1's patched copy with its bench on the changed bank
+check at the minimum low time of `rst_n` with its faults and the top bench's
+resets at the port at and below that minimum; and change 1's patched copy with its bench on the changed bank
 (with coverage and mutants) and on the final top, and the patched bench's
 two fault targets. It first checks that the tools are installed (`tools/check_tools.sh`),
 then runs independent steps side by side within the machine's cores and
 memory. `.ci/run` installs what it uses and calls it. It ends with a line that
-counts the passed and failed steps and the wall time. Measured at 00589df
+counts the passed and failed steps and the wall time. Measured at 9054592
 from a fresh clone with an empty `HOME` on a free machine of 15 cores and
-48 GB: 23 steps passed in 919 s (`.ci/run` whole, installation included,
-927 s: 16 minutes), within the aim of 20 minutes. The benches with
+48 GB: 25 steps passed in 534 s (`.ci/run` whole, installation included,
+537 s: 9 minutes), within the aim of 20 minutes. The benches with
 coverage and mutants start at once and set the time: the changed bank
-888 s, the base top 693 s, the banks 650 and 659 s, the scheduler 526 s;
+517 s, the base top 455 s, the banks 358 and 354 s, the scheduler 305 s;
+at 00589df, 23 steps took 919 s;
 each step is counted for the cores it used on average, at its pinned
 thread count (`tests/ci_steps.sh`). At f5811fc, before change 1, 19 steps
 took 832 s.
@@ -279,7 +305,7 @@ own checks on the hand-off databases: scan flush with the chain balance,
 flat timing across the hierarchy, the summed static drop, the clock
 insertion delay and skew, the floorplan and scan targets on the routed
 layouts, the SLVT share of each routed netlist, the four-state reset check,
-change 1's own targets, and the fault test of each own check (60 items). It ends with one line per item and its verdict, writes
+change 1's own targets, and the fault test of each own check (61 items). It ends with one line per item and its verdict, writes
 them to `build/signoff-summary.txt`, and exits non-zero when any item fails
 or cannot run. By default the whole runs take `--record`, which writes
 their main figures to `runs/signoff.csv`; `make signoff
@@ -295,7 +321,8 @@ SIGNOFF_PART_JOBS=8 SIGNOFF_TOP_JOBS=10` took 2 h 19 min on 15 cores and
 10, the tops' 38 and 41 minutes, and the final revision's own checks about
 7 minutes after the last run; it exited 2, with the change's two open
 targets as its only failing items. For release 1.0 (run 011, at 1646457)
-it took 2 h 40 min. It needs about 26 GB of disk. Start it on an empty `build/` (a link to a roomy disk)
+it took 2 h 40 min. Run 014 (at 5f32f8f, the same command and machine)
+took 1 h 22 min. It needs about 26 GB of disk. Start it on an empty `build/` (a link to a roomy disk)
 in the background.
 
 `make handoff` writes the hand-off views of each revision to
