@@ -412,7 +412,9 @@ besides the model and flow runs named in the table. Each run is one
        after dispatch, throughput and hit latency figures
    * - merge
      - Back-to-back merges, merges into a running flow, a release in the
-       cycle of a match
+       cycle of a match, and an event matched in the cycle in which its
+       entry is issued at every entry of the pending table (entry 63 with
+       the table full and one credit given back by another issue)
    * - miss
      - Eight misses in one bank with slow reads, set thrashing, write-backs
        of one record outstanding together

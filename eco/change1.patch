@@ -249,7 +249,7 @@
    endtask
 --- a/tb/ccsc_tb.sv
 +++ b/tb/ccsc_tb.sv
-@@ -1899,30 +1899,266 @@
+@@ -2013,30 +2013,266 @@
    endtask
  
    // --------------------------------------------------------------------------

@@ -631,6 +631,119 @@ module ccsc_tb;
     wait_quiet(20000, "restart sweep");
   endtask
 
+  // The restart at the last entry. In the sweep above, the flow's second
+  // event finds no pending-table credit once entry 63 is allocated with the
+  // other 63 valid, so entry 63 never restarts there. Here bank 0 stalls on
+  // four misses again and 62 of its flows fill entries 0 to 61; every other
+  // engine holds a flow of banks 1 to 3. A flow G allocates entry 62 and
+  // waits for an engine, then an event of a held flow F allocates entry 63,
+  // blocked on F's lock, which fills the table. A holder's return lets G
+  // issue, which gives one credit back. F's engine then returns at a set
+  // cycle and F's next event is sent D cycles from it, D from -6 to 6: entry
+  // 63 is issued once F's lock is released, and at one D the event is matched
+  // in the cycle of that issue. Each trial takes a new F and a new holder.
+  task automatic restart_last();
+    logic [23:0] stall [4];
+    logic [23:0] fill [62];
+    logic [23:0] holder [24];
+    logic [23:0] last [13];
+    logic [23:0] late;
+    longint start;
+    longint at;
+    int next_holder;
+    int engine;
+    int previous;
+    int reads_before;
+    late = make_flow(1, 63, 16'h2680);
+    for (int i = 0; i < 24; i++) begin
+      holder[i] = make_flow(1 + i % 3, 40 + i, 16'h2600 + i);
+    end
+    for (int t = 0; t < 13; t++) begin
+      last[t] = make_flow(2, 20 + t, 16'h2640 + t);
+    end
+    for (int i = 0; i < 62; i++) begin
+      fill[i] = make_flow(0, i, 16'h2700 + i);
+    end
+    foreach (holder[i]) begin
+      send(ev(T_ACK, holder[i]));
+    end
+    foreach (last[t]) begin
+      send(ev(T_ACK, last[t]));
+    end
+    send(ev(T_ACK, late));
+    wait_quiet(5000, "restart at the last entry, warm-up");
+    u_eng.configure(4, 4);
+    u_mem.configure(20000, 20000, 10, 20, 100, 0, 0);
+    reads_before = u_mem.ar_count;
+    for (int i = 0; i < 4; i++) begin
+      stall[i] = make_flow(0, 60 + i, 16'h2780 + i);
+      send(ev(T_ACK, stall[i]));
+    end
+    while (u_mem.ar_count < reads_before + 4) begin
+      @(negedge clk);
+    end
+    u_mem.configure(10, 20, 10, 20, 100, 0, 0);
+    for (int i = 0; i < 11; i++) begin
+      u_eng.hold(holder[i]);
+      send(ev(T_ACK, holder[i]));
+    end
+    next_holder = 11;
+    u_eng.hold(last[0]);
+    send(ev(T_ACK, last[0]));
+    // the four stalled flows hold their engines from the issue on, but the
+    // engine model sees them only at their dispatch
+    while (u_eng.busy_count() < ENGINES - 4) begin
+      @(negedge clk);
+    end
+    foreach (fill[i]) begin
+      send(ev(T_ACK, fill[i]));
+    end
+    idle(20);
+    for (int t = 0; t < 13; t++) begin
+      previous = u_ref.dispatches_of(late);
+      send(ev(T_RTT, late));
+      idle(10);
+      send(ev(T_ACK, last[t]));
+      idle(10);
+      u_eng.release_flow(holder[next_holder - 11]);
+      wait_dispatch(late, previous, 2000, "restart at the last entry, the flow of entry 62");
+      while (u_ref.engine_of(late) >= 0) begin
+        @(negedge clk);
+      end
+      engine = u_eng.engine_of(last[t]);
+      u_eng.unhold(last[t]);
+      at = cyc + 12;
+      u_eng.return_at(engine, at);
+      while (cyc < at + t - 6) begin
+        @(negedge clk);
+      end
+      send(ev(T_NACK, last[t]));
+      start = cyc;
+      while (u_ref.waiting_of(last[t]) != 0 || u_ref.engine_of(last[t]) >= 0) begin
+        @(negedge clk);
+        if (cyc - start > 3000) begin
+          fail($sformatf("restart at the last entry: flow %h still waiting, event sent %0d cycles from its return", last[t], t - 6));
+          break;
+        end
+      end
+      if (u_mem.rd_outstanding < 4) begin
+        fail($sformatf("restart at the last entry: the stalled reads ended at trial %0d", t));
+      end
+      if (t < 12) begin
+        u_eng.hold(holder[next_holder]);
+        send(ev(T_ACK, holder[next_holder]));
+        next_holder++;
+        u_eng.hold(last[t + 1]);
+        send(ev(T_ACK, last[t + 1]));
+        while (u_eng.busy_count() < ENGINES - 4) begin
+          @(negedge clk);
+        end
+      end
+    end
+    u_eng.release_all();
+    wait_quiet(40000, "restart at the last entry");
+  endtask
+
   task automatic test_merge();
     logic [23:0] flow;
     logic [23:0] sweep [21];
@@ -748,6 +861,7 @@ module ccsc_tb;
       wait_quiet(3000, "release sweep");
     end
     restart_sweep();
+    restart_last();
     $display("merge: bursts, gaps 0-5, 20 and 300 events into running flows, return -10..+10 cycles around an event, an event in the issue cycle at every entry");
     flush_and_check("merge");
   endtask
