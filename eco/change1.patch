@@ -249,7 +249,7 @@
    endtask
 --- a/tb/ccsc_tb.sv
 +++ b/tb/ccsc_tb.sv
-@@ -2013,30 +2013,266 @@
+@@ -2097,30 +2097,266 @@
    endtask
  
    // --------------------------------------------------------------------------

@@ -1484,6 +1484,89 @@ module ccsc_tb;
   // table_full: every engine held, the pending table fills
   // --------------------------------------------------------------------------
 
+  // The wait of a ready entry under the two-level round robin. Engines that
+  // return after 20 cycles keep the pending table full, and idle, cached
+  // flows of all banks get one event each, 3000 in all. Between the event's
+  // acceptance and its dispatch, at most 80 dispatches of its bank may come
+  // first: the round robin issues each other entry at most once before a
+  // ready entry (at most 63 issues), and the margin of 17 covers the wait in
+  // the ingress for a credit and the bank's work already past the issue,
+  // which its issue and miss credits and its dispatch FIFO bound. A group
+  // whose pointer does not move as the specification says lets an entry wait
+  // far longer.
+  localparam int RR_WAIT_LIMIT = 80;
+  longint bank_disp [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (rst_n && disp_valid === 1'b1) begin
+      bank_disp[bank_of(disp_data[123:100])]++;
+    end
+  end
+
+  task automatic round_robin_wait();
+    logic [23:0] pool [128];
+    longint start [logic [23:0]];
+    int earlier [logic [23:0]];
+    int most;
+    int over;
+    bit done;
+    logic [23:0] flow;
+    u_eng.configure(20, 20);
+    for (int i = 0; i < 128; i++) begin
+      pool[i] = make_flow(i % 4, (i / 4) % 64, 16'h2800 + i);
+      send(ev(T_ACK, pool[i]));
+    end
+    wait_quiet(5000, "round robin warm-up");
+    most = 0;
+    over = 0;
+    done = 0;
+    fork
+      begin
+        logic [23:0] gone [$];
+        while (!done || start.size() > 0) begin
+          @(negedge clk);
+          gone.delete();
+          foreach (start[f]) begin
+            if (u_ref.dispatches_of(f) > earlier[f]) begin
+              int passed;
+              passed = int'(bank_disp[bank_of(f)] - start[f]) - 1;
+              if (passed > most) begin
+                most = passed;
+              end
+              if (passed > RR_WAIT_LIMIT) begin
+                over++;
+                if (over <= 3) begin
+                  fail($sformatf("round robin: flow %h dispatched after %0d dispatches of its bank, more than %0d",
+                                 f, passed, RR_WAIT_LIMIT));
+                end
+              end
+              gone.push_back(f);
+            end
+          end
+          foreach (gone[i]) begin
+            start.delete(gone[i]);
+            earlier.delete(gone[i]);
+          end
+        end
+      end
+    join_none
+    for (int n = 0; n < 3000; n++) begin
+      do begin
+        flow = pool[$urandom % 128];
+      end while (start.exists(flow) || u_ref.engine_of(flow) >= 0 || u_ref.waiting_of(flow) != 0);
+      start[flow] = bank_disp[bank_of(flow)];
+      earlier[flow] = u_ref.dispatches_of(flow);
+      send(ev(T_ACK, flow));
+    end
+    done = 1;
+    wait_quiet(20000, "round robin");
+    if (over > 0) begin
+      fail($sformatf("round robin: %0d of 3000 events waited for more than %0d dispatches of their bank", over, RR_WAIT_LIMIT));
+    end
+    $display("round robin: 3000 events with the table full, at most %0d dispatches of the bank before one (limit %0d)",
+             most, RR_WAIT_LIMIT);
+  endtask
+
   task automatic test_table_full();
     logic [23:0] held [16];
     bit flood_done;
@@ -1556,6 +1639,7 @@ module ccsc_tb;
     end
     u_eng.release_all();
     wait_quiet(20000, "table drain of merged entries");
+    round_robin_wait();
     $display("table_full: 16 engines held, 300 merges into one entry, 100 new flows against 64 entries");
     flush_and_check("table_full");
   endtask
