@@ -421,7 +421,9 @@ besides the model and flow runs named in the table. Each run is one
    * - pinned
      - All ways of a set pinned, evictions around updates and hits
    * - table_full
-     - Every engine held and the pending table filled (64 entries)
+     - Every engine held and the pending table filled (64 entries); with the
+       table kept full by slow engines, no event waits for more than 80
+       dispatches of its bank (the round robin's 63 issues and a margin)
    * - config
      - Registers, unmapped addresses, reserved types, base change, flush
    * - axi_error

@@ -170,10 +170,13 @@ the test with an AR, an AW and a W valid waiting at the port; both fail with
 the five shipped configurations again with them: SIGNOFF PASS in each with
 the release bars, every recorded figure as in run 013, and 59 of the 61
 items of ``make signoff`` passed, the two failures the change's open
-targets. The scheduler's mutants are now 29 of 30 and 18 of 20 (run 013:
-30 and 19): run 013's bench caught two round-robin mutants and one restart
-mutant only through its reset of 5.6 ns, below the minimum, and the three
-now survive (README, known weaknesses).
+targets. The scheduler's mutants were 29 of 30 and 18 of 20 there (run
+013: 30 and 19): run 013's bench caught two round-robin mutants and one
+restart mutant only through its reset of 5.6 ns, below the minimum. Two bench
+parts added after run 014, the restart at the pending table's last entry and
+a bound on the wait of a ready entry under the round robin, catch all three
+(30 of 30 and 20 of 20, sign-off's mutants of the scheduler run alone at
+bbdae72).
 
 =====================
 Release 1.0

@@ -65,7 +65,7 @@ bench measured anew; those rows give run 014's.
 | Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle (sign-off bench) | 013 (00589df) |
 | Hit latency | at most 11 cycles | 9 (base), 10 (final) (sign-off bench) | 013 (00589df) |
 | Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final with change 1 100/98.6, as release 1.0), scheduler 100/99.1, top base 99.7/99.6, top final 99.8/98.8 (on change 1's RTL) | 014 (5f32f8f) |
-| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 29/30 and 18/20 (run 013: 30/30 and 19/20, two of them caught only by a reset shorter than the minimum; known weaknesses), top base 27/30 and 16/20, top final 28/30 and 16/20 | 014 (5f32f8f) |
+| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 29/30 and 18/20 in run 014, 30/30 and 20/20 with the bench parts added after it (at bbdae72, `--only` run; known weaknesses), top base 27/30 and 16/20, top final 28/30 and 16/20 | 014 (5f32f8f) |
 | Reset | no control output unknown after reset; each reset tested in traffic | four-state check with `rst_n` low for exactly six `aclk` cycles at four phases: every control output known, no AXI4 request valid in the first 10 ns (both revisions; at 3.4 ns all four runs fail); bench: a reset of 12 cycles in traffic and three of the minimum with an AR, AW and W waiting at the port, the memory model reset by `rst_n` itself (passes; at 3.4 ns fails) | 014 (5f32f8f) |
 | SLVT share | at most 32% of cells | routed netlists: bank 1.42% (final 6.50%; release 1.0 6.70%), scheduler 2.55%, top 1.91% (final 2.06%) | 013 (00589df) |
 | Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.9%; release 1.0 58.7%), scheduler 47.4% | 013 (00589df) |
@@ -258,17 +258,17 @@ Known weaknesses:
   run) lost 12 minutes that way before the scheduler's run, against 30
   minutes in the start at d3beea6 before the changed bank's run, and run
   014 11 minutes before the changed bank's run.
-- Three mutants of the scheduler survive the bench (run 014): 22 and 91
-  change only the order in which a group's ready entries are issued (group
-  2's round-robin pointer moved on other groups' issues; the pointers held
-  at 0), which the interface leaves free, so no port check sees them
-  without a bound on a ready entry's wait; 99 loses an event matched in the
-  cycle in which entry 63 is issued, a case that the bench's restart sweep
-  reaches at entries 0 to 62 but not at 63, since with 63 entries valid the
-  flow's second event has no pending-table credit until an entry frees.
-  Run 013's bench caught all three only through its reset of 5 `clk`
-  cycles, below the minimum low time, as AXI4 stability errors after that
-  reset (`runs/014-reset-checks.rst`). No better test is written yet.
+- In run 014 three mutants of the scheduler survived the bench (22 and 91
+  on the round-robin pointers, 99 on the restart of entry 63), which run
+  013's bench had caught only through its reset of 5 `clk` cycles, below
+  the minimum low time (`runs/014-reset-checks.rst`). Two bench parts
+  were added after it: the restart at entry 63 (`+test=merge`) and a
+  bound on the wait of a ready entry under the round robin
+  (`+test=table_full`, at most 80 dispatches of its bank, a bound set with
+  a margin over the 63 issues that the round robin allows, not a figure of
+  the specification). With them sign-off's mutants of the scheduler, run
+  alone at bbdae72 (`signoff run --only lock,design,bench,coverage,mutants`),
+  give 30 of 30 and 20 of 20.
 
 ## Using the repository
 
