@@ -79,6 +79,11 @@ Records
   measured coverage and mutants with the scheduler's three survivors, and
   ``make handoff``. ``excerpts/014-*`` holds its runs' check lines and both
   revisions' flat timing.
+* ``015-bench-mutants.rst``: release 1.1 signed off again with ``make
+  signoff`` at bbdae72 with the two bench parts that catch the scheduler's
+  survivors of run 014 (restart at entry 63, the round robin's bound on a
+  ready entry's wait): 59 of 61 items PASS, the scheduler's mutants 30 of 30
+  and 20 of 20. ``excerpts/015-*`` holds its runs' check lines.
 
 Pictures of the placed levels, the routed levels (run 011; the partitions'
 are the same as run 010's) and the band's

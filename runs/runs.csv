@@ -65,3 +65,8 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 014,ccsc_sched,both,5f32f8f,sign-off,+0.039,0.000,+0.007,,0,2522,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (28 checks; record within 2%; mutants 29/30 and 18/20)
 014,ccsc_top,base,5f32f8f,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (29 checks; record within 2%); flat timing +43.6/+8.7 ps PASS
 014,ccsc_top,change1,5f32f8f,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,reset checks at the minimum low time; make signoff --release: SIGNOFF PASS (30 checks; frozen ports netlist clock tree; record within 2%); flat timing +37.2/+8.3 ps PASS
+015,ccsc_bank,base,bbdae72,sign-off,+0.014,0.000,+0.002,,0,4088,bench parts for the scheduler's survivors; make signoff --release: SIGNOFF PASS (28 checks; record within 2%)
+015,ccsc_bank,change1,bbdae72,sign-off,+0.017,0.000,+0.004,,0,4380,make signoff --release: SIGNOFF PASS (29 checks; frozen as run 014; record within 2%)
+015,ccsc_sched,both,bbdae72,sign-off,+0.039,0.000,+0.007,,0,2522,make signoff --release: SIGNOFF PASS (28 checks; record within 2%; mutants 30/30 and 20/20)
+015,ccsc_top,base,bbdae72,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,make signoff --release: SIGNOFF PASS (29 checks; record within 2%)
+015,ccsc_top,change1,bbdae72,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,make signoff --release: SIGNOFF PASS (30 checks; record within 2%)

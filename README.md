@@ -65,7 +65,7 @@ bench measured anew; those rows give run 014's.
 | Throughput | at least 990 events and 990 dispatches per 1,000 cycles | 1000 and 1000 (base and final); 994.5 dispatches with engines returning after one cycle (sign-off bench) | 013 (00589df) |
 | Hit latency | at most 11 cycles | 9 (base), 10 (final) (sign-off bench) | 013 (00589df) |
 | Coverage | at least 90% of lines and branches at every level | lines/branches: bank 100/100 (final with change 1 100/98.6, as release 1.0), scheduler 100/99.1, top base 99.7/99.6, top final 99.8/98.8 (on change 1's RTL) | 014 (5f32f8f) |
-| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 29/30 and 18/20 in run 014, 30/30 and 20/20 with the bench parts added after it (at bbdae72, `--only` run; known weaknesses), top base 27/30 and 16/20, top final 28/30 and 16/20 | 014 (5f32f8f) |
+| Mutants | at least 26 of 30 and 14 of 20 at every level | bank 28/30 and 19/20 (both revisions), scheduler 30/30 and 20/20 (run 015, bbdae72; 29/30 and 18/20 in run 014 before two bench parts were added), top base 27/30 and 16/20, top final 28/30 and 16/20 | 014 (5f32f8f) |
 | Reset | no control output unknown after reset; each reset tested in traffic | four-state check with `rst_n` low for exactly six `aclk` cycles at four phases: every control output known, no AXI4 request valid in the first 10 ns (both revisions; at 3.4 ns all four runs fail); bench: a reset of 12 cycles in traffic and three of the minimum with an AR, AW and W waiting at the port, the memory model reset by `rst_n` itself (passes; at 3.4 ns fails) | 014 (5f32f8f) |
 | SLVT share | at most 32% of cells | routed netlists: bank 1.42% (final 6.50%; release 1.0 6.70%), scheduler 2.55%, top 1.91% (final 2.06%) | 013 (00589df) |
 | Utilisation | bank 51% (final 55%), scheduler 46% | at placement: bank 52.5% (final 55.6%), scheduler 46.6%; routed: bank 55.0% (final 58.9%; release 1.0 58.7%), scheduler 47.4% | 013 (00589df) |
@@ -268,7 +268,9 @@ Known weaknesses:
   a margin over the 63 issues that the round robin allows, not a figure of
   the specification). With them sign-off's mutants of the scheduler, run
   alone at bbdae72 (`signoff run --only lock,design,bench,coverage,mutants`),
-  give 30 of 30 and 20 of 20.
+  give 30 of 30 and 20 of 20, and run 015, `make signoff` with the release
+  bars at bbdae72, signed off all five configurations with them (59 of 61
+  items PASS; `runs/015-bench-mutants.rst`).
 
 ## Using the repository
 
