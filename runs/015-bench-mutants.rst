@@ -4,9 +4,9 @@
 .. scheduler's survivors of run 014: make signoff at one commit
 .. ============================================================================
 
-====================================================================
+========================================================================
 Run 015: release 1.1 with the added bench parts, make signoff at bbdae72
-====================================================================
+========================================================================
 
 Run 014 left three mutants of the scheduler alive (22, 91 and 99;
 ``runs/014-reset-checks.rst``). Commit c1578eb adds to ``+test=merge`` the
