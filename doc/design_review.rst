@@ -425,7 +425,10 @@ besides the model and flow runs named in the table. Each run is one
        table kept full by slow engines, no event waits for more than 80
        dispatches of its bank (the round robin's 63 issues and a margin)
    * - config
-     - Registers, unmapped addresses, reserved types, base change, flush
+     - Registers, unmapped addresses, reserved types, base change, flush;
+       eight returns 7 cycles apart in a stream of 120 configuration reads,
+       each rate update waiting behind at most one configuration response
+       (the alternation of the rate output)
    * - axi_error
      - SLVERR and DECERR on reads and writes
    * - ret_error

@@ -249,7 +249,7 @@
    endtask
 --- a/tb/ccsc_tb.sv
 +++ b/tb/ccsc_tb.sv
-@@ -2097,30 +2097,266 @@
+@@ -2211,30 +2211,266 @@
    endtask
  
    // --------------------------------------------------------------------------

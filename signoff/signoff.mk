@@ -166,12 +166,18 @@ signoff_check_items := \
 #                                  target reset-bench-fault: the top bench's
 #                                  resets at the port pass at the minimum low
 #                                  time of rst_n and fail at 3.4 ns
+#   fault-rate-output              tests/faults/rate_output_fault.py, by the
+#                                  target rate-output-fault: the top bench's
+#                                  configuration test passes, and fails on
+#                                  a rate unit in which responses always go
+#                                  ahead of rate updates
 signoff_added_faults := \
   $(addprefix fault-eq-state-,$(signoff_handoff)) \
   fault-scan-balance-base \
   fault-eq-assign \
   fault-clock-insertion \
-  fault-reset-bench
+  fault-reset-bench \
+  fault-rate-output
 
 define signoff_added_fault_rules
 signoff-fault-eq-state-$(1): $(call signoff_wait,$(call signoff_layout,$(call signoff_level,$(1))))
@@ -208,6 +214,12 @@ signoff-fault-clock-insertion: $(call signoff_wait,run-ccsc_top-base)
 signoff-fault-reset-bench: $(call signoff_wait,layout-partitions)
 	@$(signoff_item) fault-reset-bench make -- \
 	  $(signoff_make) reset-bench-fault RESET_BENCH_DIR=$(signoff_work)/faults/reset_bench
+# The top bench's rate output part: the configuration test passes on the RTL
+# and fails on a copy in which a configuration response always goes ahead of
+# a waiting rate update (RTL of the base revision, in the simulator).
+signoff-fault-rate-output: $(call signoff_wait,layout-partitions)
+	@$(signoff_item) fault-rate-output make -- \
+	  $(signoff_make) rate-output-fault RATE_FAULT_DIR=$(signoff_work)/faults/rate_output
 # ----------------------------------------------------------------------------
 # End of the added fault tests
 # ----------------------------------------------------------------------------

@@ -1645,6 +1645,119 @@ module ccsc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Rate output: rate updates beside a stream of configuration responses
+  // --------------------------------------------------------------------------
+  // enid-ccsc Interface, section 6 (Rate Output): when a rate update and a
+  // configuration response both wait, the output alternates between them.
+  // By section 5.3 (Record Return, Timing), a return sampled at its edge E14
+  // by an idle return buffer is accepted in the cycle that ends at E15, so
+  // its rate update waits from E15 and can be loaded at E16. Each word loaded
+  // from E16 until the update itself is loaded is a word that the update
+  // waited behind, and by the alternation at most one of them is a response.
+  // The bench sees a word one edge after it is loaded, from E17 for a word
+  // loaded at E16. Configuration reads sent back to back keep a response
+  // waiting in about half the cycles, and the returns, 7 cycles apart, meet
+  // the stream at every phase of it.
+  localparam int ALT_RETURNS = 8;
+  localparam int ALT_SPACING = 7;
+  localparam int ALT_READS = 120;
+
+  // While alt_watch is set, every return sampled is taken as accepted at
+  // once, and its rate update as waiting from the edge at which the bench can
+  // first see it loaded (alt_from), with the responses seen from then on
+  // counted against it (alt_ahead). A rate update counts as having met a
+  // waiting response when a response was loaded ahead of it or right behind
+  // it (alt_met).
+  bit     alt_watch = 0;
+  longint alt_from [$];
+  int     alt_ahead [$];
+  int     alt_seen = 0;
+  int     alt_most = 0;
+  int     alt_met = 0;
+  bit     alt_behind = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && alt_watch) begin
+      if (rate_valid === 1'b1 && rate_data[63] == 1'b1) begin
+        foreach (alt_from[i]) begin
+          if (cyc >= alt_from[i]) begin
+            alt_ahead[i]++;
+          end
+        end
+        if (alt_behind) begin
+          alt_met++;
+        end
+      end
+      alt_behind = 0;
+      if (rate_valid === 1'b1 && rate_data[63:62] == K_RATE) begin
+        if (alt_from.size() == 0) begin
+          fail($sformatf("rate output: rate update %h with no watched return waiting", rate_data));
+        end else begin
+          alt_seen++;
+          if (alt_ahead[0] > alt_most) begin
+            alt_most = alt_ahead[0];
+          end
+          if (alt_ahead[0] > 1) begin
+            fail($sformatf("rate output: rate update %h waited behind %0d configuration responses, more than one",
+                           rate_data, alt_ahead[0]));
+          end
+          if (alt_ahead[0] > 0) begin
+            alt_met++;
+          end else begin
+            alt_behind = 1;
+          end
+          void'(alt_from.pop_front());
+          void'(alt_ahead.pop_front());
+        end
+      end
+      if (ret_valid === 1'b1) begin
+        alt_from.push_back(cyc + 3);
+        alt_ahead.push_back(0);
+      end
+    end
+  end
+
+  task automatic rate_beside_responses();
+    logic [23:0] flow [ALT_RETURNS];
+    longint start;
+    wait_quiet(5000, "rate output, before the held flows");
+    for (int i = 0; i < ALT_RETURNS; i++) begin
+      flow[i] = make_flow(i % 4, 40 + i, 16'h7A00 + i);
+      u_eng.hold(flow[i]);
+      send(ev(T_ACK, flow[i]));
+    end
+    for (int i = 0; i < ALT_RETURNS; i++) begin
+      wait_running(flow[i], 2000, "rate output, held flows");
+    end
+    // the fills and write-backs of the new flows end before the stream
+    idle(300);
+    if (u_mem.rd_outstanding != 0 || u_mem.wr_outstanding != 0) begin
+      fail($sformatf("rate output: %0d AXI reads and %0d writes outstanding before the stream",
+                     u_mem.rd_outstanding, u_mem.wr_outstanding));
+    end
+    alt_watch = 1;
+    start = cyc;
+    for (int i = 0; i < ALT_RETURNS; i++) begin
+      u_eng.return_at(u_ref.engine_of(flow[i]), start + 12 + i * ALT_SPACING);
+      u_eng.unhold(flow[i]);
+    end
+    for (int i = 0; i < ALT_READS; i++) begin
+      cfg_read(R_ID, CHECK_EXACT, ID_VALUE);
+    end
+    wait_quiet(5000, "rate output, stream of configuration reads");
+    alt_watch = 0;
+    if (alt_seen != ALT_RETURNS || alt_from.size() != 0) begin
+      fail($sformatf("rate output: %0d of %0d rate updates seen, %0d returns left waiting",
+                     alt_seen, ALT_RETURNS, alt_from.size()));
+    end
+    if (alt_met == 0) begin
+      fail("rate output: no rate update met a waiting configuration response, so the alternation was not exercised");
+    end
+    $display("rate output: %0d returns in a stream of %0d configuration reads, %0d of their rate updates beside a waiting response, at most %0d responses ahead of one (limit 1)",
+             alt_seen, ALT_READS, alt_met, alt_most);
+  endtask
+
+  // --------------------------------------------------------------------------
   // config: registers, unmapped addresses, reserved types, base change, flush
   // --------------------------------------------------------------------------
 
@@ -1732,6 +1845,7 @@ module ccsc_tb;
       end
     end
     wait_quiet(20000, "config traffic");
+    rate_beside_responses();
     $display("config: registers, %0d unmapped and %0d read-only accesses, %0d reserved types, base changes and a flush in traffic",
              2 * 8, 6, 8);
     flush_and_check("config");

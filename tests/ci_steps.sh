@@ -129,11 +129,13 @@ step early-top-base    2 "synth-and-vt"    signoff run signoff/ccsc_top.toml   -
 step early-top-final   2 "synth-and-vt"    signoff run signoff/ccsc_top.toml   -j 4 --early build/final/ccsc_top/1_synth.v -D rev=final --out $log_dir/early-top-final
 
 # Four-state reset check of the RTL, its faults (a removed reset, and rst_n
-# low for 3.4 ns), and the top bench's resets at the port at the minimum low
-# time of rst_n and at 3.4 ns
+# low for 3.4 ns), the top bench's resets at the port at the minimum low
+# time of rst_n and at 3.4 ns, and the top bench's rate output part on a rate
+# unit in which responses always go ahead of rate updates
 step reset-xcheck      2 "" make reset-xcheck
 step reset-faults      1 "" python3 tests/faults/reset_faults.py base
 step reset-bench-fault 1 "" make reset-bench-fault
+step rate-output-fault 1 "" make rate-output-fault
 
 # ----------------------------------------------------------------------------
 # Scheduler

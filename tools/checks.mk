@@ -91,3 +91,21 @@ reset-bench-fault: xcheck-force
 	@$(call reset_bench_sim,,minimum)
 	@$(call reset_bench_sim,+reset_low_ns=$(RESET_BENCH_SHORT),short)
 	@python3 tests/faults/reset_bench_fault.py $(RESET_BENCH_DIR)/minimum.log $(RESET_BENCH_DIR)/short.log
+
+# ----------------------------------------------------------------------------
+# The top bench's rate output part against a rate unit without alternation
+# ----------------------------------------------------------------------------
+# rate-output-fault runs the top bench's configuration test (+test=config) of
+# the base revision in the simulator on rtl/, which must pass, and on a copy
+# of rtl/ in which a configuration response always goes ahead of a waiting
+# rate update, which must fail with an error of the rate output part.
+# tests/faults/rate_output_fault.py makes the copy and judges the two logs.
+
+RATE_FAULT_DIR  ?= $(BUILD)/checks/rate_output_fault
+RATE_FAULT_JSON ?= designs/ccsc_top-base.json
+
+.PHONY: rate-output-fault
+
+rate-output-fault: xcheck-force
+	@python3 tests/faults/rate_output_fault.py --json $(RATE_FAULT_JSON) --work $(RATE_FAULT_DIR) \
+	  --sim "$(SIM)" $(addprefix --cell ,$(XCHECK_CELLS))

@@ -281,7 +281,9 @@ SLVT share, the bank through global placement with the project's floorplan
 and scan check, equivalence of its netlists with the fault tests of the
 equivalence rule, `signoff run --early` on every level, and a four-state reset
 check at the minimum low time of `rst_n` with its faults and the top bench's
-resets at the port at and below that minimum; and change 1's patched copy with its bench on the changed bank
+resets at the port at and below that minimum, and the top bench's
+configuration test on a rate unit in which configuration responses always go
+ahead of rate updates (`make rate-output-fault`); and change 1's patched copy with its bench on the changed bank
 (with coverage and mutants) and on the final top, and the patched bench's
 two fault targets. It first checks that the tools are installed (`tools/check_tools.sh`),
 then runs independent steps side by side within the machine's cores and
