@@ -178,6 +178,19 @@ a bound on the wait of a ready entry under the round robin, catch all three
 (30 of 30 and 20 of 20, sign-off's mutants of the scheduler run alone at
 bbdae72).
 
+The top bench's configuration test now checks the alternation of the rate
+output (interface, Rate Output) with a part of its own: eight returns, 7
+cycles apart, meet a stream of 120 configuration reads sent back to back,
+and each rate update may wait behind at most one configuration response.
+Before it, a rate unit in which a waiting configuration response always
+went ahead of a waiting rate update passed every test; the configuration
+test now fails on it, with two of the eight rate updates waiting behind two
+responses. ``make rate-output-fault`` shows that failure on an edited copy
+of the RTL, as an item of ``make signoff`` and a step of CI. The converse
+bound of the same section, a response waiting behind at most one rate
+update, has no bench part of its own: a rate unit in which rate updates
+always go first passed the top bench's tests.
+
 =====================
 Release 1.0
 =====================

@@ -18,6 +18,8 @@ each record's RTT samples.
 
 After release 1.1 the interface, specification and integration notes were corrected in eight places to what the design does; the one that binds the chip is the minimum low time of `rst_n`, now six `aclk` cycles (10 ns) instead of two (interface, Reset, Timing). The four-state reset check and the top bench's reset test now apply exactly that minimum, and both fail at the old 3.4 ns. Run 014, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 5f32f8f, signed off all five configurations again with the changed bench (SIGNOFF PASS, every recorded figure as in run 013; 59 of 61 items PASS, the two failures the change's open targets), in 1 h 22 min (`runs/014-reset-checks.rst`).
 
+The top bench's configuration test now also checks the alternation of the rate output (interface, Rate Output): eight returns, 7 cycles apart, meet a stream of 120 configuration reads, and each rate update may wait behind at most one configuration response. A rate unit in which a waiting response always goes ahead of a waiting rate update passed every test before; it fails the configuration test now (two of the eight rate updates wait behind two responses), which `make rate-output-fault` shows on an edited copy of the RTL as an item of `make signoff` and a step of CI. The RTL is unchanged. CI from a fresh clone at 2517e69 passed 26 of 26 steps; `make signoff` has not yet run with this bench (run 015, at bbdae72, is the last).
+
 ## Targets of change 1 (release 1.1)
 
 Every figure comes from run 013 (`runs/013-release.rst`), the release run
@@ -29,7 +31,7 @@ which gave run 013's figures again with the changed reset checks.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Function | final revision only: minimum of the non-zero samples, gradient only with all eight slots | patched bench on the changed bank: 15 of 15 items PASS (latency 10, 1000 dispatches per 1,000 cycles), lines 100%, branches 98.6%, mutants 28/30 and 19/20 (release 1.0 the same); the patched bench fails on release 1.0's RTT unit (25 errors, all on the RTT field) and on entries that keep release 1.0's field (22 errors) | 013 (00589df) |
-| CI | the patched bench on RTL beside the others, near 20 minutes | `.ci/run` from a fresh clone with an empty `HOME`: 25 of 25 steps PASS in 537 s, the changed bank's bench with coverage and mutants (517 s) the longest | CI at 9054592 |
+| CI | the patched bench on RTL beside the others, near 20 minutes | `.ci/run` from a fresh clone with an empty `HOME`: 26 of 26 steps PASS in 1,799 s (30 minutes) on a machine of 15 cores at 2.0 GHz, which took 2.4 times as long for the partitions' layouts and 3.8 times as long for the base bank's sign-off run as the machine of runs 013 to 015 (see Using the repository); on that machine, at 9054592, 25 of 25 in 537 s. The changed bank's bench with coverage and mutants is the longest step (1,720 s; 517 s) | CI at 2517e69, CI at 9054592 |
 | Changed registers | every register whose next state differs, by equivalence | 224: the RTT unit's four first-stage minima and bits 31:0 of the dispatch head and its four entries; sign-off equivalence of the routed bank with the patched synthesis: 7,128 of 7,128 registers | 013 (00589df) |
 | Bank abstract | the LEF of release 1.0 | the same file, byte for byte | 013 (00589df) |
 | Edge wiring | no wire within 2 um of the bank's edge changed | 0 nets (`scripts/compare_wires.py --edge-um 2`) | 013 (00589df) |
@@ -272,6 +274,16 @@ Known weaknesses:
   bars at bbdae72, signed off all five configurations with them (59 of 61
   items PASS; `runs/015-bench-mutants.rst`).
 
+- The rate output's alternation is checked from one side only. The
+  configuration test requires that a rate update wait behind at most one
+  configuration response, and `make rate-output-fault` shows it failing on
+  a rate unit in which responses always go first. The interface's other
+  bound, a response waiting behind at most one rate update, has no bench
+  part of its own: a rate unit in which rate updates always go first
+  (`take_resp = resp_ready & ~rate_ready` in a copy of `rtl/ccsc_rate.v`)
+  passed the eleven tests of the top bench (`+test=random` with seed 1) in
+  the simulator at 2517e69.
+
 ## Using the repository
 
 `make ci` is the test command: the bench on the RTL at every level and
@@ -288,13 +300,19 @@ ahead of rate updates (`make rate-output-fault`); and change 1's patched copy wi
 two fault targets. It first checks that the tools are installed (`tools/check_tools.sh`),
 then runs independent steps side by side within the machine's cores and
 memory. `.ci/run` installs what it uses and calls it. It ends with a line that
-counts the passed and failed steps and the wall time. Measured at 9054592
-from a fresh clone with an empty `HOME` on a free machine of 15 cores and
-48 GB: 25 steps passed in 534 s (`.ci/run` whole, installation included,
-537 s: 9 minutes), within the aim of 20 minutes. The benches with
+counts the passed and failed steps and the wall time. Measured at 2517e69
+from a fresh clone with an empty `HOME` on a free machine of 15 cores at
+2.0 GHz and 47 GB: 26 steps passed in 1,782 s (`.ci/run` whole,
+installation included, 1,799 s: 30 minutes), over the aim of 20 minutes.
+That machine is slower than the one of runs 013 to 015: the partitions'
+layouts, whose inputs are unchanged, took 164 s there against 68 s, and
+the base bank's whole sign-off run 1,974 s against 521 s. The benches with
 coverage and mutants start at once and set the time: the changed bank
-517 s, the base top 455 s, the banks 358 and 354 s, the scheduler 305 s;
-at 00589df, 23 steps took 919 s;
+1,720 s, the base bank 1,283 s, the base top 1,077 s, the scheduler
+1,071 s. On the earlier machine, at 9054592, 25 steps passed in 534 s
+(`.ci/run` whole 537 s: 9 minutes), the changed bank 517 s, the base top
+455 s, the banks 358 and 354 s, the scheduler 305 s; at 00589df, 23 steps
+took 919 s;
 each step is counted for the cores it used on average, at its pinned
 thread count (`tests/ci_steps.sh`). At f5811fc, before change 1, 19 steps
 took 832 s.
