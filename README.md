@@ -191,7 +191,7 @@ Open: the clock arrival target of the change at the slow corner (148 of
 7,154 clock pins move by 1.0 to 1.35 ps), the aim of unchanged M5 and M6,
 and the part of the final top's `[frozen]` table that sign-off refuses
 (placement, base layers, pins, outline and metal layers of a layout that is
-its start byte for byte; a tool row, tried again at 9a27d78 and at 9054592
+its start byte for byte; a tool row, tried again at 9a27d78, at 9054592 and at 2517e69
 with the same result; the DEF comparison stands in). Each stands in `signoff/pending`
 with its figure, cause and attempts; the first two are the two failing
 items of `make signoff`. No locked limit misstates the requirements. The
@@ -327,7 +327,7 @@ own checks on the hand-off databases: scan flush with the chain balance,
 flat timing across the hierarchy, the summed static drop, the clock
 insertion delay and skew, the floorplan and scan targets on the routed
 layouts, the SLVT share of each routed netlist, the four-state reset check,
-change 1's own targets, and the fault test of each own check (61 items). It ends with one line per item and its verdict, writes
+change 1's own targets, and the fault test of each own check (62 items). It ends with one line per item and its verdict, writes
 them to `build/signoff-summary.txt`, and exits non-zero when any item fails
 or cannot run. By default the whole runs take `--record`, which writes
 their main figures to `runs/signoff.csv`; `make signoff
