@@ -84,6 +84,13 @@ Records
   survivors of run 014 (restart at entry 63, the round robin's bound on a
   ready entry's wait): 59 of 61 items PASS, the scheduler's mutants 30 of 30
   and 20 of 20. ``excerpts/015-*`` holds its runs' check lines.
+* ``016-rate-output.rst``: release 1.1's configurations signed off again
+  with ``make signoff`` at 2517e69 with the rate output part of the top
+  bench's configuration test and its fault test: the banks, the scheduler
+  and the base top SIGNOFF PASS, every figure as in run 015; the final
+  top's function checks alone (bench, gate-level runs, coverage, mutants)
+  pass, its whole run had not ended when the record was written.
+  ``excerpts/016-*`` holds the check lines.
 
 Pictures of the placed levels, the routed levels (run 011; the partitions'
 are the same as run 010's) and the band's

@@ -18,7 +18,7 @@ each record's RTT samples.
 
 After release 1.1 the interface, specification and integration notes were corrected in eight places to what the design does; the one that binds the chip is the minimum low time of `rst_n`, now six `aclk` cycles (10 ns) instead of two (interface, Reset, Timing). The four-state reset check and the top bench's reset test now apply exactly that minimum, and both fail at the old 3.4 ns. Run 014, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 5f32f8f, signed off all five configurations again with the changed bench (SIGNOFF PASS, every recorded figure as in run 013; 59 of 61 items PASS, the two failures the change's open targets), in 1 h 22 min (`runs/014-reset-checks.rst`).
 
-The top bench's configuration test now also checks the alternation of the rate output (interface, Rate Output): eight returns, 7 cycles apart, meet a stream of 120 configuration reads, and each rate update may wait behind at most one configuration response. A rate unit in which a waiting response always goes ahead of a waiting rate update passed every test before; it fails the configuration test now (two of the eight rate updates wait behind two responses), which `make rate-output-fault` shows on an edited copy of the RTL as an item of `make signoff` and a step of CI. The RTL is unchanged. CI from a fresh clone at 2517e69 passed 26 of 26 steps; `make signoff` has not yet run with this bench (run 015, at bbdae72, is the last).
+The top bench's configuration test now also checks the alternation of the rate output (interface, Rate Output): eight returns, 7 cycles apart, meet a stream of 120 configuration reads, and each rate update may wait behind at most one configuration response. A rate unit in which a waiting response always goes ahead of a waiting rate update passed every test before; it fails the configuration test now (two of the eight rate updates wait behind two responses), which `make rate-output-fault` shows on an edited copy of the RTL as an item of `make signoff` and a step of CI. The RTL is unchanged. CI from a fresh clone at 2517e69 passed 26 of 26 steps. Run 016, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 2517e69 on a slower machine, signed off the base bank, the changed final bank, the scheduler and the base top again with this bench (SIGNOFF PASS, every figure as in run 015; the new item `fault-rate-output` PASS), and the final top's function checks run alone passed (bench, 24 of 24 gate-level runs, coverage, mutants as in run 015); its whole run had not ended when the record was written, so run 015 (bbdae72) remains that configuration's last whole sign-off (`runs/016-rate-output.rst`).
 
 ## Targets of change 1 (release 1.1)
 
@@ -168,7 +168,7 @@ tests (scan flush and chain balance, flat timing, summed static drop and
 clock insertion of both revisions, floorplan targets on every routed level,
 the SLVT share of every routed netlist, the four-state reset check at the
 minimum low time of `rst_n`), the reset test of the bench at that minimum
-with requests waiting at the port (run 014), the hand-off views of both revisions with their outline and pin comparison
+with requests waiting at the port (run 014), the rate output part of the configuration test with its fault test (run 016), the hand-off views of both revisions with their outline and pin comparison
 (`make handoff`, run 013; the comparison's fault test, one pin moved, was
 seen failing on run 011's and run 013's views, by hand), the integration notes
 (`doc/integration.rst`) and the release notes (`doc/release.rst`).
