@@ -1,8 +1,7 @@
 .. ============================================================================
 .. 016-rate-output.rst
 .. Release 1.1 signed off again with the rate output part of the top bench's
-.. configuration test: make signoff at one commit, stopped before its last
-.. whole run
+.. configuration test: make signoff at one commit
 .. ============================================================================
 
 =====================================================================
@@ -36,10 +35,10 @@ SIGNOFF_TOP_JOBS=10`` ran from a fresh clone of commit 2517e69, with
 15 cores at 2.0 GHz and 47 GB; it started at 10:22:15. That machine is
 slower than the one of runs 013 to 015: the partitions' layouts took 164 s
 (68 s in run 013) and the base bank's whole run 1,974 s (521 s in run 015).
-The whole runs of the banks, the scheduler and the base top ended; the
-whole run of the final top with the changed banks started at 13:25:43 and
-had not ended when this record was written, nor had the own checks that
-wait for it. Sign-off ran that configuration's function checks alone on the
+All five whole runs ended with SIGNOFF PASS; the final top's ended at
+14:42:36. The own checks that read the final top's sign-off output were
+still running when this record was written. Before the final top's whole
+run, sign-off also ran that configuration's function checks alone on the
 same build, beside the base top's run (``signoff run
 signoff/ccsc_top-change1.toml -j 4 --only
 lock,design,bench,coverage,gatesim,mutants``). ``make handoff`` was not
@@ -48,12 +47,13 @@ run.
 Items
 =====
 
-Of the 62 items, 53 had ended when this record was written: 51 PASS and 2
+Of the 62 items, 59 had ended when this record was written: 57 PASS and 2
 FAIL, none that could not run. The two failures are the change's open
 targets, ``change1-masks`` and ``change1-clock-arrival``, with run 015's
 figures. The new item ``fault-rate-output`` passed (6 s), as did
-``fault-reset-bench``. The nine items not ended are the final top's whole
-run and the own checks that read the tops' sign-off output.
+``fault-reset-bench``. The three items not ended are the final revision's
+flat timing, summed static drop and clock insertion, which read the final
+top's sign-off output.
 
 Whole sign-off runs
 ===================
@@ -65,15 +65,13 @@ ccsc_bank-base      28      +0.0144      +0.0019      1,974    24 of 24         
 ccsc_bank-change1   29      +0.0174      +0.0035      2,176    24 of 24         PASS
 ccsc_sched          28      +0.0388      +0.0067      1,402    24 of 24         PASS
 ccsc_top-base       29      +0.0436      +0.0087      3,779    24 of 24         PASS
+ccsc_top-change1    30      +0.1092      +0.0083      4,613    24 of 24         PASS
 ==================  ======  ===========  ===========  =======  ===============  ========
 
 The check lines and figures of each whole run equal run 015's, except the
 times; the base top's run shared the machine with the function checks of
-the final top. The final top with the changed banks (``ccsc_top-change1``) passed
-the five function checks run alone: design, bench (16 of 16), coverage,
-gate-level simulation (24 of 24) and mutants, in 2,604 s (SIGNOFF PARTIAL,
-as ``--only`` gives); its other checks, timing and layout among them, were
-not run here, and its layout is the one signed off in run 015. The check
+the final top run alone, which passed in 2,604 s (SIGNOFF PARTIAL, as
+``--only`` gives; bench 16 of 16, gate-level runs 24 of 24). The check
 lines are in ``excerpts/016-signoff-*.txt``.
 
 Coverage and mutants

@@ -86,10 +86,9 @@ Records
   and 20 of 20. ``excerpts/015-*`` holds its runs' check lines.
 * ``016-rate-output.rst``: release 1.1's configurations signed off again
   with ``make signoff`` at 2517e69 with the rate output part of the top
-  bench's configuration test and its fault test: the banks, the scheduler
-  and the base top SIGNOFF PASS, every figure as in run 015; the final
-  top's function checks alone (bench, gate-level runs, coverage, mutants)
-  pass, its whole run had not ended when the record was written.
+  bench's configuration test and its fault test: all five configurations
+  SIGNOFF PASS, every figure as in run 015, and the final top's function
+  checks run alone beside the base top's run.
   ``excerpts/016-*`` holds the check lines.
 
 Pictures of the placed levels, the routed levels (run 011; the partitions'

@@ -74,3 +74,4 @@ run,level,rev,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,
 016,ccsc_bank,change1,2517e69,sign-off,+0.017,0.000,+0.004,,0,4380,make signoff --release: SIGNOFF PASS (29 checks; frozen as run 015; record within 2%)
 016,ccsc_sched,both,2517e69,sign-off,+0.039,0.000,+0.007,,0,2522,make signoff --release: SIGNOFF PASS (28 checks; record within 2%; mutants 30/30 and 20/20)
 016,ccsc_top,base,2517e69,sign-off,+0.044,0.000,+0.009,1 edge,0,5190,make signoff --release: SIGNOFF PASS (29 checks; record within 2%)
+016,ccsc_top,change1,2517e69,sign-off,+0.109,0.000,+0.008,16 edges,0,5070,make signoff --release: SIGNOFF PASS (30 checks; record within 2%)
