@@ -32,28 +32,25 @@ revisions: two of the eight rate updates waited behind two responses.
 ``make signoff SIGNOFF_RUN_MODE=--release SIGNOFF_PART_JOBS=8
 SIGNOFF_TOP_JOBS=10`` ran from a fresh clone of commit 2517e69, with
 ``build/`` a link to an empty folder and an empty ``HOME``, on a machine of
-15 cores at 2.0 GHz and 47 GB; it started at 10:22:15. That machine is
+15 cores at 2.0 GHz and 47 GB; it started at 10:22:15 and ended at 14:57
+(16,483 s, 4 h 35 min), and exited 2. That machine is
 slower than the one of runs 013 to 015: the partitions' layouts took 164 s
 (68 s in run 013) and the base bank's whole run 1,974 s (521 s in run 015).
-All five whole runs ended with SIGNOFF PASS; the final top's ended at
-14:42:36. The own checks that read the final top's sign-off output were
-still running when this record was written. Before the final top's whole
+All five whole runs ended with SIGNOFF PASS. Before the final top's whole
 run, sign-off also ran that configuration's function checks alone on the
 same build, beside the base top's run (``signoff run
 signoff/ccsc_top-change1.toml -j 4 --only
-lock,design,bench,coverage,gatesim,mutants``). ``make handoff`` was not
-run.
+lock,design,bench,coverage,gatesim,mutants``). ``make handoff`` had not
+ended when this record was written.
 
 Items
 =====
 
-Of the 62 items, 59 had ended when this record was written: 57 PASS and 2
-FAIL, none that could not run. The two failures are the change's open
-targets, ``change1-masks`` and ``change1-clock-arrival``, with run 015's
-figures. The new item ``fault-rate-output`` passed (6 s), as did
-``fault-reset-bench``. The three items not ended are the final revision's
-flat timing, summed static drop and clock insertion, which read the final
-top's sign-off output.
+62 items: 60 PASS, 2 FAIL, none that could not run; ``make signoff``
+exited 2. The two failures are the change's open targets,
+``change1-masks`` and ``change1-clock-arrival``, with run 015's figures.
+Every other item passed, the fault tests included; the new item
+``fault-rate-output`` passed in 6 s.
 
 Whole sign-off runs
 ===================

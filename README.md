@@ -18,7 +18,7 @@ each record's RTT samples.
 
 After release 1.1 the interface, specification and integration notes were corrected in eight places to what the design does; the one that binds the chip is the minimum low time of `rst_n`, now six `aclk` cycles (10 ns) instead of two (interface, Reset, Timing). The four-state reset check and the top bench's reset test now apply exactly that minimum, and both fail at the old 3.4 ns. Run 014, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 5f32f8f, signed off all five configurations again with the changed bench (SIGNOFF PASS, every recorded figure as in run 013; 59 of 61 items PASS, the two failures the change's open targets), in 1 h 22 min (`runs/014-reset-checks.rst`).
 
-The top bench's configuration test now also checks the alternation of the rate output (interface, Rate Output): eight returns, 7 cycles apart, meet a stream of 120 configuration reads, and each rate update may wait behind at most one configuration response. A rate unit in which a waiting response always goes ahead of a waiting rate update passed every test before; it fails the configuration test now (two of the eight rate updates wait behind two responses), which `make rate-output-fault` shows on an edited copy of the RTL as an item of `make signoff` and a step of CI. The RTL is unchanged. CI from a fresh clone at 2517e69 passed 26 of 26 steps. Run 016, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 2517e69 on a slower machine, signed off all five shipped configurations again with this bench (SIGNOFF PASS, 24 of 24 gate-level runs each, every figure as in run 015; the new item `fault-rate-output` PASS; 57 of the 59 items that had ended when the record was written PASS, the two failures the change's open targets) (`runs/016-rate-output.rst`).
+The top bench's configuration test now also checks the alternation of the rate output (interface, Rate Output): eight returns, 7 cycles apart, meet a stream of 120 configuration reads, and each rate update may wait behind at most one configuration response. A rate unit in which a waiting response always goes ahead of a waiting rate update passed every test before; it fails the configuration test now (two of the eight rate updates wait behind two responses), which `make rate-output-fault` shows on an edited copy of the RTL as an item of `make signoff` and a step of CI. The RTL is unchanged. CI from a fresh clone at 2517e69 passed 26 of 26 steps. Run 016, `make signoff SIGNOFF_RUN_MODE=--release` from a fresh clone at 2517e69 on a slower machine, signed off all five shipped configurations again with this bench (SIGNOFF PASS, 24 of 24 gate-level runs each, every figure as in run 015; the new item `fault-rate-output` PASS; 60 of 62 items PASS, the two failures the change's open targets; 4 h 35 min) (`runs/016-rate-output.rst`).
 
 ## Targets of change 1 (release 1.1)
 
