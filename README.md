@@ -185,7 +185,7 @@ bars in run 013), the hand-off of release 1.1's final revision (`make
 handoff`, run 013), the review rows DR-14 to DR-17 of the change
 (`doc/design_review.rst`) and the specification of both RTT functions
 (`doc/interface.rst`). `make signoff` at 00589df: 58 of 60 items PASS;
-at 5f32f8f (run 014): 59 of 61.
+at 5f32f8f (run 014): 59 of 61; at 2517e69 (run 016): 60 of 62.
 
 Open: the clock arrival target of the change at the slow corner (148 of
 7,154 clock pins move by 1.0 to 1.35 ps), the aim of unchanged M5 and M6,
